@@ -57,6 +57,7 @@ module slice_framer (
   logic         oof_now;
 
   logic [6:0]   idle_cycles;
+  logic [6:0]   idle_older;
   logic [6:0]   idle_next;
   logic         los_now;
 
@@ -109,19 +110,29 @@ module slice_framer (
   assign frame_start = position == 9'd0;
 
   // loss of input
+  // A div2 edge sees two core samples. The older one is counted first, so an
+  // idle run that reaches 64 just before a new word is still declared.
   always_comb begin
-    if (arrivals[1]) begin
-      idle_next = 7'd0;
-    end else if (arrivals[0]) begin
-      idle_next = 7'd1;
+    if (arrivals[0]) begin
+      idle_older = 7'd0;
     end else if (idle_cycles[6]) begin
-      idle_next = idle_cycles;
+      idle_older = idle_cycles;
     end else begin
-      idle_next = idle_cycles + 7'd2;
+      idle_older = idle_cycles + 7'd1;
     end
   end
 
-  assign los_now = !idle_cycles[6] && idle_next[6];
+  always_comb begin
+    if (arrivals[1]) begin
+      idle_next = 7'd0;
+    end else if (idle_older[6]) begin
+      idle_next = idle_older;
+    end else begin
+      idle_next = idle_older + 7'd1;
+    end
+  end
+
+  assign los_now = !idle_cycles[6] && (idle_older[6] || idle_next[6]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
