@@ -1,0 +1,192 @@
+Bartin-FRM design review
+========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it by reading and
+calculation, and reported only faults that they could show. A second review of
+the fixed plan worked six more cases. Every fix below is part of the design as
+*Bartin-FRM specification* and *Bartin-FRM interface* describe it, and no
+target was relaxed. Rows 1 to 15 come from the first review and rows 16 to 21
+from the second. Physical checks that need a routed layout are planned in the
+first full pass and are not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A frame has 952 payload words and 952 mod 20 is 12, so the slot phase
+       moves by 12 each frame. Numbering slots afresh at MFAS 0 passed slot
+       12's words as slot 0 for a whole multiframe.
+     - serious
+     - Payload word n of the frame with OMFI k is slot (12k + n) mod 20. OMFI
+       is recorded with each frame start and checked across slices.
+     - ``test=omfi``
+   * - 2
+     - Row overhead words were dropped, so a fully used OTUC8 lost the OPU
+       overhead (JC, PSI, OMFI) that the demapper needs, and the 842 Gb/s
+       could not be carried.
+     - serious
+     - Every active slice's overhead words are kept and marked on
+       ``dense_oh``. At full load the output carries 8 words a cycle.
+     - ``test=workload``
+   * - 3
+     - The residue held words for a full beat. With one slot kept a word waited
+       about 140 reads, and after an all-zero map stale words led the next
+       client's first beat.
+     - serious
+     - No word waits. Every kept word leaves exactly 6 cycles after its read
+       address, in an unbroken lane order with a valid bit per lane.
+     - RTL latency assertion in the top, in every bench run, with sparse, full
+       and changing maps in ``test=slotmaps``
+   * - 4
+     - A skew of 130 words went unseen, because the 7-bit addresses alias and
+       the frame-start check compared equal addresses at every later frame.
+     - serious
+     - The write side counts words since each frame start. Alignment beyond
+       120 words raises SKEW_ERROR, and the later checks compare frame
+       position, MFAS and OMFI.
+     - ``test=skew`` (120, 128 and 130 words)
+   * - 5
+     - One unlocked slice stopped all eight, since read advance waited on every
+       enabled slice. If it kept writing, its garbage was kept under its slot
+       bits.
+     - serious
+     - An active set of enabled and locked slices drives read advance, checks
+       and the keep mask. A slice that leaves it is masked and the others run.
+     - ``test=relock``
+   * - 6
+     - The divider stopped during reset, so the ``div2_clk`` and ``div4_clk``
+       registers, which reset synchronously, kept their state through a long
+       reset.
+     - serious
+     - The divider gates pass every pulse in reset. The release is aligned so
+       that every core-family register leaves reset after edge 10 and both
+       divided clocks rise at edge 11. Requests into a domain in reset are refused.
+     - ``test=resets``, phase simulation (``tests/phase``)
+   * - 7
+     - A matching flop and gate on ``core_clk`` at the root brought the root to
+       about 267 ps, and ``core_clk`` to about 667 ps against 595 ps.
+     - serious
+     - The divided clocks are ``core_clk`` through clock gates, so ``core_clk``
+       needs no matching delay. The budget is about 550 ps for ``core_clk``
+       and 595 ps for the divided clocks.
+     - insertion-delay and crossing-skew scripts, planned in the first full
+       pass
+   * - 8
+     - The partitions were sized from the area before scan. Scan flops and
+       tree, repair and hold buffers would have taken a 74 by 63 um partition
+       to 69% to 79%.
+     - serious
+     - Each partition is sized at 1.28 times the synthesized area over 0.58,
+       about 84 by 71 um, in an outline of about 720 by 115 um. The first full
+       pass measures the growth before RTL freeze.
+     - utilization script on the routed partition, planned in the first full
+       pass
+   * - 9
+     - The IR split gave a partition budget it cannot use. A partition drops
+       about 0.2%, while the top fed at points 50 um apart drops about 3%.
+     - serious
+     - 0.5% in a partition and 2.5% at the top. The top is fed over pad-sized
+       areas on a 40 um pitch for each rail.
+     - ir check of each level's sign-off run, planned in the first full pass
+   * - 10
+     - Read advance was a second single-cycle loop across the band, about
+       875 ps of 889.
+     - minor
+     - The read pointers and the decision sit at the centre, write pointers
+       reach it through a register, and addresses go out a cycle early.
+     - setup of the top's sign-off run, planned in the first full pass
+   * - 11
+     - The top may come to about 30,000 instances, and its centre did not fit
+       between the SRAM pairs of slices 3 and 4.
+     - minor
+     - Those pairs stand at the outer ends of their columns, leaving about
+       120 um at the centre. The first synthesis recounts.
+     - first synthesis and the floorplan check, planned in the first full pass
+   * - 12
+     - After alignment the overhead of rows 2 and 4 is in the upper half of a
+       32-byte word, where a lower-half BIP-8 mask covers the wrong bytes.
+     - minor
+     - There the mask leaves out bytes 16 to 29 and takes bytes 30 and 31.
+     - ``test=offsets``
+   * - 13
+     - About 123 words of skew left almost no margin against 128 with a read
+       rule that waited for two unread words.
+     - minor
+     - A read needs one word already in the SRAM, and the supported skew is
+       stated in words (120).
+     - ``test=skew``
+   * - 14
+     - The plan did not say how configuration reaches the core family, or what
+       a core reset does to it.
+     - minor
+     - A four-phase request and acknowledge, a reload of the core copies after
+       ``rst_n``, and sticky reset status bits on the ring.
+     - ``test=ring``, ``test=resets``
+   * - 15
+     - A slice input could be accepted while the gearbox's read side was still
+       in reset.
+     - minor
+     - Every domain leaves reset on one ``core_clk`` edge that is also a
+       ``div4_clk`` rising edge.
+     - ``test=resets``, phase simulation (``tests/phase``)
+   * - 16
+     - A slice whose input stops halted all eight. The other skew buffers
+       filled, and realignment waited for it forever.
+     - serious
+     - Loss of input after 64 cycles without a word drops ``out_locked``. A
+       slice that is empty while another active slice has a seen fill of 125
+       leaves as STARVED. The others keep running.
+     - ``test=relock`` (a stopped input)
+   * - 17
+     - Overflow at 128 was seen too late, because the centre sees write
+       pointers a cycle late and its read address reaches the SRAM two edges
+       later.
+     - serious
+     - The STARVED and overflow threshold is a seen fill of 125, so at most
+       three more writes land before the oldest word is read (125 + 3 = 128).
+       The usable skew is 120 words.
+     - ``test=skew`` for the 120-word limit. No run yet forces a seen fill of
+       125.
+   * - 18
+     - The partitions were timed with the three clocks in phase at their pins,
+       but the divided clocks arrive one clock gate later.
+     - serious
+     - The partition's constraints give ``div2_clk`` and ``div4_clk`` a minimum
+       and maximum source latency after ``core_clk`` (8 to 64 ps over the
+       corners), covering the gate and the spine mismatch. The top's pin skew
+       is checked against that range.
+     - crossing-skew script, planned in the first full pass
+   * - 19
+     - OMFI arrives at frame word 717, after the slot masks of the frame need
+       it.
+     - serious
+     - The masks use a predicted OMFI (the previous one plus 1, mod 20), valid
+       before alignment. At word 717 a mismatch raises MISALIGN and removes the
+       slice.
+     - ``test=omfi`` for the prediction. No run yet gives a wrong OMFI.
+   * - 20
+     - Nothing started a new alignment while others ran, so a slice that
+       locked late might never join.
+     - serious
+     - An enabled, locked slice outside the active set is a candidate. The read
+       side stops before each MFAS 0 frame start while there is one, and the
+       candidate joins if it arrives within 120 words. The active slices keep
+       running.
+     - ``test=relock``
+   * - 21
+     - Scan capture was undefined. The divided domains would capture by an
+       unknown counter state, and the ring and core trees are unbalanced in
+       capture.
+     - serious
+     - Capture is ``scan_mode`` = 1 and ``scan_en`` = 0. The divider's gates
+       take their test enable from ``scan_mode`` and pass every ``scan_clk``
+       pulse. The capture-mode timing of ring-to-core paths is still open.
+     - scan shift simulation through every chain and the capture-mode timing
+       check, both planned in the first full pass
