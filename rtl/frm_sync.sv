@@ -1,0 +1,20 @@
+// Two-flop synchronizer for independent bits.
+module frm_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+  end
+
+  always_ff @(posedge clk) begin
+    q <= meta;
+  end
+
+endmodule
