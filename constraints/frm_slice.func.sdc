@@ -1,0 +1,102 @@
+# frm_slice partition, functional mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# core_clk
+create_clock -name core_clk -period 888.9 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# div2_clk and div4_clk
+# The divided clocks come from clock gates on the core root, so they reach the
+# pins one gate after core_clk, along spines matched to the core spine. The
+# source latency below covers that lag at each corner:
+#   gate CLK to GCLK (ICGx2, 20 to 40 ps input slew, 3 to 6 fF, 5% OCV)
+#     slow 30 to 49 ps, typical 21 to 34 ps, fast 16 to 24 ps
+#   spine mismatch: 15 ps slow, 10 ps typical, 8 ps fast, either way
+# The flow times several corners in one session and takes the whole range.
+create_clock -name div2_clk -period 1777.8 -waveform {0 444.45} [get_ports div2_clk]
+create_clock -name div4_clk -period 3555.6 -waveform {0 444.45} [get_ports div4_clk]
+set divided_lag {8 64}
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set divided_lag [dict get {slow {15 64} typical {11 44} fast {8 32}} $::env(SIGNOFF_ROLE)]
+}
+set_clock_latency -source -min [lindex $divided_lag 0] [get_clocks {div2_clk div4_clk}]
+set_clock_latency -source -max [lindex $divided_lag 1] [get_clocks {div2_clk div4_clk}]
+set_clock_uncertainty -setup 40 [get_clocks div2_clk]
+set_clock_uncertainty -hold 8 [get_clocks div2_clk]
+set_clock_uncertainty -setup 75 [get_clocks div4_clk]
+set_clock_uncertainty -hold 8 [get_clocks div4_clk]
+
+# ring_clk
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 200 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# test pins
+# Functional mode holds every scan flop and clock gate on its functional input.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+# The scan inputs are held by the chip outside test, and reach nothing but the
+# first flop of each chain, which takes its data input here.
+set_case_analysis 0 [get_ports scan_in*]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R [get_ports {core_clk div2_clk div4_clk ring_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [get_ports {rst_n ring_rst_n in_* ring_in* scan_mode scan_en scan_in*}]
+set_load 10 [all_outputs]
+
+# slice input
+# in_data and in_valid come from fec_data and fec_valid, 355 ps after the clock,
+# through the top's port buffer and about 10 um of wire below the partition,
+# which we budget at 45 ps.
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 400 [get_ports in_*]
+set_input_delay {*}$core_outside -min 0 [get_ports in_*]
+
+# retimed reset
+# rst_n comes from the last register of the top's reset pipe, placed beside the
+# partition, and its wire to the north pins.
+set_input_delay {*}$core_outside -max 300 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+
+# slice output
+# The outputs go to the top's write registers beside the SRAM pair, about 20 um
+# above the pins. 400 ps covers the top's buffers, wire, setup and the write
+# logic behind out_valid and out_sof, and leaves the output register 460 ps.
+set_output_delay {*}$core_outside -max 400 [get_ports out_*]
+set_output_delay {*}$core_outside -min 0 [get_ports out_*]
+
+# ring ports
+# ring_in and ring_out join the neighbouring node across a channel, and each
+# side takes half of the ring period.
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 5000 [get_ports ring_in*]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_in*]
+set_output_delay {*}$ring_outside -max 5000 [get_ports ring_out*]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_out*]
+
+# asynchronous reset
+# ring_rst_n meets only the ring node's reset synchronizer. Half a ring period,
+# as at the top, lets every node take the release on the same ring_clk edge.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# ring crossings
+# Every transfer between ring_clk and the core family passes a two-flop
+# synchronizer or is data held under a four-phase handshake. We bound each path
+# to one core period, so that held data settles before its synchronized qualifier
+# can take it, and cut hold, which has no meaning between unrelated clocks.
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks {core_clk div2_clk div4_clk}]
+set_max_delay 888.9 -ignore_clock_latency -from [get_clocks {core_clk div2_clk div4_clk}] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks {core_clk div2_clk div4_clk}]
+set_false_path -hold -from [get_clocks {core_clk div2_clk div4_clk}] -to [get_clocks ring_clk]
+
+# scan outputs
+# In functional mode the scan outputs only mirror the last flop of each chain
+# and nothing outside reads them, so they get a bound instead of a budget.
+set_max_delay 888.9 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
