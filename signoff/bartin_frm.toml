@@ -1,0 +1,74 @@
+# Bartin-FRM top level: sign-off configuration
+include = "signoff/bartin_frm.limits.toml"
+design = "designs/bartin_frm.json"
+
+# Flow results. The layout paths follow the flow's WORK_HOME (flow/bartin_frm) and
+# are confirmed once the flow reaches a routed database.
+[files]
+synth = "build/bartin_frm/synth/bartin_frm.v"
+def = "build/bartin_frm/layout/results/asap7/bartin_frm/base/6_final.def"
+gds = "build/bartin_frm/layout/results/asap7/bartin_frm/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/bartin_frm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bartin_frm.shift.sdc"]
+
+# Tester pins in shift mode
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Macros
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64/fakeregfile_128x64.sv"]
+
+# Partition views as the partition's flow writes them; confirmed when it first writes them.
+[[macro]]
+name = "frm_slice"
+lef = "build/frm_slice/views/frm_slice.lef"
+gds = "build/frm_slice/layout/results/asap7/frm_slice/base/6_final.gds"
+lib = { slow = "build/frm_slice/views/frm_slice_SS.lib", typical = "build/frm_slice/views/frm_slice_TT.lib", fast = "build/frm_slice/views/frm_slice_FF.lib" }
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_slice_*"]
+modes = ["func"]
+reason = "each partition releases ring_rst_n through its own ring node's reset synchronizer, checked at the partition's level"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released by the clock root's and the ring node's reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["*_sync.meta*"]
+reason = "request, acknowledge, ready and valid levels of the four-phase handshakes, each through a two-flop frm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*"]
+reason = "slot map, settings and counter snapshots held under a four-phase handshake and taken only on its synchronized request or acknowledge"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL leaves the scan pins open"
+
+# Power
+[power]
+macro_mw.fakeregfile_128x64 = 1.5       # the specification's figure for each SRAM in the drop analysis
