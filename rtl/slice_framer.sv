@@ -1,11 +1,10 @@
 // Frame and multiframe alignment of one slice on div2_clk.
-// Each 32-byte word is searched for the FAS at all 32 byte offsets, the pattern
-// running into the first five bytes of the next word, and the matches are
-// registered before the state machine uses them. HUNT takes the lowest matching
-// offset, PRESYNC confirms it 478 words later, and SYNC falls back to HUNT after
-// five errored FAS in a row or at loss of input. The pass decision for a whole
-// frame is taken at its first word, and multiframe alignment follows the MFAS
-// of the passed frames.
+// Each 32-byte word is searched for the FAS at all 32 byte offsets, with the
+// pattern running into the next word, and the matches are registered before
+// the state machine uses them. HUNT takes the lowest matching offset, PRESYNC
+// confirms it 478 words later, and SYNC falls back to HUNT after five errored
+// FAS in a row or at loss of input. Each frame is passed or dropped whole at
+// its first word, and multiframe alignment follows the MFAS of passed frames.
 module slice_framer (
   input  logic         clk,
   input  logic         rst_n,

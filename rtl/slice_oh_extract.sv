@@ -1,9 +1,9 @@
 // Row overhead capture, BIP-8 of the passed frames, and the hand-over to div4_clk.
-// BIP-8 covers the OPU area, which is every payload byte and bytes 14 and 15 of
-// each row overhead word. At the first word of a passed frame we report its SM
-// BIP-8 byte together with the BIP-8 of the frame before, and say whether that
-// frame was passed whole and directly before this one. The report and the
-// framer's events are held for two div2 cycles so that div4_clk sees each once.
+// BIP-8 covers every payload byte and bytes 14 and 15 of each row overhead word.
+// At the first word of a passed frame we report its SM BIP-8 byte, the BIP-8 of
+// the frame before, and whether that frame was passed whole just before it. The
+// report and the framer's events are held for two div2 cycles, so div4_clk
+// sees each of them once.
 module slice_oh_extract (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,9 +1,9 @@
 // Output FIFO from div2_clk to core_clk and the output registers at the north edge.
 // Passed 32-byte words are written on div2_clk and read on core_clk as two
-// 16-byte words, lower half first. The read side drains one 16-byte word a core
+// 16-byte words, lower half first. The read side drains a word every core
 // cycle, as fast as the write side can fill, so the write side needs no full
-// flag. An entry is read no earlier than the core edge after its div2 write
-// edge and is rewritten no earlier than two div2 cycles later.
+// flag. An entry is read from the core edge after its write and is rewritten
+// no earlier than two div2 cycles later.
 module slice_out_fifo #(
   parameter int DEPTH = 4
 ) (
