@@ -55,6 +55,7 @@ module slice_framer (
   logic         pass_held;
   logic         oof_now;
 
+  logic [1:0]   arrivals_q;
   logic [6:0]   idle_cycles;
   logic [6:0]   idle_older;
   logic [6:0]   idle_next;
@@ -109,10 +110,19 @@ module slice_framer (
   assign frame_start = position == 9'd0;
 
   // loss of input
-  // A div2 edge sees two core samples. The older one is counted first, so an
-  // idle run that reaches 64 just before a new word is still declared.
+  // Each div2 cycle brings the last two core samples of in_valid, registered
+  // first to keep the core to div2 path short. The older one is counted first,
+  // so an idle run that reaches 64 just before a new word is still declared.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrivals_q <= 2'd0;
+    end else begin
+      arrivals_q <= arrivals;
+    end
+  end
+
   always_comb begin
-    if (arrivals[0]) begin
+    if (arrivals_q[0]) begin
       idle_older = 7'd0;
     end else if (idle_cycles[6]) begin
       idle_older = idle_cycles;
@@ -122,7 +132,7 @@ module slice_framer (
   end
 
   always_comb begin
-    if (arrivals[1]) begin
+    if (arrivals_q[1]) begin
       idle_next = 7'd0;
     end else if (idle_older[6]) begin
       idle_next = idle_older;
