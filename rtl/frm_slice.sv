@@ -24,7 +24,7 @@ module frm_slice (
   output logic [9:0]   scan_out
 );
 
-  localparam int FIFO_DEPTH = 4;
+  localparam int FIFO_DEPTH = 6;
 
   logic         slice_rst_n;
 
