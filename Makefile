@@ -1,0 +1,42 @@
+# Bartin-FRM build
+
+PROJECT_ROOT := $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
+BUILD := $(PROJECT_ROOT)/build
+
+# Every run takes eight threads, so that results repeat and two runs fit the machine.
+NUM_CORES := 8
+export NUM_CORES
+
+# ASAP7 platform of the layout flow
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+ASAP7_VTS := R L SL
+ASAP7_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+ASAP7_CELL_LEFS := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+asap7_libs = $(foreach vt,$(ASAP7_VTS), \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+ASAP7_SS_LIBS := $(strip $(call asap7_libs,SS))
+ASAP7_FF_LIBS := $(strip $(call asap7_libs,FF))
+ASAP7_TT_LIBS := $(strip $(call asap7_libs,TT))
+
+# Files named in a design description (designs/NAME.json)
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# The first target only lists the others, so that a bare make (or make -p) builds nothing.
+.PHONY: help
+help:
+	@echo "Targets:"
+	@echo "  synth-frm_slice            synthesis of the slice partition"
+	@echo "  floorplan-frm_slice        its floorplan, power grid and scan flops"
+	@echo "  place-frm_slice            its placement, scan chains, DEF, timing and picture"
+	@echo "  ci-frm_slice               placement and every check of the flow"
+	@echo "  check-flow-frm_slice       constraints, endpoints, macros and supplies"
+	@echo "  check-floorplan-frm_slice  floorplan and scan targets"
+
+include tools/tools.mk
+include $(sort $(wildcard flow/*/rules.mk))

@@ -1,0 +1,61 @@
+# frm_slice layout settings for the stock flow
+
+export PROJECT_ROOT
+export SLICE_REPORTS
+
+export DESIGN_NAME = frm_slice
+export DESIGN_NICKNAME = frm_slice
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(SLICE_NETLIST)
+export VERILOG_FILES = $(SLICE_NETLIST)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/frm_slice.func.sdc
+
+# Libraries and corners
+# The first threshold voltage gives the flops and clock buffers.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan
+# The core holds the synthesized area grown by 1.28 (scan, clock tree and repair) at a
+# final utilization of 58%, so 45.3% of synthesized area, in the plan's 84 x 71 um shape.
+export CORE_UTILIZATION = 45.3
+export CORE_ASPECT_RATIO = 0.845
+export CORE_MARGIN = 1.08
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/frm_slice/floorplan.tcl
+
+# Power grid
+export PDN_TCL = $(PROJECT_ROOT)/flow/frm_slice/pdn.tcl
+
+# Pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/frm_slice/pins.tcl
+
+# Routing layers
+# M6 and M7 belong to the top's buses over the partitions.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# Scan
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_CHAINS = 10
+export SCAN_MAX_LENGTH = 500
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_BUFFER_CELL = BUFx4f_ASAP7_75t_R
+export SCAN_SYNC_FIRST_STAGE = *.meta*
+export SCAN_REPORT = $(SLICE_REPORTS)/scan_chains.rpt
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,123 @@
+# frm_slice: synthesis, layout to placement, and checks
+
+SLICE_BUILD := $(BUILD)/frm_slice
+SLICE_SYNTH := $(SLICE_BUILD)/synth
+SLICE_NETLIST := $(SLICE_SYNTH)/frm_slice.v
+SLICE_LAYOUT := $(SLICE_BUILD)/layout
+SLICE_RESULTS := $(SLICE_LAYOUT)/results/asap7/frm_slice/base
+SLICE_REPORTS := $(SLICE_BUILD)/reports
+SLICE_STAMPS := $(SLICE_LAYOUT)/stamps
+SLICE_PLACE_DEF := $(SLICE_BUILD)/frm_slice.place.def
+
+include flow/frm_slice/synth.mk
+
+.PHONY: synth-frm_slice floorplan-frm_slice place-frm_slice ci-frm_slice
+.PHONY: check-flow-frm_slice check-floorplan-frm_slice check-floorplan-bad-frm_slice
+
+# Synthesis
+synth-frm_slice: $(SLICE_NETLIST)
+
+$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl flow/frm_slice/synth.mk
+	@echo "Synthesis of frm_slice into $(SLICE_SYNTH)"
+	@$(call synth_run,frm_slice,$(abspath $(SLICE_RTL)),$(abspath $(SLICE_SDC)),$(SLICE_SYNTH))
+	@cat $(SLICE_SYNTH)/reports/summary.txt
+
+# Layout
+# Only the platform's own bars and the flops without a scan twin are barred in layout,
+# so that repair may size scan flops and clock gates. The platform overwrites a list
+# given in config.mk, so it goes on the command line.
+SLICE_PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*DC_*
+
+SLICE_FLOW = $(orfs_make) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/frm_slice/config.mk \
+  WORK_HOME=$(SLICE_LAYOUT) PROJECT_ROOT=$(PROJECT_ROOT) SLICE_NETLIST=$(SLICE_NETLIST) \
+  SLICE_REPORTS=$(SLICE_REPORTS) DONT_USE_CELLS='$(SLICE_PNR_DONT_USE)' \
+  -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+
+# A new netlist or SDC restarts the flow at its first stage.
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(SLICE_SDC)
+	mkdir -p $(SLICE_RESULTS)
+	rm -f $(SLICE_RESULTS)/1_synth.*
+	cp $(SLICE_NETLIST) $@
+	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+
+# A changed hook restarts the flow at the stage that runs it.
+slice_stage = mkdir -p $(SLICE_STAMPS) && rm -f $(addprefix $(SLICE_RESULTS)/,$(1)) && touch $@
+
+$(SLICE_STAMPS)/floorplan: flow/frm_slice/config.mk flow/frm_slice/floorplan.tcl flow/common/scan_swap.tcl
+	$(call slice_stage,2_1_floorplan.odb)
+$(SLICE_STAMPS)/pdn: flow/frm_slice/pdn.tcl
+	$(call slice_stage,2_4_floorplan_pdn.odb)
+$(SLICE_STAMPS)/scan: flow/common/scan_stitch.tcl
+	$(call slice_stage,3_1_place_gp_skip_io.odb)
+$(SLICE_STAMPS)/pins: flow/frm_slice/pins.tcl
+	$(call slice_stage,3_2_place_iop.odb)
+$(SLICE_STAMPS)/scan_enable: flow/common/scan_enable_tree.tcl
+	$(call slice_stage,3_3_place_gp.odb)
+
+SLICE_STAGE_STAMPS := $(addprefix $(SLICE_STAMPS)/,floorplan pdn scan pins scan_enable)
+
+# Every stage leaves its database, and a DEF of it for OpenROAD and sign-off.
+slice_defs = rm -f $(SLICE_RESULTS)/*.odb.def && \
+  $(SLICE_FLOW) $$(cd $(SLICE_RESULTS) && ls *.odb | grep -v failed | sed 's/$$/.def/')
+
+floorplan-frm_slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_STAGE_STAMPS)
+	mkdir -p $(SLICE_REPORTS)
+	$(SLICE_FLOW) floorplan
+	$(slice_defs)
+
+# Placement ends with a legal placement, its DEF (for the early sign-off run), the
+# timing at the slow corner and a picture.
+place-frm_slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_STAGE_STAMPS)
+	mkdir -p $(SLICE_REPORTS)
+	$(SLICE_FLOW) place
+	$(slice_defs)
+	cp $(SLICE_RESULTS)/3_place.odb.def $(SLICE_PLACE_DEF)
+	$(MAKE) --no-print-directory $(SLICE_REPORTS)/place_timing.rpt $(SLICE_REPORTS)/frm_slice_place.png
+	@cat $(SLICE_REPORTS)/place_timing.rpt
+
+# The slow corner's own clock lags of the SDC apply (SIGNOFF_ROLE, as in sign-off).
+$(SLICE_REPORTS)/place_timing.rpt: $(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) flow/common/place_timing.tcl
+	env DATABASE=$(SLICE_RESULTS)/3_place.odb SDC=$(abspath $(SLICE_SDC)) SIGNOFF_ROLE=slow \
+	  LIBERTY='$(ASAP7_SS_LIBS)' RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl REPORT=$@ \
+	  $(pnr_run) flow/common/place_timing.tcl > $(SLICE_REPORTS)/place_timing.log 2>&1
+
+$(SLICE_REPORTS)/frm_slice_place.png: $(SLICE_PLACE_DEF) flow/common/picture.tcl
+	env DEF=$(SLICE_PLACE_DEF) LEFS='$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS)' IMAGE=$@ \
+	  $(openroad_run) flow/common/picture.tcl > $(SLICE_REPORTS)/picture.log 2>&1
+
+# Checks for every landing
+ci-frm_slice: place-frm_slice
+	$(MAKE) --no-print-directory check-flow-frm_slice check-floorplan-frm_slice check-floorplan-bad-frm_slice
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies
+check-flow-frm_slice:
+	env DATABASE=$(SLICE_RESULTS)/3_place.odb SDC=$(abspath $(SLICE_SDC)) \
+	  LIBERTY='$(ASAP7_SS_LIBS)' REPORT=$(SLICE_REPORTS)/flow_checks.rpt \
+	  $(pnr_run) flow/common/flow_checks.tcl > $(SLICE_REPORTS)/flow_checks.log 2>&1 \
+	  || { cat $(SLICE_REPORTS)/flow_checks.rpt; exit 1; }
+	@cat $(SLICE_REPORTS)/flow_checks.rpt
+
+# Floorplan and scan targets, measured on the placed DEF against the flow's settings
+SLICE_SETTINGS := $(SLICE_LAYOUT)/settings.tcl
+SLICE_CHECKED_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+  IO_PLACER_H IO_PLACER_V CORE_UTILIZATION SCAN_CHAINS SCAN_MAX_LENGTH
+
+$(SLICE_SETTINGS): flow/frm_slice/config.mk
+	mkdir -p $(dir $@)
+	$(SLICE_FLOW) $(addprefix print-,$(SLICE_CHECKED_SETTINGS)) \
+	  | sed -n 's/^\([A-Z_]*\): \(.*\)$$/set settings(\1) {\2}/p' > $@
+
+slice_check = env DEF=$(SLICE_PLACE_DEF) LEFS='$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS)' \
+  TARGETS=$(PROJECT_ROOT)/flow/frm_slice/targets.tcl SETTINGS=$(1) \
+  $(openroad_run) scripts/check_floorplan.tcl > $(2) 2>&1
+
+check-floorplan-frm_slice: $(SLICE_SETTINGS)
+	$(call slice_check,$(SLICE_SETTINGS),$(SLICE_REPORTS)/floorplan_check.rpt); \
+	  status=$$?; grep -e '^PASS' -e '^FAIL' -e '^CHECK' $(SLICE_REPORTS)/floorplan_check.rpt; exit $$status
+
+# The check must fail on flow settings that break the targets.
+check-floorplan-bad-frm_slice:
+	$(call slice_check,tests/cases/frm_slice_bad_settings.tcl,$(SLICE_REPORTS)/floorplan_check_bad.rpt); \
+	  status=$$?; grep -e '^PASS' -e '^FAIL' -e '^CHECK' $(SLICE_REPORTS)/floorplan_check_bad.rpt; \
+	  test $$status -ne 0 && grep -q '^FAIL' $(SLICE_REPORTS)/floorplan_check_bad.rpt \
+	  && echo "Bad settings rejected, as they must be"
