@@ -53,13 +53,13 @@ reason = "asynchronous resets, released by the clock root's and the ring node's 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*"]
+from = ["u_*"]
 to = ["*_sync.meta*"]
 reason = "request, acknowledge, ready and valid levels of the four-phase handshakes, each through a two-flop frm_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*"]
+from = ["u_*"]
 reason = "slot map, settings and counter snapshots held under a four-phase handshake and taken only on its synchronized request or acknowledge"
 
 # Scan

@@ -78,13 +78,13 @@ reason = "asynchronous ring reset, released by the ring node's own reset synchro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*"]
+from = ["u_ring_node.*"]
 to = ["*_sync.meta*"]
 reason = "request, acknowledge and ready levels of the four-phase handshakes, each through a two-flop frm_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*"]
+from = ["u_ring_node.capture_*"]
 reason = "counter snapshots held under a four-phase handshake and taken only on its synchronized request or acknowledge"
 
 # Scan
