@@ -1,0 +1,1212 @@
+// Self-checking top-level testbench of bartin_frm.
+// Each slice input carries frames from the reference model at a chosen byte
+// offset, skew and valid pattern. Every dense word is matched in order against
+// the model's reads, the lane order and markers are checked every cycle, and the
+// register ring is driven by a master that checks every reply. +test selects the
+// scenario and +period_ns sets the core clock.
+`timescale 1ns/1ps
+module bartin_frm_tb;
+  import frm_model_pkg::*;
+  import bartin_frm_tb_pkg::*;
+
+  // top node registers
+  localparam int REG_ID = 8'h00;
+  localparam int REG_SLICE_ENABLE = 8'h01;
+  localparam int REG_CONTROL = 8'h02;
+  localparam int REG_STATUS = 8'h03;
+  localparam int REG_ACTIVE = 8'h04;
+  localparam int REG_SKEW_ERROR = 8'h05;
+  localparam int REG_MISALIGN = 8'h06;
+  localparam int REG_LEFT = 8'h07;
+  localparam int REG_EVENTS = 8'h08;
+  localparam int REG_ALIGN_COUNT = 8'h09;
+  localparam int REG_WORDS_HI = 8'h0A;
+  localparam int REG_WORDS_LO = 8'h0B;
+  localparam int REG_SLOT_MAP = 8'h10;
+
+  // slice node registers
+  localparam int REG_ALARMS = 8'h04;
+  localparam int REG_BIP_ERRORS = 8'h05;
+  localparam int REG_OOF_COUNT = 8'h06;
+  localparam int REG_FRAME_COUNT = 8'h07;
+  localparam int REG_OFFSET = 8'h08;
+
+  localparam logic [15:0] CONTROL_APPLY = 16'h0001;
+  localparam logic [15:0] CONTROL_REALIGN = 16'h0002;
+  localparam logic [15:0] CONTROL_SNAPSHOT = 16'h0004;
+
+  localparam logic [15:0] STATUS_APPLY_BUSY = 16'h0001;
+  localparam logic [15:0] STATUS_APPLY_REFUSED = 16'h0002;
+  localparam logic [15:0] STATUS_SNAP_BUSY = 16'h0004;
+  localparam logic [15:0] STATUS_SNAP_REFUSED = 16'h0008;
+  localparam logic [15:0] STATUS_CORE_RESET_SEEN = 16'h0010;
+  localparam logic [15:0] STATUS_RING_RESET_SEEN = 16'h0020;
+  localparam logic [15:0] STATUS_CORE_IN_RESET = 16'h0040;
+  localparam logic [15:0] STATUS_CONFIG_VALID = 16'h0080;
+
+  localparam logic [8:0] ALL_NODES = 9'h1FF;
+  localparam logic [8:0] SLICE_NODES = 9'h1FE;
+
+  // clocks and resets
+  real period_ns;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  longint cycle = 0;
+  longint ring_edge = 0;
+  int release_edges = 0;
+  int ring_reset_edges = 0;
+
+  // ports
+  logic [127:0] fec_data [SLICES];
+  logic fec_valid [SLICES];
+  logic [1023:0] dense_data;
+  logic [7:0] dense_valid;
+  logic [7:0] dense_oh;
+  logic [7:0] dense_first;
+  logic [8:0] ring_in = '0;
+  logic [8:0] ring_out;
+  logic [99:0] scan_out;
+
+  bartin_frm dut (
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .fec_data_0  (fec_data[0]),
+    .fec_valid_0 (fec_valid[0]),
+    .fec_data_1  (fec_data[1]),
+    .fec_valid_1 (fec_valid[1]),
+    .fec_data_2  (fec_data[2]),
+    .fec_valid_2 (fec_valid[2]),
+    .fec_data_3  (fec_data[3]),
+    .fec_valid_3 (fec_valid[3]),
+    .fec_data_4  (fec_data[4]),
+    .fec_valid_4 (fec_valid[4]),
+    .fec_data_5  (fec_data[5]),
+    .fec_valid_5 (fec_valid[5]),
+    .fec_data_6  (fec_data[6]),
+    .fec_valid_6 (fec_valid[6]),
+    .fec_data_7  (fec_data[7]),
+    .fec_valid_7 (fec_valid[7]),
+    .dense_data  (dense_data),
+    .dense_valid (dense_valid),
+    .dense_oh    (dense_oh),
+    .dense_first (dense_first),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_in     (ring_in),
+    .ring_out    (ring_out),
+    .scan_clk    (scan_clk),
+    .scan_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (100'b0),
+    .scan_out    (scan_out)
+  );
+
+  dense_scoreboard sb;
+  string test_name;
+
+  // core clock from +period_ns, ring clock 100 MHz with an unrelated phase
+  initial begin
+    real high_ns;
+    real low_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8889;
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) core_clk = 1'b1;
+      #(high_ns) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever #5 ring_clk = ~ring_clk;
+  end
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (rst_n) release_edges++;
+    else release_edges = 0;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_edge++;
+    if (ring_rst_n) ring_reset_edges = 0;
+    else ring_reset_edges++;
+  end
+
+  // ---------------------------------------------------------------- slice inputs
+
+  frm_stream drive_stream [SLICES];
+  int drive_prefix [SLICES];
+  longint drive_index [SLICES];
+  longint drive_start [SLICES];
+  longint junk_until [SLICES];
+  bit drive_on [SLICES];
+  bit drive_stopped [SLICES];
+  longint drive_taken [SLICES];
+  int gap_block = 1;
+  int gap_miss = 0;
+  logic [31:0] gap_mask [SLICES];
+  int gap_phase [SLICES];
+
+  initial begin
+    for (int s = 0; s < SLICES; s++) begin
+      drive_stream[s] = null;
+      drive_prefix[s] = 0;
+      drive_index[s] = 0;
+      drive_start[s] = 0;
+      junk_until[s] = 0;
+      drive_on[s] = 0;
+      drive_stopped[s] = 0;
+      drive_taken[s] = 0;
+      gap_mask[s] = '0;
+      gap_phase[s] = 0;
+      fec_valid[s] = 1'b0;
+      fec_data[s] = '0;
+    end
+  end
+
+  function automatic word_t random_word();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // gap pattern: gap_miss idle cycles at random places in every block of gap_block
+  function automatic bit gap_take(int slice);
+    if (gap_phase[slice] == 0) begin
+      gap_mask[slice] = '0;
+      for (int k = 0; k < gap_miss; k++) begin
+        int place;
+        do place = $urandom_range(gap_block - 1, 0); while (gap_mask[slice][place]);
+        gap_mask[slice][place] = 1'b1;
+      end
+    end
+    gap_take = !gap_mask[slice][gap_phase[slice]];
+    gap_phase[slice] = (gap_phase[slice] + 1) % gap_block;
+  endfunction
+
+  always @(negedge core_clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      fec_valid[s] = 1'b0;
+      fec_data[s] = random_word();
+      if (cycle < junk_until[s]) begin
+        fec_valid[s] = 1'b1;
+      end
+      else if (drive_on[s] && cycle >= drive_start[s]) begin
+        if (gap_take(s)) begin
+          if (!drive_stopped[s]) begin
+            fec_valid[s] = 1'b1;
+            fec_data[s] = drive_stream[s].input_word(s, drive_prefix[s], drive_index[s]);
+          end
+          drive_index[s]++;
+        end
+      end
+      if (fec_valid[s] && rst_n && release_edges >= 10) drive_taken[s]++;
+    end
+  end
+
+  // start a stream whose frames sit at byte 'offset' of the slice's 32-byte words
+  function automatic void start_stream(int slice, frm_stream stream, int offset, int delay);
+    drive_stream[slice] = stream;
+    drive_prefix[slice] = wrap(offset - 16 * int'(drive_taken[slice] % 2), 32);
+    drive_index[slice] = 0;
+    drive_start[slice] = cycle + delay;
+    drive_stopped[slice] = 0;
+    gap_phase[slice] = 0;
+    drive_on[slice] = 1;
+  endfunction
+
+  function automatic void stop_all_inputs();
+    for (int s = 0; s < SLICES; s++) drive_on[s] = 0;
+  endfunction
+
+  // frame position of the next input word of a slice
+  function automatic longint input_position(int slice);
+    return drive_stream[slice].frame_index(drive_prefix[slice], drive_index[slice]);
+  endfunction
+
+  function automatic void set_gaps(int block, int miss);
+    gap_block = block;
+    gap_miss = miss;
+    for (int s = 0; s < SLICES; s++) gap_phase[s] = 0;
+  endfunction
+
+  // ---------------------------------------------------------------- dense output
+
+  bit monitor_on = 0;
+  bit flow_expected = 0;
+  int lane = 0;
+  longint words_out = 0;
+  longint last_word_cycle = 0;
+  bit stall_reported = 0;
+
+  function automatic logic [7:0] lane_run(int first_lane, int count);
+    logic [15:0] run;
+    run = ((16'd1 << count) - 16'd1) << first_lane;
+    return run[7:0] | run[15:8];
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (sb != null) sb.cycle = cycle;
+    if (monitor_on) begin
+      int count;
+      count = $countones(dense_valid);
+      if ($isunknown({dense_valid, dense_oh, dense_first}))
+        sb.error($sformatf("X on dense_valid %b oh %b first %b", dense_valid, dense_oh, dense_first));
+      if (dense_valid != lane_run(lane, count))
+        sb.error($sformatf("lane order broken: dense_valid %b, next lane %0d", dense_valid, lane));
+      if ((dense_oh & ~dense_valid) != 0 || (dense_first & ~dense_valid) != 0)
+        sb.error($sformatf("markers on idle lanes: valid %b oh %b first %b", dense_valid, dense_oh, dense_first));
+      for (int k = 0; k < 8; k++)
+        if (dense_valid[k] && $isunknown(dense_data[128*k +: 128])) sb.error($sformatf("X on dense lane %0d", k));
+      for (int k = 0; k < count; k++) begin
+        int at;
+        at = (lane + k) % 8;
+        sb.push(dense_data[128*at +: 128], dense_oh[at], dense_first[at]);
+      end
+      lane = (lane + count) % 8;
+      words_out += count;
+      if (count > 0) last_word_cycle = cycle;
+      sb.step();
+      if (flow_expected && sb.running && cycle - last_word_cycle > 600 && !stall_reported) begin
+        sb.error("dense output stalled for 600 cycles while the active set runs");
+        stall_reported = 1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- register ring master
+
+  typedef struct {
+    bit write;
+    int hop;
+    int address;
+    logic [15:0] data;
+    logic [1:0] reserved;
+  } ring_request_t;
+
+  typedef struct {
+    logic [8:0] header;
+    logic [7:0] body [3];
+    int length;
+    longint taken_edge;
+  } ring_reply_t;
+
+  ring_reply_t replies[$];
+  ring_reply_t open_reply;
+  bit reply_open = 0;
+
+  always @(negedge ring_clk) begin
+    if (!ring_rst_n) begin
+      reply_open = 0;
+      if (ring_reset_edges >= 2 && ring_out !== 9'd0)
+        sb.error($sformatf("ring_out %h during the ring reset", ring_out));
+    end
+    else if (ring_out[8]) begin
+      if (reply_open) replies.push_back(open_reply);
+      open_reply.header = ring_out;
+      open_reply.length = 0;
+      open_reply.taken_edge = ring_edge;
+      reply_open = 1;
+    end
+    else if (reply_open) begin
+      open_reply.body[open_reply.length] = ring_out[7:0];
+      open_reply.length++;
+      if (open_reply.length == 3) begin
+        replies.push_back(open_reply);
+        reply_open = 0;
+      end
+    end
+    else if (ring_out !== 9'd0 && sb != null) begin
+      sb.error($sformatf("stray ring symbol %h", ring_out));
+    end
+  end
+
+  function automatic logic [8:0] header_symbol(ring_request_t request);
+    return {1'b1, request.write, 1'b0, request.reserved, 4'(request.hop)};
+  endfunction
+
+  // send symbols back to back; the first symbol is taken at ring edge 'at_edge' when given
+  task automatic ring_send(input logic [8:0] symbols[$], input longint at_edge, output longint header_edges[$]);
+    header_edges.delete();
+    @(negedge ring_clk);
+    if (at_edge > 0) begin
+      while (ring_edge < at_edge - 1) @(negedge ring_clk);
+      if (ring_edge != at_edge - 1) sb.error("ring master missed its start edge");
+    end
+    foreach (symbols[i]) begin
+      if (i > 0) @(negedge ring_clk);
+      ring_in = symbols[i];
+      if (symbols[i][8]) header_edges.push_back(ring_edge + 1);
+    end
+    @(negedge ring_clk);
+    ring_in = '0;
+  endtask
+
+  task automatic ring_collect(input int count, output ring_reply_t got[$]);
+    int waited;
+    waited = 0;
+    while (replies.size() < count && waited < 40) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    got = replies;
+    replies.delete();
+    if (got.size() != count) sb.error($sformatf("ring returned %0d packets, %0d sent", got.size(), count));
+  endtask
+
+  // one server process owns the ring, so its code is built once
+  ring_request_t job_requests[$];
+  logic [15:0] job_data[$];
+  longint job_edge = 0;
+  bit job_busy = 0;
+
+  task automatic ring_access(input ring_request_t requests[$], output logic [15:0] data[$], input longint at_edge = 0);
+    job_requests = requests;
+    job_edge = at_edge;
+    job_busy = 1;
+    wait (!job_busy);
+    data = job_data;
+  endtask
+
+  // packets back to back; every reply is checked and read data returned in order
+  initial begin
+    forever begin
+      logic [8:0] symbols[$];
+      longint edges[$];
+      ring_reply_t got[$];
+      wait (job_busy);
+      replies.delete();
+      symbols.delete();
+      foreach (job_requests[i]) begin
+        symbols.push_back(header_symbol(job_requests[i]));
+        symbols.push_back({1'b0, 8'(job_requests[i].address)});
+        symbols.push_back({1'b0, job_requests[i].data[15:8]});
+        symbols.push_back({1'b0, job_requests[i].data[7:0]});
+      end
+      ring_send(symbols, job_edge, edges);
+      ring_collect(job_requests.size(), got);
+      job_data.delete();
+      foreach (job_requests[i]) begin
+        logic [8:0] expected;
+        logic [15:0] value;
+        bit served;
+        if (i >= got.size()) begin
+          job_data.push_back('x);
+          continue;
+        end
+        served = job_requests[i].hop <= 8;
+        expected = {1'b1, job_requests[i].write, served, job_requests[i].reserved, 4'(job_requests[i].hop - 9)};
+        value = {got[i].body[1], got[i].body[2]};
+        if (got[i].header !== expected)
+          sb.error($sformatf("ring reply header %h, expected %h (hop %0d address %h)", got[i].header, expected, job_requests[i].hop, job_requests[i].address));
+        if (got[i].length != 3 || got[i].body[0] !== 8'(job_requests[i].address))
+          sb.error($sformatf("ring reply to hop %0d address %h malformed", job_requests[i].hop, job_requests[i].address));
+        if (got[i].taken_edge != edges[i] + 8)
+          sb.error($sformatf("ring packet took %0d ring cycles through the ring, expected 9", got[i].taken_edge - edges[i] + 1));
+        if ((job_requests[i].write || !served) && value !== job_requests[i].data)
+          sb.error($sformatf("ring packet data changed from %h to %h (hop %0d)", job_requests[i].data, value, job_requests[i].hop));
+        job_data.push_back(value);
+      end
+      job_busy = 0;
+    end
+  end
+
+  function automatic ring_request_t request(bit write, int hop, int address, logic [15:0] data = 16'h5AA5);
+    ring_request_t r;
+    r.write = write;
+    r.hop = hop;
+    r.address = address;
+    r.data = data;
+    r.reserved = 2'b00;
+    return r;
+  endfunction
+
+  task automatic reg_write(int hop, int address, logic [15:0] value);
+    ring_request_t requests[$];
+    logic [15:0] data[$];
+    requests.push_back(request(1, hop, address, value));
+    ring_access(requests, data);
+  endtask
+
+  task automatic reg_read(int hop, int address, output logic [15:0] value);
+    ring_request_t requests[$];
+    logic [15:0] data[$];
+    requests.push_back(request(0, hop, address));
+    ring_access(requests, data);
+    value = data[0];
+  endtask
+
+  task automatic reg_expect(int hop, int address, logic [15:0] expected, logic [15:0] mask, string what);
+    logic [15:0] value;
+    reg_read(hop, address, value);
+    if ((value & mask) !== (expected & mask))
+      sb.error($sformatf("%s: node %0d register %h reads %h, expected %h (mask %h)", what, hop, address, value, expected, mask));
+  endtask
+
+  // read one register at several nodes in one burst
+  task automatic reg_read_nodes(logic [8:0] nodes, int address, output logic [15:0] values [9]);
+    ring_request_t requests[$];
+    logic [15:0] data[$];
+    int hops[$];
+    for (int h = 0; h < 9; h++)
+      if (nodes[h]) begin
+        requests.push_back(request(0, h, address));
+        hops.push_back(h);
+      end
+    ring_access(requests, data);
+    for (int h = 0; h < 9; h++) values[h] = '0;
+    foreach (hops[i]) values[hops[i]] = data[i];
+  endtask
+
+  task automatic wait_status_clear(logic [8:0] nodes, logic [15:0] bits, string what);
+    logic [15:0] values [9];
+    for (int tries = 0; tries < 40; tries++) begin
+      bit busy;
+      reg_read_nodes(nodes, REG_STATUS, values);
+      busy = 0;
+      for (int h = 0; h < 9; h++) if (nodes[h] && (values[h] & bits) != 0) busy = 1;
+      if (!busy) return;
+    end
+    sb.error($sformatf("%s still busy after 40 polls", what));
+  endtask
+
+  task automatic snapshot(logic [8:0] nodes);
+    ring_request_t requests[$];
+    logic [15:0] data[$];
+    for (int h = 0; h < 9; h++) if (nodes[h]) requests.push_back(request(1, h, REG_CONTROL, CONTROL_SNAPSHOT));
+    ring_access(requests, data);
+    wait_status_clear(nodes, STATUS_SNAP_BUSY, "snapshot");
+  endtask
+
+  task automatic wait_config_valid();
+    logic [15:0] value;
+    for (int tries = 0; tries < 40; tries++) begin
+      reg_read(0, REG_STATUS, value);
+      if ((value & (STATUS_CONFIG_VALID | STATUS_APPLY_BUSY)) == STATUS_CONFIG_VALID) return;
+    end
+    sb.error("configuration not valid after 40 polls");
+  endtask
+
+  // write the configuration registers, then apply it
+  task automatic write_config(logic [7:0] enable, logic [159:0] slot_map);
+    ring_request_t requests[$];
+    logic [15:0] data[$];
+    requests.push_back(request(1, 0, REG_SLICE_ENABLE, {8'h00, enable}));
+    for (int i = 0; i < 10; i++) requests.push_back(request(1, 0, REG_SLOT_MAP + i, slot_map[16*i +: 16]));
+    ring_access(requests, data);
+  endtask
+
+  task automatic apply_config(logic [7:0] enable, logic [159:0] slot_map);
+    wait_config_valid();
+    write_config(enable, slot_map);
+    reg_write(0, REG_CONTROL, CONTROL_APPLY);
+    sb.apply(enable, slot_map);
+    wait_status_clear(9'h001, STATUS_APPLY_BUSY, "apply");
+  endtask
+
+  // ---------------------------------------------------------------- sequencing helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // wait until the scoreboard has checked the read at (frame, position) of a stream
+  task automatic wait_read(frm_stream stream, int frame, int position, int limit = 8000);
+    longint target;
+    target = longint'(frame) * FRAME_WORDS + position;
+    for (int waited = 0; waited < limit; waited++) begin
+      if (sb.running && sb.stream == stream && sb.read_index() > target) return;
+      @(negedge core_clk);
+    end
+    sb.error($sformatf("no dense output reached frame %0d word %0d within %0d cycles", frame, position, limit));
+  endtask
+
+  task automatic wait_mid_frame();
+    while (!(sb.running && sb.position >= 200 && sb.position < 500)) @(negedge core_clk);
+  endtask
+
+  // core reset; 'junk_slice' drives valid junk until edge 10 and starts 'stream' at edge 11
+  task automatic core_reset(int hold, int junk_slice = -1, frm_stream stream = null);
+    @(negedge core_clk);
+    rst_n = 1'b0;
+    monitor_on = 0;
+    flow_expected = 0;
+    sb.reset();
+    stop_all_inputs();
+    for (int k = 0; k < hold; k++) begin
+      if (junk_slice >= 0) junk_until[junk_slice] = cycle + 2;
+      @(negedge core_clk);
+      if (k >= 20 && dense_valid !== 8'h00) sb.error($sformatf("dense_valid %b while the core family is in reset", dense_valid));
+    end
+    rst_n = 1'b1;
+    for (int s = 0; s < SLICES; s++) drive_taken[s] = 0;
+    if (junk_slice >= 0) begin
+      junk_until[junk_slice] = cycle + 10;
+      start_stream(junk_slice, stream, 0, 10);
+    end
+    while (release_edges < 10) begin
+      @(negedge core_clk);
+      if (dense_valid !== 8'h00) sb.error($sformatf("dense_valid %b at release edge %0d", dense_valid, release_edges));
+    end
+    lane = 0;
+    words_out = 0;
+    last_word_cycle = cycle;
+    stall_reported = 0;
+    monitor_on = 1;
+  endtask
+
+  function automatic logic [159:0] random_map(int percent);
+    logic [159:0] value;
+    for (int i = 0; i < 160; i++) value[i] = $urandom_range(99, 0) < percent;
+    return value;
+  endfunction
+
+  function automatic frm_stream new_stream(int first_omfi);
+    frm_stream stream;
+    stream = new($urandom, 253, first_omfi);
+    return stream;
+  endfunction
+
+  // streams on every slice: offsets and start delays per slice
+  task automatic start_all(frm_stream stream, int offsets [SLICES], int delays [SLICES]);
+    sb.next_stream = stream;
+    for (int s = 0; s < SLICES; s++) start_stream(s, stream, offsets[s], delays[s]);
+    flow_expected = 1;
+  endtask
+
+  function automatic void expect_event(string kind, int frame, logic [7:0] slices, string what);
+    sb_event_t entry;
+    entry = sb.last(kind);
+    if (entry.frame != frame || entry.slices !== slices)
+      sb.error($sformatf("%s: last %s at frame %0d slices %02h, expected frame %0d slices %02h",
+                         what, kind, entry.frame, entry.slices, frame, slices));
+  endfunction
+
+  task automatic expect_top(int address, logic [15:0] expected, string what);
+    reg_expect(0, address, expected, 16'hFFFF, what);
+  endtask
+
+  // words counter of the top node against the bench's own count
+  task automatic check_word_counter();
+    longint earlier;
+    longint after;
+    logic [15:0] high;
+    logic [15:0] low;
+    longint counted;
+    earlier = words_out;
+    snapshot(9'h001);
+    after = words_out;
+    reg_read(0, REG_WORDS_HI, high);
+    reg_read(0, REG_WORDS_LO, low);
+    counted = {high, low};
+    if (counted + 64 < earlier || counted > after + 64)
+      sb.error($sformatf("WORDS %0d outside the %0d to %0d words seen around the snapshot", counted, earlier, after));
+  endtask
+
+  // ---------------------------------------------------------------- tests
+
+  // every byte offset: four epochs of eight slices, each epoch after a loss of input
+  task automatic test_offsets();
+    int blocks [4] = '{8, 16, 4, 16};
+    int misses [4] = '{1, 1, 1, 3};
+    logic [15:0] values [9];
+    for (int phase = 0; phase < 4; phase++) begin
+      frm_stream stream;
+      int offsets [SLICES];
+      int delays [SLICES];
+      stream = new_stream($urandom_range(19, 0));
+      for (int s = 0; s < SLICES; s++) begin
+        offsets[s] = (8 * phase + 5 * s) % 32;
+        delays[s] = $urandom_range(40, 0);
+      end
+      set_gaps(blocks[phase], misses[phase]);
+      start_all(stream, offsets, delays);
+      wait_read(stream, 3, 0, 6000);
+      expect_event("align", 3, 8'hFF, "alignment");
+      wait_read(stream, 4, 900, 3000);
+
+      snapshot(SLICE_NODES);
+      reg_read_nodes(SLICE_NODES, REG_OFFSET, values);
+      for (int s = 0; s < SLICES; s++)
+        if ((values[s + 1] & 16'h001F) !== 16'(offsets[s]))
+          sb.error($sformatf("slice %0d OFFSET %h, expected %0d", s, values[s + 1], offsets[s]));
+      reg_read_nodes(SLICE_NODES, REG_ALARMS, values);
+      for (int s = 0; s < SLICES; s++)
+        if (values[s + 1][1:0] !== 2'b11 || (phase > 0 && values[s + 1][5] !== 1'b1) || (phase == 0 && values[s + 1][4] !== 1'b0))
+          sb.error($sformatf("slice %0d ALARMS %h in epoch %0d", s, values[s + 1], phase));
+      reg_read_nodes(SLICE_NODES, REG_OOF_COUNT, values);
+      for (int s = 0; s < SLICES; s++)
+        if (values[s + 1] !== 16'(phase)) sb.error($sformatf("slice %0d OOF_COUNT %0d, expected %0d", s, values[s + 1], phase));
+      if (phase == 0) begin
+        reg_read_nodes(SLICE_NODES, REG_BIP_ERRORS, values);
+        for (int s = 0; s < SLICES; s++)
+          if (values[s + 1] !== 16'h0) sb.error($sformatf("slice %0d BIP_ERRORS %0d", s, values[s + 1]));
+      end
+
+      // loss of input on every slice
+      for (int s = 0; s < SLICES; s++) sb.allow_leave(s, sb.read_index());
+      stop_all_inputs();
+      flow_expected = 0;
+      wait_cycles(150);
+      snapshot(9'h001);
+      expect_top(REG_ACTIVE, 0, "ACTIVE after loss of input on every slice");
+      sb.stop();
+    end
+    snapshot(9'h001);
+    expect_top(REG_ALIGN_COUNT, 4, "ALIGN_COUNT after four epochs");
+    expect_top(REG_ACTIVE, 0, "ACTIVE after loss of input");
+  endtask
+
+  // one kept slot, a stream that starts at OMFI 10, read across OMFI 0 and MFAS 0
+  task automatic test_omfi();
+    frm_stream stream;
+    logic [159:0] slot_map;
+    int offsets [SLICES];
+    int delays [SLICES];
+    longint earlier;
+    slot_map = '0;
+    slot_map[20 * 3 + 7] = 1'b1;
+    apply_config(8'hFF, slot_map);
+    stream = new_stream(10);
+    for (int s = 0; s < SLICES; s++) begin
+      offsets[s] = $urandom_range(31, 0);
+      delays[s] = $urandom_range(60, 0);
+    end
+    start_all(stream, offsets, delays);
+    wait_read(stream, 3, 0, 6000);
+    expect_event("align", 3, 8'hFF, "alignment");
+    if (stream.omfi(3) != 13) sb.error("stream set-up");
+    wait_read(stream, 12, 0, 9000);
+    earlier = sb.checked;
+    wait_read(stream, 258, 955, 250000);
+    wait_read(stream, 260, 100, 3000);
+    // 8 overhead words of each frame and 47 or 48 words of slot 7
+    if (sb.checked - earlier < 240 * (32 + 47))
+      sb.error($sformatf("only %0d words checked over 248 frames", sb.checked - earlier));
+    if (sb.count("align") != 1 || sb.count("leave") != 0 || sb.count("join") != 0)
+      sb.error("active set changed while the slices ran");
+  endtask
+
+  // scattered map from the start, then all and none applied in mid-traffic
+  task automatic test_slotmaps();
+    frm_stream stream;
+    logic [159:0] scattered;
+    int offsets [SLICES];
+    int delays [SLICES];
+    scattered = random_map(35);
+    apply_config(8'hFF, scattered);
+    stream = new_stream(13);
+    for (int s = 0; s < SLICES; s++) begin
+      offsets[s] = $urandom_range(31, 0);
+      delays[s] = $urandom_range(80, 0);
+    end
+    set_gaps(8, 1);
+    start_all(stream, offsets, delays);
+    wait_read(stream, 3, 0, 6000);
+    expect_event("align", 3, 8'hFF, "alignment");
+
+    // a second apply replaces the pending map
+    wait_read(stream, 3, 200, 3000);
+    apply_config(8'hFF, random_map(50));
+    apply_config(8'hFF, '1);
+    if (sb.pending_frame != 7) sb.error("apply timing in the test");
+    wait_read(stream, 8, 200, 6000);
+    expect_event("map", 7, 8'hFF, "all slots at OMFI 0");
+
+    apply_config(8'hFF, '0);
+    if (sb.pending_frame != 27) sb.error("apply timing in the test");
+    wait_read(stream, 28, 300, 25000);
+    expect_event("map", 27, 8'hFF, "no slots at OMFI 0");
+    if (sb.count("map") != 2) sb.error($sformatf("%0d slot map changes seen, expected 2", sb.count("map")));
+
+    snapshot(9'h001);
+    expect_top(REG_EVENTS, 16'h0003, "EVENTS after an alignment and map changes");
+    expect_top(REG_ALIGN_COUNT, 1, "ALIGN_COUNT");
+    expect_top(REG_ACTIVE, 16'h01FF, "ACTIVE");
+  endtask
+
+  // skew of 120 words aligns; 128 and 130 words are refused for the late slice
+  task automatic test_skew();
+    int late [3] = '{7, 5, 2};
+    int skews [3] = '{120, 128, 130};
+    for (int phase = 0; phase < 3; phase++) begin
+      frm_stream stream;
+      int offsets [SLICES];
+      int delays [SLICES];
+      logic [7:0] expected;
+      if (phase > 0) core_reset(40);
+      stream = new_stream($urandom_range(19, 0));
+      for (int s = 0; s < SLICES; s++) begin
+        offsets[s] = 9;
+        delays[s] = 2 * $urandom_range(phase == 0 ? 60 : 30, 0);
+      end
+      delays[phase == 0 ? 0 : 6] = 0;
+      delays[late[phase]] = skews[phase];
+      expected = phase == 0 ? 8'hFF : ~(8'd1 << late[phase]);
+      sb.apply(8'hFF, '1);
+      start_all(stream, offsets, delays);
+      wait_read(stream, 3, 0, 6000);
+      expect_event("align", 3, expected, $sformatf("alignment with %0d words of skew", skews[phase]));
+      wait_read(stream, 4, 300, 3000);
+      snapshot(9'h001);
+      expect_top(REG_ACTIVE, {8'h01, expected}, "ACTIVE");
+      expect_top(REG_SKEW_ERROR, {8'h00, ~expected}, "SKEW_ERROR");
+      expect_top(REG_ALIGN_COUNT, 1, "ALIGN_COUNT");
+    end
+  endtask
+
+  // one slice loses frame alignment, another loses its input; both rejoin at MFAS 0
+  task automatic test_relock();
+    frm_stream stream;
+    int offsets [SLICES];
+    int delays [SLICES];
+    logic [15:0] values [9];
+    sb_event_t left;
+    stream = new_stream($urandom_range(19, 0));
+    stream.fas_bad_first[2] = 5;
+    stream.fas_bad_last[2] = 9;
+    for (int s = 0; s < SLICES; s++) begin
+      offsets[s] = $urandom_range(31, 0);
+      delays[s] = $urandom_range(80, 0);
+    end
+    start_all(stream, offsets, delays);
+    wait_read(stream, 3, 0, 6000);
+    expect_event("align", 3, 8'hFF, "alignment");
+
+    // errored FAS in frames 5 to 9: out of frame at the fifth
+    sb.allow_leave(2, 9 * FRAME_WORDS - 200);
+    wait_read(stream, 10, 500, 8000);
+    left = sb.last("leave");
+    if (sb.active[2] || left.slices != 8'h04 || left.frame < 8)
+      sb.error($sformatf("slice 2 did not leave at the end of frame 8 (left at frame %0d)", left.frame));
+    snapshot(9'h001);
+    expect_top(REG_LEFT, 16'h0004, "LEFT after slice 2 went out of frame");
+    expect_top(REG_MISALIGN, 16'h0000, "MISALIGN after slice 2 went out of frame");
+
+    // input of slice 5 stops for 203 word times
+    wait_read(stream, 15, 400, 6000);
+    sb.allow_leave(5, sb.read_index());
+    drive_stopped[5] = 1;
+    wait_cycles(203);
+    drive_stopped[5] = 0;
+    wait_read(stream, 16, 0, 3000);
+    left = sb.last("leave");
+    if (sb.active[5] || left.slices != 8'h20)
+      sb.error("slice 5 did not leave after its input stopped");
+
+    wait_read(stream, 30, 0, 15000);
+    snapshot(9'h001 | 9'h008 | 9'h040);
+    expect_top(REG_ACTIVE, 16'h01DB, "ACTIVE without slices 2 and 5");
+    expect_top(REG_LEFT, 16'h0020, "LEFT after slice 5 lost its input");
+    expect_top(REG_MISALIGN, 16'h0000, "MISALIGN after both slices relocked");
+    expect_top(REG_SKEW_ERROR, 16'h0000, "SKEW_ERROR");
+    reg_read_nodes(9'h048, REG_ALARMS, values);
+    if (values[3][2:0] !== 3'b111) sb.error($sformatf("slice 2 ALARMS %h after out of frame and relock", values[3]));
+    if (values[6][1:0] !== 2'b11 || values[6][5] !== 1'b1) sb.error($sformatf("slice 5 ALARMS %h after loss of input", values[6]));
+    reg_read_nodes(9'h048, REG_OOF_COUNT, values);
+    if (values[3] !== 16'd1 || values[6] !== 16'd1) sb.error($sformatf("OOF_COUNT %0d and %0d", values[3], values[6]));
+
+    // both rejoin at the next MFAS 0
+    sb.may_join = 8'h24;
+    wait_read(stream, 259, 100, 240000);
+    expect_event("join", 259, 8'h24, "rejoin at MFAS 0");
+    if (sb.active !== 8'hFF) sb.error("active set not complete after the rejoin");
+    snapshot(9'h001);
+    expect_top(REG_ACTIVE, 16'h01FF, "ACTIVE after the rejoin");
+    expect_top(REG_ALIGN_COUNT, 2, "ALIGN_COUNT");
+  endtask
+
+  // ring reset alone, then core reset alone, each in mid-traffic
+  task automatic test_resets();
+    frm_stream stream;
+    frm_stream second;
+    logic [159:0] first_map;
+    logic [159:0] second_map;
+    int offsets [SLICES];
+    int delays [SLICES];
+    logic [15:0] values [9];
+    logic [15:0] value;
+    ring_request_t requests[$];
+    logic [15:0] data[$];
+    longint release_edge;
+
+    first_map = random_map(40);
+    apply_config(8'h7F, first_map);
+    stream = new_stream($urandom_range(19, 0));
+    for (int s = 0; s < SLICES; s++) begin
+      offsets[s] = $urandom_range(31, 0);
+      delays[s] = $urandom_range(60, 0);
+    end
+    start_all(stream, offsets, delays);
+    wait_read(stream, 3, 0, 6000);
+    expect_event("align", 3, 8'h7F, "alignment");
+    wait_read(stream, 4, 100, 3000);
+
+    // ring reset alone: the datapath keeps its configuration
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    release_edge = ring_edge;
+    requests.push_back(request(0, 0, REG_ID));
+    ring_access(requests, data, release_edge + 3);
+    if (data[0] !== 16'hBF01) sb.error($sformatf("ID %h from a header at the third ring edge", data[0]));
+    expect_top(REG_STATUS, STATUS_RING_RESET_SEEN | STATUS_CONFIG_VALID, "STATUS after the ring reset");
+    reg_read_nodes(SLICE_NODES, REG_STATUS, values);
+    for (int h = 1; h < 9; h++)
+      if (values[h] !== STATUS_RING_RESET_SEEN) sb.error($sformatf("slice node %0d STATUS %h after the ring reset", h, values[h]));
+    expect_top(REG_SLICE_ENABLE, 16'h00FF, "SLICE_ENABLE reset value");
+    expect_top(REG_SLOT_MAP + 3, 16'hFFFF, "SLOT_MAP_3 reset value");
+    wait_read(stream, 5, 600, 3000);
+    if (sb.count("align") != 1 || sb.count("leave") != 0 || sb.count("map") != 0)
+      sb.error("the ring reset changed the datapath");
+
+    // core reset alone: configuration reloaded from the ring registers
+    second_map = random_map(60);
+    write_config(8'hBF, second_map);
+    second = new_stream($urandom_range(19, 0));
+    fork
+      core_reset(400, 0, second);
+      begin
+        wait_cycles(100);
+        reg_read(0, REG_STATUS, value);
+        if ((value & 16'h00D0) !== 16'h0050) sb.error($sformatf("STATUS %h while the core family is in reset", value));
+      end
+    join
+    sb.next_stream = second;
+    sb.apply(8'hBF, second_map);
+    for (int s = 1; s < SLICES; s++) start_stream(s, second, $urandom_range(31, 0), $urandom_range(60, 0) + 10);
+    flow_expected = 1;
+    wait_read(second, 3, 0, 6000);
+    expect_event("align", 3, 8'hBF, "alignment after the core reset");
+    wait_read(second, 4, 400, 3000);
+    snapshot(9'h003);
+    reg_expect(1, REG_OFFSET, 16'h0000, 16'hFFFF, "slice 0 frame started at release edge 11");
+    expect_top(REG_ALIGN_COUNT, 1, "ALIGN_COUNT cleared by the core reset");
+    expect_top(REG_STATUS, STATUS_CORE_RESET_SEEN | STATUS_RING_RESET_SEEN | STATUS_CONFIG_VALID, "STATUS after both resets");
+    reg_read_nodes(SLICE_NODES, REG_STATUS, values);
+    for (int h = 1; h < 9; h++)
+      if (values[h] !== (STATUS_CORE_RESET_SEEN | STATUS_RING_RESET_SEEN))
+        sb.error($sformatf("slice node %0d STATUS %h after both resets", h, values[h]));
+    check_word_counter();
+  endtask
+
+  // register ring: every node, hop addressing, errors of the protocol, contention cases
+  task automatic test_ring();
+    ring_request_t requests[$];
+    logic [15:0] data[$];
+    logic [15:0] values [9];
+    logic [15:0] value;
+    logic [8:0] symbols[$];
+    longint edges[$];
+    ring_reply_t got[$];
+    frm_stream stream;
+    int offsets [SLICES];
+    int delays [SLICES];
+    bit apply_long;
+    bit snapshot_long;
+    logic [7:0] enable_pattern;
+    int map_frame;
+    int top_unmapped [4] = '{8'h0C, 8'h0F, 8'h1A, 8'hFF};
+    int slice_unmapped [4] = '{8'h01, 8'h09, 8'h10, 8'hFF};
+
+    // identities and status after power-up
+    reg_read_nodes(ALL_NODES, REG_ID, values);
+    for (int h = 0; h < 9; h++)
+      if (values[h] !== (h == 0 ? 16'hBF01 : 16'h5C01)) sb.error($sformatf("node %0d ID %h", h, values[h]));
+    reg_read_nodes(ALL_NODES, REG_STATUS, values);
+    for (int h = 0; h < 9; h++)
+      if (values[h] !== (h == 0 ? 16'h00B0 : 16'h0030)) sb.error($sformatf("node %0d STATUS %h after power-up", h, values[h]));
+
+    // header in the middle of a packet: the first one is abandoned
+    symbols = '{{1'b1, 8'h80 | 8'h04}, {1'b0, 8'(REG_STATUS)}, {1'b0, 8'h00},
+                {1'b1, 8'h34}, {1'b0, 8'(REG_STATUS)}, {1'b0, 8'h00}, {1'b0, 8'h00},
+                {1'b1, 8'h80}, {1'b0, 8'(REG_SLICE_ENABLE)},
+                {1'b1, 8'h00}, {1'b0, 8'(REG_SLICE_ENABLE)}, {1'b0, 8'h00}, {1'b0, 8'h00}};
+    replies.delete();
+    ring_send(symbols, 0, edges);
+    ring_collect(4, got);
+    if (got.size() == 4) begin
+      if (got[0].length != 2 || got[2].length != 1) sb.error("abandoned packets did not come back cut short");
+      if (got[1].header !== 9'h17B || {got[1].body[1], got[1].body[2]} !== 16'h0030)
+        sb.error($sformatf("read after an abandoned write at node 4: header %h data %h", got[1].header, {got[1].body[1], got[1].body[2]}));
+      if (got[3].header !== 9'h147 || {got[3].body[1], got[3].body[2]} !== 16'h00FF)
+        sb.error($sformatf("read after an abandoned write at node 0: header %h data %h", got[3].header, {got[3].body[1], got[3].body[2]}));
+    end
+
+    // sticky bits clear by writing ones
+    requests.delete();
+    for (int h = 0; h < 9; h++) requests.push_back(request(1, h, REG_STATUS, 16'hFFFF));
+    ring_access(requests, data);
+    reg_read_nodes(ALL_NODES, REG_STATUS, values);
+    for (int h = 0; h < 9; h++)
+      if (values[h] !== (h == 0 ? 16'h0080 : 16'h0000)) sb.error($sformatf("node %0d STATUS %h after clearing", h, values[h]));
+
+    // reset values, unmapped and read-only addresses
+    expect_top(REG_SLICE_ENABLE, 16'h00FF, "SLICE_ENABLE reset value");
+    for (int i = 0; i < 10; i++) expect_top(REG_SLOT_MAP + i, 16'hFFFF, "SLOT_MAP reset value");
+    for (int a = REG_CONTROL; a <= REG_WORDS_LO; a++) if (a != REG_STATUS) expect_top(a, 16'h0000, "top register before any snapshot");
+    for (int a = REG_CONTROL; a <= REG_OFFSET; a++)
+      if (a != REG_STATUS) begin
+        reg_read_nodes(SLICE_NODES, a, values);
+        for (int h = 1; h < 9; h++) if (values[h] !== 16'h0000) sb.error($sformatf("node %0d register %h reads %h before any snapshot", h, a, values[h]));
+      end
+    requests.delete();
+    foreach (top_unmapped[i]) requests.push_back(request(1, 0, top_unmapped[i], 16'h1234));
+    requests.push_back(request(1, 0, REG_ID, 16'h1234));
+    requests.push_back(request(1, 0, REG_ACTIVE, 16'h1234));
+    for (int h = 1; h < 9; h++) begin
+      requests.push_back(request(1, h, slice_unmapped[h % 4], 16'h4321));
+      requests.push_back(request(1, h, REG_ID, 16'h4321));
+      requests.push_back(request(1, h, REG_OFFSET, 16'h4321));
+    end
+    ring_access(requests, data);
+    foreach (top_unmapped[i]) expect_top(top_unmapped[i], 16'h0000, "unmapped address");
+    expect_top(REG_ID, 16'hBF01, "ID after a write");
+    expect_top(REG_ACTIVE, 16'h0000, "ACTIVE after a write");
+    for (int h = 1; h < 9; h++) begin
+      reg_expect(h, slice_unmapped[h % 4], 16'h0000, 16'hFFFF, "unmapped address");
+      reg_expect(h, REG_ID, 16'h5C01, 16'hFFFF, "ID after a write");
+      reg_expect(h, REG_OFFSET, 16'h0000, 16'hFFFF, "OFFSET after a write");
+    end
+
+    // read and write registers
+    requests.delete();
+    for (int i = 0; i < 10; i++) requests.push_back(request(1, 0, REG_SLOT_MAP + i, 16'(16'hA5C3 ^ (i * 16'h1111))));
+    requests.push_back(request(1, 0, REG_SLICE_ENABLE, 16'h0096));
+    ring_access(requests, data);
+    for (int i = 0; i < 10; i++) expect_top(REG_SLOT_MAP + i, 16'(16'hA5C3 ^ (i * 16'h1111)), "SLOT_MAP written");
+    reg_expect(0, REG_SLICE_ENABLE, 16'h0096, 16'h00FF, "SLICE_ENABLE written");
+    expect_top(REG_CONTROL, 16'h0000, "CONTROL reads 0");
+
+    // hops of 9 and more come back unserved; reserved bits pass unchanged
+    requests.delete();
+    requests.push_back(request(1, 9, REG_SLICE_ENABLE, 16'h0011));
+    requests.push_back(request(0, 12, REG_ID, 16'hC3C3));
+    requests.push_back(request(1, 15, REG_STATUS, 16'hFFFF));
+    requests.push_back(request(0, 3, REG_ID));
+    requests[3].reserved = 2'b10;
+    requests.push_back(request(1, 0, REG_SLOT_MAP, 16'h0F0F));
+    requests[4].reserved = 2'b01;
+    ring_access(requests, data);
+    if (data[3] !== 16'h5C01) sb.error("read with reserved header bits");
+    reg_expect(0, REG_SLICE_ENABLE, 16'h0096, 16'h00FF, "SLICE_ENABLE after a write with hop 9");
+    expect_top(REG_SLOT_MAP, 16'h0F0F, "write with reserved header bits");
+
+    // length of an apply, from STATUS reads every 4 ring cycles after it
+    requests.delete();
+    requests.push_back(request(1, 0, REG_CONTROL, CONTROL_APPLY));
+    for (int i = 0; i < 6; i++) requests.push_back(request(0, 0, REG_STATUS));
+    ring_access(requests, data);
+    apply_long = (data[2] & STATUS_APPLY_BUSY) != 0;
+    $display("BENCH NOTE APPLY_BUSY 2 to 22 ring cycles after an apply: %0d %0d %0d %0d %0d %0d", data[1][0], data[2][0],
+             data[3][0], data[4][0], data[5][0], data[6][0]);
+    wait_status_clear(9'h001, STATUS_APPLY_BUSY, "apply");
+
+    // length of a snapshot, the same way
+    requests.delete();
+    requests.push_back(request(1, 0, REG_CONTROL, CONTROL_SNAPSHOT));
+    for (int i = 0; i < 6; i++) requests.push_back(request(0, 0, REG_STATUS));
+    ring_access(requests, data);
+    snapshot_long = (data[2] & STATUS_SNAP_BUSY) != 0;
+    $display("BENCH NOTE SNAP_BUSY 2 to 22 ring cycles after a snapshot: %0d %0d %0d %0d %0d %0d", data[1][2], data[2][2],
+             data[3][2], data[4][2], data[5][2], data[6][2]);
+    wait_status_clear(9'h001, STATUS_SNAP_BUSY, "snapshot");
+
+    // the apply carries the enable pattern held at its start
+    stream = new_stream(12);
+    stream.bip_bad_frame[3] = 4;
+    for (int s = 0; s < SLICES; s++) begin
+      offsets[s] = $urandom_range(31, 0);
+      delays[s] = $urandom_range(60, 0);
+    end
+    write_config(8'h5A, '1);
+    requests.delete();
+    requests.push_back(request(1, 0, REG_CONTROL, CONTROL_APPLY));
+    requests.push_back(request(1, 0, REG_SLICE_ENABLE, 16'h00FF));
+    ring_access(requests, data);
+    if (!apply_long) $display("BENCH NOTE apply ends within 6 ring cycles; a write during it is not checked");
+    wait_status_clear(9'h001, STATUS_APPLY_BUSY, "apply");
+    reg_expect(0, REG_SLICE_ENABLE, 16'h00FF, 16'h00FF, "SLICE_ENABLE written during an apply");
+    sb.apply(8'hFF, '1);
+    set_gaps(16, 2);
+    start_all(stream, offsets, delays);
+    wait_read(stream, 3, 0, 6000);
+    expect_event("align", 3, 8'h5A, "alignment with the enable pattern held at the apply");
+
+    // a realign written during an apply is ignored
+    enable_pattern = sb.active;
+    write_config(enable_pattern, '1);
+    wait_mid_frame();
+    if (apply_long) begin
+      requests.delete();
+      requests.push_back(request(1, 0, REG_CONTROL, CONTROL_APPLY));
+      requests.push_back(request(1, 0, REG_CONTROL, CONTROL_REALIGN));
+      ring_access(requests, data);
+      sb.apply(sb.active, '1);
+      wait_status_clear(9'h001, STATUS_APPLY_BUSY, "apply");
+    end
+    else $display("BENCH NOTE apply ends within 6 ring cycles; a realign during it is not checked");
+
+    // second snapshot during the first is ignored
+    wait_read(stream, 5, 0, 3000);
+    if (sb.count("leave") != 0) sb.error("a slice left after a realign written during an apply");
+    requests.delete();
+    requests.push_back(request(1, 0, REG_CONTROL, CONTROL_SNAPSHOT));
+    requests.push_back(request(1, 0, REG_CONTROL, CONTROL_SNAPSHOT));
+    ring_access(requests, data);
+    wait_status_clear(9'h001, STATUS_SNAP_BUSY, "snapshot");
+    if (snapshot_long) reg_expect(0, REG_EVENTS, 16'h0001, 16'h0005, "EVENTS kept by the first of two snapshots");
+    else $display("BENCH NOTE snapshot ends within 6 ring cycles; a snapshot during it is not checked");
+    expect_top(REG_ACTIVE, {8'h01, sb.active}, "ACTIVE");
+    expect_top(REG_ALIGN_COUNT, 1, "ALIGN_COUNT");
+
+    // apply and snapshot in one write
+    write_config(sb.active, '1);
+    wait_mid_frame();
+    requests.delete();
+    requests.push_back(request(1, 0, REG_CONTROL, CONTROL_APPLY | CONTROL_SNAPSHOT));
+    requests.push_back(request(0, 0, REG_STATUS));
+    ring_access(requests, data);
+    sb.apply(sb.active, '1);
+    map_frame = sb.pending_frame;
+    if ((data[1] & (STATUS_APPLY_BUSY | STATUS_SNAP_BUSY)) == STATUS_SNAP_BUSY)
+      sb.error("an apply written with a snapshot did not start");
+    wait_status_clear(9'h001, STATUS_APPLY_BUSY | STATUS_SNAP_BUSY, "apply and snapshot");
+    expect_top(REG_EVENTS, 16'h0000, "EVENTS after a second snapshot");
+    wait_read(stream, map_frame, 100, 24000);
+    expect_event("map", map_frame, sb.active, "map of the joint apply");
+
+    // BIP error in frame 4 of slice 3
+    snapshot(SLICE_NODES);
+    reg_read_nodes(SLICE_NODES, REG_BIP_ERRORS, values);
+    for (int h = 1; h < 9; h++)
+      if (values[h] !== (h == 4 ? 16'd1 : 16'd0)) sb.error($sformatf("slice %0d BIP_ERRORS %0d", h - 1, values[h]));
+    reg_read_nodes(SLICE_NODES, REG_ALARMS, values);
+    for (int h = 1; h < 9; h++)
+      if (values[h][4] !== (h == 4)) sb.error($sformatf("slice %0d ALARMS %h", h - 1, values[h]));
+    check_word_counter();
+
+    // realign empties the active set at once
+    for (int s = 0; s < SLICES; s++) sb.allow_leave(s, sb.read_index());
+    reg_write(0, REG_CONTROL, CONTROL_REALIGN);
+    wait_status_clear(9'h001, STATUS_APPLY_BUSY, "realign");
+    flow_expected = 0;
+    wait_cycles(50);
+    begin
+      longint earlier;
+      earlier = words_out;
+      wait_cycles(500);
+      if (words_out != earlier) sb.error("dense words after a realign");
+    end
+    snapshot(9'h001);
+    expect_top(REG_ACTIVE, 16'h0000, "ACTIVE after a realign");
+
+    // requests while the core family is in reset are refused
+    fork
+      core_reset(1500);
+      begin
+        wait_cycles(60);
+        requests.delete();
+        requests.push_back(request(1, 0, REG_CONTROL, CONTROL_APPLY));
+        requests.push_back(request(1, 0, REG_CONTROL, CONTROL_SNAPSHOT));
+        requests.push_back(request(1, 5, REG_CONTROL, CONTROL_SNAPSHOT));
+        ring_access(requests, data);
+        wait_status_clear(9'h021, STATUS_APPLY_BUSY | STATUS_SNAP_BUSY, "refused requests");
+        reg_read_nodes(9'h021, REG_STATUS, values);
+        if (values[0] !== 16'h005A) sb.error($sformatf("top STATUS %h after refused requests", values[0]));
+        if (values[5] !== 16'h0058) sb.error($sformatf("slice 4 STATUS %h after a refused snapshot", values[5]));
+      end
+    join
+    wait_config_valid();
+    requests.delete();
+    requests.push_back(request(1, 0, REG_STATUS, STATUS_APPLY_REFUSED | STATUS_SNAP_REFUSED));
+    requests.push_back(request(1, 5, REG_STATUS, STATUS_SNAP_REFUSED));
+    ring_access(requests, data);
+    expect_top(REG_STATUS, STATUS_CORE_RESET_SEEN | STATUS_CONFIG_VALID, "STATUS after clearing the refusals");
+    reg_expect(5, REG_STATUS, STATUS_CORE_RESET_SEEN, 16'hFFFF, "slice 4 STATUS after clearing");
+    reg_expect(0, REG_SLICE_ENABLE, {8'h00, enable_pattern}, 16'h00FF, "SLICE_ENABLE kept through the core reset");
+  endtask
+
+  // saturating workload: every input valid every cycle, every slot kept
+  task automatic test_workload();
+    frm_stream stream;
+    int offsets [SLICES];
+    int delays [SLICES];
+    longint start_cycle;
+    longint start_words;
+    longint cycles;
+    longint words;
+    real gbps;
+    stream = new_stream($urandom_range(19, 0));
+    for (int s = 0; s < SLICES; s++) begin
+      offsets[s] = $urandom_range(31, 0);
+      delays[s] = $urandom_range(100, 0);
+    end
+    start_all(stream, offsets, delays);
+    wait_read(stream, 3, 0, 6000);
+    expect_event("align", 3, 8'hFF, "alignment");
+    wait_read(stream, 3, 400, 3000);
+    start_cycle = cycle;
+    start_words = words_out;
+    wait_cycles(2 * FRAME_WORDS);
+    cycles = cycle - start_cycle;
+    words = words_out - start_words;
+    gbps = real'(words) * 128.0 / (real'(cycles) * period_ns);
+    $display("FIGURE dense_gbps %.1f", gbps);
+    if (words != 8 * cycles) sb.error($sformatf("%0d words in %0d cycles of the saturating workload", words, cycles));
+    wait_read(stream, 6, 0, 3000);
+    if (sb.count("leave") != 0) sb.error("a slice left during the workload");
+  endtask
+
+  // ---------------------------------------------------------------- main
+
+  initial begin
+    real limit_ns;
+    sb = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    limit_ns = (test_name == "omfi" || test_name == "relock") ? 300000.0 : 80000.0;
+    fork
+      begin
+        #(limit_ns);
+        $display("BENCH FAIL watchdog: test %s still running at %0.0f ns", test_name, limit_ns);
+        $finish;
+      end
+    join_none
+
+    // power-up: ring reset first, then the core family
+    #40;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    #60;
+    @(negedge core_clk);
+    rst_n = 1'b1;
+    while (release_edges < 10) @(negedge core_clk);
+    lane = 0;
+    monitor_on = 1;
+    wait_config_valid();
+
+    case (test_name)
+      "offsets": test_offsets();
+      "omfi": test_omfi();
+      "slotmaps": test_slotmaps();
+      "skew": test_skew();
+      "relock": test_relock();
+      "resets": test_resets();
+      "ring": test_ring();
+      "workload": test_workload();
+      default: sb.error($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cycles(20);
+    $display("BENCH %s: %0d dense words checked, %0d errors, %0d cycles", test_name, sb.checked, sb.errors, cycle);
+    if (sb.checked < 1000) sb.error("too few dense words checked");
+    if (sb.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", sb.errors);
+    $finish;
+  end
+
+endmodule
