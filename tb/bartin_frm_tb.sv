@@ -357,63 +357,6 @@ module bartin_frm_tb;
     if (got.size() != count) sb.error($sformatf("ring returned %0d packets, %0d sent", got.size(), count));
   endtask
 
-  // one server process owns the ring, so its code is built once
-  ring_request_t job_requests[$];
-  logic [15:0] job_data[$];
-  longint job_edge = 0;
-  bit job_busy = 0;
-
-  task automatic ring_access(input ring_request_t requests[$], output logic [15:0] data[$], input longint at_edge = 0);
-    job_requests = requests;
-    job_edge = at_edge;
-    job_busy = 1;
-    wait (!job_busy);
-    data = job_data;
-  endtask
-
-  // packets back to back; every reply is checked and read data returned in order
-  initial begin
-    forever begin
-      logic [8:0] symbols[$];
-      longint edges[$];
-      ring_reply_t got[$];
-      wait (job_busy);
-      replies.delete();
-      symbols.delete();
-      foreach (job_requests[i]) begin
-        symbols.push_back(header_symbol(job_requests[i]));
-        symbols.push_back({1'b0, 8'(job_requests[i].address)});
-        symbols.push_back({1'b0, job_requests[i].data[15:8]});
-        symbols.push_back({1'b0, job_requests[i].data[7:0]});
-      end
-      ring_send(symbols, job_edge, edges);
-      ring_collect(job_requests.size(), got);
-      job_data.delete();
-      foreach (job_requests[i]) begin
-        logic [8:0] expected;
-        logic [15:0] value;
-        bit served;
-        if (i >= got.size()) begin
-          job_data.push_back('x);
-          continue;
-        end
-        served = job_requests[i].hop <= 8;
-        expected = {1'b1, job_requests[i].write, served, job_requests[i].reserved, 4'(job_requests[i].hop - 9)};
-        value = {got[i].body[1], got[i].body[2]};
-        if (got[i].header !== expected)
-          sb.error($sformatf("ring reply header %h, expected %h (hop %0d address %h)", got[i].header, expected, job_requests[i].hop, job_requests[i].address));
-        if (got[i].length != 3 || got[i].body[0] !== 8'(job_requests[i].address))
-          sb.error($sformatf("ring reply to hop %0d address %h malformed", job_requests[i].hop, job_requests[i].address));
-        if (got[i].taken_edge != edges[i] + 8)
-          sb.error($sformatf("ring packet took %0d ring cycles through the ring, expected 9", got[i].taken_edge - edges[i] + 1));
-        if ((job_requests[i].write || !served) && value !== job_requests[i].data)
-          sb.error($sformatf("ring packet data changed from %h to %h (hop %0d)", job_requests[i].data, value, job_requests[i].hop));
-        job_data.push_back(value);
-      end
-      job_busy = 0;
-    end
-  end
-
   function automatic ring_request_t request(bit write, int hop, int address, logic [15:0] data = 16'h5AA5);
     ring_request_t r;
     r.write = write;
@@ -423,6 +366,143 @@ module bartin_frm_tb;
     r.reserved = 2'b00;
     return r;
   endfunction
+
+  // Ring jobs run in one server process and read-position waits in another.
+  // The simulator copies a timed task into every caller, so the callers only
+  // post a job and wait for it.
+  typedef enum {JOB_ACCESS, JOB_NODES, JOB_POLL, JOB_CHECK} job_kind_t;
+
+  typedef struct {
+    int hop;
+    int address;
+    logic [15:0] expected;
+    logic [15:0] mask;
+    string what;
+  } reg_check_t;
+
+  job_kind_t job_kind = JOB_ACCESS;
+  ring_request_t job_requests[$];
+  logic [15:0] job_data[$];
+  logic [15:0] job_values [9];
+  logic [8:0] job_nodes = '0;
+  int job_address = 0;
+  logic [15:0] job_bits = '0;
+  logic [15:0] job_want = '0;
+  string job_what = "";
+  reg_check_t job_checks[$];
+  longint job_edge = 0;
+  bit job_busy = 0;
+
+  task automatic ring_job();
+    job_busy = 1;
+    wait (!job_busy);
+  endtask
+
+  task automatic ring_access(input ring_request_t requests[$], output logic [15:0] data[$], input longint at_edge = 0);
+    job_kind = JOB_ACCESS;
+    job_requests = requests;
+    job_edge = at_edge;
+    ring_job();
+    data = job_data;
+  endtask
+
+  // requests of the job's next ring burst
+  function automatic void job_burst(output ring_request_t requests[$]);
+    requests.delete();
+    case (job_kind)
+      JOB_ACCESS: requests = job_requests;
+      JOB_CHECK: foreach (job_checks[i]) requests.push_back(request(0, job_checks[i].hop, job_checks[i].address));
+      default: for (int h = 0; h < 9; h++) if (job_nodes[h]) requests.push_back(request(0, h, job_kind == JOB_POLL ? REG_STATUS : job_address));
+    endcase
+  endfunction
+
+  // results of a burst; 1 when the job is done
+  function automatic bit job_result(logic [15:0] data[$]);
+    int next;
+    bit busy;
+    job_data = data;
+    case (job_kind)
+      JOB_ACCESS: return 1;
+      JOB_CHECK: begin
+        foreach (job_checks[i])
+          if (i < data.size() && (data[i] & job_checks[i].mask) !== (job_checks[i].expected & job_checks[i].mask))
+            sb.error($sformatf("%s: node %0d register %h reads %h, expected %h (mask %h)", job_checks[i].what,
+                               job_checks[i].hop, job_checks[i].address, data[i], job_checks[i].expected, job_checks[i].mask));
+        job_checks.delete();
+        return 1;
+      end
+      default: begin
+        next = 0;
+        busy = 0;
+        for (int h = 0; h < 9; h++) begin
+          job_values[h] = '0;
+          if (job_nodes[h] && next < data.size()) begin
+            job_values[h] = data[next];
+            if ((data[next] & job_bits) != job_want) busy = 1;
+            next++;
+          end
+        end
+        return job_kind == JOB_NODES || !busy;
+      end
+    endcase
+  endfunction
+
+  // every reply is checked and read data returned in order
+  function automatic void check_replies(ring_request_t requests[$], ring_reply_t got[$], longint edges[$], output logic [15:0] data[$]);
+    data.delete();
+    foreach (requests[i]) begin
+      logic [8:0] expected;
+      logic [15:0] value;
+      bit served;
+      if (i >= got.size()) begin
+        data.push_back('x);
+        continue;
+      end
+      served = requests[i].hop <= 8;
+      expected = {1'b1, requests[i].write, served, requests[i].reserved, 4'(requests[i].hop - 9)};
+      value = {got[i].body[1], got[i].body[2]};
+      if (got[i].header !== expected)
+        sb.error($sformatf("ring reply header %h, expected %h (hop %0d address %h)", got[i].header, expected, requests[i].hop, requests[i].address));
+      if (got[i].length != 3 || got[i].body[0] !== 8'(requests[i].address))
+        sb.error($sformatf("ring reply to hop %0d address %h malformed", requests[i].hop, requests[i].address));
+      if (got[i].taken_edge != edges[i] + 8)
+        sb.error($sformatf("ring packet took %0d ring cycles through the ring, expected 9", got[i].taken_edge - edges[i] + 1));
+      if ((requests[i].write || !served) && value !== requests[i].data)
+        sb.error($sformatf("ring packet data changed from %h to %h (hop %0d)", requests[i].data, value, requests[i].hop));
+      data.push_back(value);
+    end
+  endfunction
+
+  // packets back to back, polled up to 40 times
+  initial begin
+    forever begin
+      ring_request_t requests[$];
+      logic [8:0] symbols[$];
+      longint edges[$];
+      ring_reply_t got[$];
+      logic [15:0] data[$];
+      bit done;
+      wait (job_busy);
+      done = 0;
+      for (int tries = 0; tries < 40 && !done; tries++) begin
+        job_burst(requests);
+        symbols.delete();
+        foreach (requests[i]) begin
+          symbols.push_back(header_symbol(requests[i]));
+          symbols.push_back({1'b0, 8'(requests[i].address)});
+          symbols.push_back({1'b0, requests[i].data[15:8]});
+          symbols.push_back({1'b0, requests[i].data[7:0]});
+        end
+        replies.delete();
+        ring_send(symbols, tries == 0 ? job_edge : 0, edges);
+        ring_collect(requests.size(), got);
+        check_replies(requests, got, edges, data);
+        done = job_result(data);
+      end
+      if (!done) sb.error($sformatf("%s still busy after 40 polls", job_what));
+      job_busy = 0;
+    end
+  end
 
   task automatic reg_write(int hop, int address, logic [15:0] value);
     ring_request_t requests[$];
@@ -439,38 +519,46 @@ module bartin_frm_tb;
     value = data[0];
   endtask
 
+  function automatic void add_check(int hop, int address, logic [15:0] expected, logic [15:0] mask, string what);
+    reg_check_t entry;
+    entry.hop = hop;
+    entry.address = address;
+    entry.expected = expected;
+    entry.mask = mask;
+    entry.what = what;
+    job_checks.push_back(entry);
+  endfunction
+
+  // the checks added so far, read in one burst
+  task automatic run_checks();
+    job_kind = JOB_CHECK;
+    job_edge = 0;
+    ring_job();
+  endtask
+
   task automatic reg_expect(int hop, int address, logic [15:0] expected, logic [15:0] mask, string what);
-    logic [15:0] value;
-    reg_read(hop, address, value);
-    if ((value & mask) !== (expected & mask))
-      sb.error($sformatf("%s: node %0d register %h reads %h, expected %h (mask %h)", what, hop, address, value, expected, mask));
+    add_check(hop, address, expected, mask, what);
+    run_checks();
   endtask
 
   // read one register at several nodes in one burst
   task automatic reg_read_nodes(logic [8:0] nodes, int address, output logic [15:0] values [9]);
-    ring_request_t requests[$];
-    logic [15:0] data[$];
-    int hops[$];
-    for (int h = 0; h < 9; h++)
-      if (nodes[h]) begin
-        requests.push_back(request(0, h, address));
-        hops.push_back(h);
-      end
-    ring_access(requests, data);
-    for (int h = 0; h < 9; h++) values[h] = '0;
-    foreach (hops[i]) values[hops[i]] = data[i];
+    job_kind = JOB_NODES;
+    job_nodes = nodes;
+    job_address = address;
+    job_edge = 0;
+    ring_job();
+    values = job_values;
   endtask
 
-  task automatic wait_status_clear(logic [8:0] nodes, logic [15:0] bits, string what);
-    logic [15:0] values [9];
-    for (int tries = 0; tries < 40; tries++) begin
-      bit busy;
-      reg_read_nodes(nodes, REG_STATUS, values);
-      busy = 0;
-      for (int h = 0; h < 9; h++) if (nodes[h] && (values[h] & bits) != 0) busy = 1;
-      if (!busy) return;
-    end
-    sb.error($sformatf("%s still busy after 40 polls", what));
+  task automatic wait_status_clear(logic [8:0] nodes, logic [15:0] bits, string what, logic [15:0] want = '0);
+    job_kind = JOB_POLL;
+    job_nodes = nodes;
+    job_bits = bits;
+    job_want = want;
+    job_what = what;
+    job_edge = 0;
+    ring_job();
   endtask
 
   task automatic snapshot(logic [8:0] nodes);
@@ -482,12 +570,7 @@ module bartin_frm_tb;
   endtask
 
   task automatic wait_config_valid();
-    logic [15:0] value;
-    for (int tries = 0; tries < 40; tries++) begin
-      reg_read(0, REG_STATUS, value);
-      if ((value & (STATUS_CONFIG_VALID | STATUS_APPLY_BUSY)) == STATUS_CONFIG_VALID) return;
-    end
-    sb.error("configuration not valid after 40 polls");
+    wait_status_clear(9'h001, STATUS_APPLY_BUSY | STATUS_CONFIG_VALID, "configuration load", STATUS_CONFIG_VALID);
   endtask
 
   // write the configuration registers, then apply it
@@ -513,16 +596,35 @@ module bartin_frm_tb;
     repeat (count) @(negedge core_clk);
   endtask
 
+  frm_stream wait_stream = null;
+  longint wait_target = 0;
+  int wait_limit = 0;
+  bit wait_busy = 0;
+
   // wait until the scoreboard has checked the read at (frame, position) of a stream
   task automatic wait_read(frm_stream stream, int frame, int position, int limit = 8000);
-    longint target;
-    target = longint'(frame) * FRAME_WORDS + position;
-    for (int waited = 0; waited < limit; waited++) begin
-      if (sb.running && sb.stream == stream && sb.read_index() > target) return;
-      @(negedge core_clk);
-    end
-    sb.error($sformatf("no dense output reached frame %0d word %0d within %0d cycles", frame, position, limit));
+    wait_stream = stream;
+    wait_target = longint'(frame) * FRAME_WORDS + position;
+    wait_limit = limit;
+    wait_busy = 1;
+    wait (!wait_busy);
   endtask
+
+  initial begin
+    forever begin
+      bit reached;
+      wait (wait_busy);
+      reached = 0;
+      for (int waited = 0; waited < wait_limit && !reached; waited++) begin
+        reached = sb.running && sb.stream == wait_stream && sb.read_index() > wait_target;
+        if (!reached) @(negedge core_clk);
+      end
+      if (!reached)
+        sb.error($sformatf("no dense output reached frame %0d word %0d within %0d cycles", wait_target / FRAME_WORDS,
+                           wait_target % FRAME_WORDS, wait_limit));
+      wait_busy = 0;
+    end
+  end
 
   task automatic wait_mid_frame();
     while (!(sb.running && sb.position >= 200 && sb.position < 500)) @(negedge core_clk);
