@@ -1,0 +1,56 @@
+# Partitions in one row, SRAM pairs in the north band
+source $::env(TOP_FLOW_DIR)/plan.tcl
+
+set block [ord::get_db_block]
+
+proc place_fixed { inst x y orient } {
+  $inst setOrient $orient
+  $inst setLocation [expr { round($x * $::plan(dbu)) }] [expr { round($y * $::plan(dbu)) }]
+  $inst setPlacementStatus FIRM
+}
+
+# Partitions
+foreach inst [$block getInsts] {
+  if { [$inst getMaster] ne $::plan(slice_master) } {
+    continue
+  }
+  if { ![regexp {u_slice_(\d+)$} [$inst getName] -> index] } {
+    utl::error FLW 2 "Partition [$inst getName] has no slice number."
+  }
+  place_fixed $inst [slice_left $index] $::plan(slice_y) R0
+}
+
+# SRAM pairs
+# Bank 0 stands to the west in R0 with its pins on its west edge, bank 1 to the
+# east in MY with its pins on its east edge, so each pair faces its read and
+# write registers on both sides. The pairs of the two middle slices move to the
+# outer ends of their columns to leave the centre of the band free.
+set west_middle [expr { $::plan(slice_count) / 2 - 1 }]
+set east_middle [expr { $::plan(slice_count) / 2 }]
+set pair_width [expr { 2 * $::plan(sram_width) }]
+
+foreach inst [$block getInsts] {
+  if { [$inst getMaster] ne $::plan(sram_master) } {
+    continue
+  }
+  if { ![regexp {u_ram_(\d+)[./]u_bank_(\d+)$} [$inst getName] -> index bank] } {
+    utl::error FLW 3 "SRAM [$inst getName] belongs to no slice."
+  }
+  set left [slice_left $index]
+  if { $index == $west_middle } {
+    set pair_x $left
+  } elseif { $index == $east_middle } {
+    set pair_x [expr { $left + $::plan(slice_width) - $pair_width }]
+  } else {
+    set pair_x [expr { $left + ($::plan(slice_width) - $pair_width) / 2.0 }]
+  }
+  set pair_x [snap $pair_x $::plan(site_width) round]
+  if { $bank == 0 } {
+    place_fixed $inst $pair_x $::plan(sram_y) R0
+  } else {
+    place_fixed $inst [expr { $pair_x + $::plan(sram_width) }] $::plan(sram_y) MY
+  }
+}
+
+puts [format "Partitions at x %.3f step %.3f, y %.3f; band from %.3f; SRAMs at y %.3f" \
+  $::plan(slice_x) $::plan(slice_pitch) $::plan(slice_y) $::plan(band_y) $::plan(sram_y)]
