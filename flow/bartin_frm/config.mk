@@ -1,0 +1,68 @@
+# Bartin-FRM top level
+export TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME = bartin_frm
+export DESIGN_NICKNAME = bartin_frm
+export PLATFORM = asap7
+
+# Libraries and corner
+# The first threshold voltage gives the flops and clock buffers.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+# Netlist, constraints and views
+export TOP_SYNTH_NETLIST ?= $(PROJECT_ROOT)/build/bartin_frm/synth/bartin_frm.v
+export VERILOG_FILES = $(TOP_SYNTH_NETLIST)
+export SYNTH_NETLIST_FILES = $(TOP_SYNTH_NETLIST)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/bartin_frm.func.sdc
+export FRM_SLICE_LEF ?= $(PROJECT_ROOT)/build/frm_slice/views/frm_slice.lef
+export FRM_SLICE_LIB ?= $(PROJECT_ROOT)/build/frm_slice/views/frm_slice_SS.lib
+export ADDITIONAL_LEFS = $(FRM_SLICE_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(FRM_SLICE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Floorplan
+export TOP_CHANNEL_WIDTH = 4.0
+export TOP_SOUTH_CHANNEL = 5.0
+export TOP_BAND_HEIGHT = 39.0
+export TOP_SRAM_TOP_GAP = 1.35
+export TOP_MACRO_HALO = 0.5
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
+
+# Power grid and feed points
+export TOP_FEED_POINTS ?= $(PROJECT_ROOT)/build/bartin_frm/feed_points.toml
+export TOP_MESH_WIDTH = 1.6
+export TOP_M8_PITCH = 10.0
+export TOP_M8_OFFSET = 1.0
+export TOP_M9_PITCH = 10.0
+export TOP_M9_OFFSET = 1.0
+export TOP_BUMP_PITCH = 50.0
+export TOP_BUMP_SIZE = 16.0
+export TOP_M5_PAIRS_PER_SLICE = 16
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
+
+# Scan
+export TOP_REPORTS ?= $(PROJECT_ROOT)/build/bartin_frm/reports
+# The top's own chains are scan_in and scan_out bits 80 to 99.
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_FIRST_CHAIN = 80
+export SCAN_CHAINS = 20
+export SCAN_MAX_LENGTH = 500
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_BUFFER_CELL = BUFx4f_ASAP7_75t_R
+export SCAN_SYNC_FIRST_STAGE = *.meta*
+export SCAN_REPORT = $(TOP_REPORTS)/scan_chains.rpt
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export TOP_REGION_DENSITY = 0.5
+export TOP_REGION_MIN_WIDTH = 8.0
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl

@@ -1,0 +1,98 @@
+# bartin_frm: synthesis and layout to global placement
+
+TOP_BUILD := $(BUILD)/bartin_frm
+TOP_SYNTH := $(TOP_BUILD)/synth
+TOP_NETLIST := $(TOP_SYNTH)/bartin_frm.v
+TOP_LAYOUT := $(TOP_BUILD)/layout
+TOP_RESULTS := $(TOP_LAYOUT)/results/asap7/bartin_frm/base
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_STAMPS := $(TOP_LAYOUT)/stamps
+TOP_PLACE_DEF := $(TOP_BUILD)/bartin_frm.place.def
+
+# Views of the hardened partition, as its flow writes them
+FRM_SLICE_LEF ?= $(BUILD)/frm_slice/views/frm_slice.lef
+FRM_SLICE_LIB ?= $(BUILD)/frm_slice/views/frm_slice_SS.lib
+
+# The top's runs keep to four threads, beside the partition's.
+TOP_NUM_CORES := 4
+
+include flow/bartin_frm/synth.mk
+
+.PHONY: synth-bartin_frm floorplan-bartin_frm place-bartin_frm
+
+synth-bartin_frm floorplan-bartin_frm place-bartin_frm: NUM_CORES = $(TOP_NUM_CORES)
+$(TOP_NETLIST) $(TOP_REPORTS)/place_timing.rpt $(TOP_REPORTS)/bartin_frm_place_placement.png: NUM_CORES = $(TOP_NUM_CORES)
+
+# Synthesis
+synth-bartin_frm: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(FRM_SLICE_LIB) $(FRM_SLICE_LEF) tools/synth.tcl flow/bartin_frm/synth.mk
+	@echo "Synthesis of bartin_frm into $(TOP_SYNTH)"
+	@$(call synth_run,bartin_frm,$(abspath $(TOP_RTL)),$(abspath $(TOP_SDC)),$(TOP_SYNTH))
+	@cat $(TOP_SYNTH)/reports/summary.txt
+
+# Layout
+# As for the partition, the platform's bars and the flops without a scan twin are
+# barred on the command line, where the platform cannot overwrite them.
+TOP_PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*DC_*
+
+TOP_FLOW = $(orfs_make) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/bartin_frm/config.mk \
+  WORK_HOME=$(TOP_LAYOUT) TOP_SYNTH_NETLIST=$(TOP_NETLIST) \
+  FRM_SLICE_LEF=$(FRM_SLICE_LEF) FRM_SLICE_LIB=$(FRM_SLICE_LIB) \
+  TOP_FEED_POINTS=$(TOP_BUILD)/feed_points.toml TOP_REPORTS=$(TOP_REPORTS) \
+  DONT_USE_CELLS='$(TOP_PNR_DONT_USE)' \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# A new netlist, SDC or partition view restarts the flow at its first stage.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(FRM_SLICE_LEF) $(FRM_SLICE_LIB)
+	mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/1_synth.*
+	cp $(TOP_NETLIST) $@
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+
+# A changed hook restarts the flow at the stage that runs it.
+top_stage = mkdir -p $(TOP_STAMPS) && rm -f $(addprefix $(TOP_RESULTS)/,$(1)) && touch $@
+
+$(TOP_STAMPS)/floorplan: flow/bartin_frm/config.mk flow/bartin_frm/plan.tcl flow/bartin_frm/floorplan.tcl \
+    flow/common/scan_swap.tcl
+	$(call top_stage,2_1_floorplan.odb)
+$(TOP_STAMPS)/macros: flow/bartin_frm/macros.tcl
+	$(call top_stage,2_2_floorplan_macro.odb)
+$(TOP_STAMPS)/tapcell: flow/bartin_frm/tapcell.tcl
+	$(call top_stage,2_3_floorplan_tapcell.odb)
+$(TOP_STAMPS)/pdn: flow/bartin_frm/pdn.tcl flow/bartin_frm/post_pdn.tcl flow/bartin_frm/pins.tcl \
+    flow/bartin_frm/feed_points.tcl
+	$(call top_stage,2_4_floorplan_pdn.odb)
+$(TOP_STAMPS)/place: flow/bartin_frm/regions.tcl flow/bartin_frm/global_place.tcl \
+    flow/common/scan_stitch.tcl flow/common/scan_enable_tree.tcl
+	$(call top_stage,3_3_place_gp.odb)
+
+TOP_STAGE_STAMPS := $(addprefix $(TOP_STAMPS)/,floorplan macros tapcell pdn place)
+
+floorplan-bartin_frm: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAGE_STAMPS)
+	mkdir -p $(TOP_REPORTS)
+	$(TOP_FLOW) floorplan
+
+# Placement runs through the flow's repair and legalization after global
+# placement, so that the DEF for the early sign-off run is legal and the timing at
+# the slow corner has the port buffers and slew repair in place.
+place-bartin_frm: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAGE_STAMPS)
+	mkdir -p $(TOP_REPORTS)
+	$(TOP_FLOW) place
+	rm -f $(TOP_RESULTS)/3_place.odb.def
+	$(TOP_FLOW) 3_place.odb.def
+	cp $(TOP_RESULTS)/3_place.odb.def $(TOP_PLACE_DEF)
+	$(MAKE) --no-print-directory $(TOP_REPORTS)/place_timing.rpt $(TOP_REPORTS)/bartin_frm_place_placement.png
+	@cat $(TOP_REPORTS)/place_timing.rpt
+
+# Timing at SS with placement parasitics, the partitions and SRAMs by their views
+$(TOP_REPORTS)/place_timing.rpt: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/common/place_timing.tcl
+	env DATABASE=$(TOP_RESULTS)/3_place.odb SDC=$(abspath $(TOP_SDC)) SIGNOFF_ROLE=slow \
+	  LIBERTY='$(ASAP7_SS_LIBS) $(FRM_SLICE_LIB) $(TOP_SRAM_LIB)' RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+	  REPORT=$@ $(pnr_run) flow/common/place_timing.tcl \
+	  > $(TOP_REPORTS)/place_timing.log 2>&1
+
+$(TOP_REPORTS)/bartin_frm_place_placement.png: $(TOP_PLACE_DEF) flow/bartin_frm/picture.tcl
+	env PICTURE_DEF=$(TOP_PLACE_DEF) PICTURE_PREFIX=$(TOP_REPORTS)/bartin_frm_place \
+	  PICTURE_LEFS='$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(FRM_SLICE_LEF) $(TOP_SRAM_LEF)' \
+	  $(openroad_run) flow/bartin_frm/picture.tcl > $(TOP_REPORTS)/picture.log 2>&1
