@@ -56,6 +56,8 @@ package frm_model_pkg;
     int omfi0;
     int fas_bad_first[SLICES];
     int fas_bad_last[SLICES];
+    int mfas_bad_first[SLICES];
+    int mfas_bad_last[SLICES];
     int bip_bad_frame[SLICES];
     logic [7:0] bip_cache[longint];
 
@@ -66,6 +68,8 @@ package frm_model_pkg;
       for (int s = 0; s < SLICES; s++) begin
         fas_bad_first[s] = -1;
         fas_bad_last[s] = -1;
+        mfas_bad_first[s] = -1;
+        mfas_bad_last[s] = -1;
         bip_bad_frame[s] = -1;
       end
     endfunction
@@ -125,6 +129,7 @@ package frm_model_pkg;
         if (frame >= fas_bad_first[slice] && frame <= fas_bad_last[slice])
           value[8*bad_byte +: 8] ^= 8'h10;
         value[55:48] = 8'(mfas(frame));
+        if (frame >= mfas_bad_first[slice] && frame <= mfas_bad_last[slice]) value[55:48] ^= 8'h80;
         value[71:64] = bip(slice, frame - 2);
         if (frame == bip_bad_frame[slice]) value[71:64] ^= 8'h5A;
       end

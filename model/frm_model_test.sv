@@ -72,9 +72,12 @@ module frm_model_test;
     stream.fas_bad_first[2] = 4;
     stream.fas_bad_last[2] = 8;
     stream.bip_bad_frame[2] = 6;
+    stream.mfas_bad_first[2] = 1;
+    stream.mfas_bad_last[2] = 2;
     for (int f = 0; f < 10; f++) begin
       value = stream.word(2, f, 0);
       expect_equal(value[47:0] != FAS, f >= 4 && f <= 8, "errored FAS");
+      expect_equal(value[55:48] != stream.mfas(f), f >= 1 && f <= 2, "errored MFAS");
       expect_equal(value[71:64] != stream.bip(2, f - 2), f == 6, "errored BIP");
     end
 

@@ -675,6 +675,7 @@ module bartin_frm_tb;
   // streams on every slice: offsets and start delays per slice
   task automatic start_all(frm_stream stream, int offsets [SLICES], int delays [SLICES]);
     sb.next_stream = stream;
+    $display("BENCH streams at cycle %0d: offsets %p, start delays %p", cycle, offsets, delays);
     for (int s = 0; s < SLICES; s++) start_stream(s, stream, offsets[s], delays[s]);
     flow_expected = 1;
   endtask
@@ -860,7 +861,8 @@ module bartin_frm_tb;
     end
   endtask
 
-  // one slice loses frame alignment, another loses its input; both rejoin at MFAS 0
+  // Slice 2 goes out of frame, slice 5 starves when its input stops and slice 6
+  // fails the frame-start check on a wrong MFAS; all three rejoin at MFAS 0.
   task automatic test_relock();
     frm_stream stream;
     int offsets [SLICES];
@@ -870,10 +872,18 @@ module bartin_frm_tb;
     stream = new_stream($urandom_range(19, 0));
     stream.fas_bad_first[2] = 5;
     stream.fas_bad_last[2] = 9;
+    stream.mfas_bad_first[6] = 20;
+    stream.mfas_bad_last[6] = 24;
     for (int s = 0; s < SLICES; s++) begin
       offsets[s] = $urandom_range(31, 0);
-      delays[s] = $urandom_range(80, 0);
+      delays[s] = $urandom_range(10, 2);
     end
+
+    // slice 2 will be 10 words ahead of the read side at the rejoin, slice 6 level with it
+    delays[2] = 0;
+    delays[6] = 10;
+    delays[7] = 10;
+    delays[5] = 110;
     start_all(stream, offsets, delays);
     wait_read(stream, 3, 0, 6000);
     expect_event("align", 3, 8'hFF, "alignment");
@@ -888,7 +898,7 @@ module bartin_frm_tb;
     expect_top(REG_LEFT, 16'h0004, "LEFT after slice 2 went out of frame");
     expect_top(REG_MISALIGN, 16'h0000, "MISALIGN after slice 2 went out of frame");
 
-    // input of slice 5 stops for 203 word times
+    // slice 5 is about 100 words late, so the others fill to 125 before its loss of input
     wait_read(stream, 15, 400, 6000);
     sb.allow_leave(5, sb.read_index());
     drive_stopped[5] = 1;
@@ -899,26 +909,37 @@ module bartin_frm_tb;
     if (sb.active[5] || left.slices != 8'h20)
       sb.error("slice 5 did not leave after its input stopped");
 
-    wait_read(stream, 30, 0, 15000);
-    snapshot(9'h001 | 9'h008 | 9'h040);
-    expect_top(REG_ACTIVE, 16'h01DB, "ACTIVE without slices 2 and 5");
-    expect_top(REG_LEFT, 16'h0020, "LEFT after slice 5 lost its input");
-    expect_top(REG_MISALIGN, 16'h0000, "MISALIGN after both slices relocked");
+    // wrong MFAS in frames 20 to 24: the frame-start check fails at frame 20
+    sb.allow_leave(6, 20 * FRAME_WORDS);
+    wait_read(stream, 21, 0, 6000);
+    left = sb.last("leave");
+    if (sb.active[6] || left.slices != 8'h40 || left.frame != 20)
+      sb.error($sformatf("slice 6 did not leave at the frame start with a wrong MFAS (left at frame %0d)", left.frame));
+
+    wait_read(stream, 30, 0, 12000);
+    snapshot(9'h001 | 9'h008 | 9'h040 | 9'h080);
+    expect_top(REG_ACTIVE, 16'h019B, "ACTIVE without slices 2, 5 and 6");
+    expect_top(REG_LEFT, 16'h0020, "LEFT after slice 5 starved");
+    expect_top(REG_MISALIGN, 16'h0040, "MISALIGN after the wrong MFAS of slice 6");
+    reg_expect(0, REG_EVENTS, 16'h0004, 16'h0005, "EVENTS after slice 5 starved");
     expect_top(REG_SKEW_ERROR, 16'h0000, "SKEW_ERROR");
-    reg_read_nodes(9'h048, REG_ALARMS, values);
+    reg_read_nodes(9'h0C8, REG_ALARMS, values);
     if (values[3][2:0] !== 3'b111) sb.error($sformatf("slice 2 ALARMS %h after out of frame and relock", values[3]));
     if (values[6][1:0] !== 2'b11 || values[6][5] !== 1'b1) sb.error($sformatf("slice 5 ALARMS %h after loss of input", values[6]));
-    reg_read_nodes(9'h048, REG_OOF_COUNT, values);
-    if (values[3] !== 16'd1 || values[6] !== 16'd1) sb.error($sformatf("OOF_COUNT %0d and %0d", values[3], values[6]));
+    if (values[7][3:0] !== 4'b1011) sb.error($sformatf("slice 6 ALARMS %h after multiframe loss", values[7]));
+    reg_read_nodes(9'h0C8, REG_OOF_COUNT, values);
+    if (values[3] !== 16'd1 || values[6] !== 16'd1 || values[7] !== 16'd0)
+      sb.error($sformatf("OOF_COUNT %0d, %0d and %0d", values[3], values[6], values[7]));
 
-    // both rejoin at the next MFAS 0
-    sb.may_join = 8'h24;
+    // all three rejoin at the next MFAS 0
+    sb.may_join = 8'h64;
     wait_read(stream, 259, 100, 240000);
-    expect_event("join", 259, 8'h24, "rejoin at MFAS 0");
+    expect_event("join", 259, 8'h64, "rejoin at MFAS 0");
     if (sb.active !== 8'hFF) sb.error("active set not complete after the rejoin");
     snapshot(9'h001);
     expect_top(REG_ACTIVE, 16'h01FF, "ACTIVE after the rejoin");
     expect_top(REG_ALIGN_COUNT, 2, "ALIGN_COUNT");
+    expect_top(REG_SKEW_ERROR, 16'h0000, "SKEW_ERROR at the rejoin");
   endtask
 
   // ring reset alone, then core reset alone, each in mid-traffic
