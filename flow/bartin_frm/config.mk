@@ -61,7 +61,7 @@ export SCAN_REPORT = $(TOP_REPORTS)/scan_chains.rpt
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 
 # Placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.70
 export TOP_REGION_DENSITY = 0.5
 export TOP_REGION_MIN_WIDTH = 8.0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl

@@ -1,4 +1,4 @@
-# Regions for the clock root and the group steps
+# Regions for the clock root, the read control and the group steps
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -14,13 +14,12 @@ foreach inst [$block getInsts] {
   }
 }
 set band_y [expr { ceil($band_y / 0.27) * 0.27 }]
-set band_height [expr { $die_height - $band_y }]
 
-# A region holds the module's cells at TOP_REGION_DENSITY. It spans the band's
-# height and is never narrower than TOP_REGION_MIN_WIDTH, or with a height given it
-# is a square of at least that height. The placer keeps other cells out of it.
-proc make_region { name pattern centre_x { height 0 } } {
-  upvar 1 block block dbu dbu band_y band_y band_height band_height
+# A region holds the module's cells at TOP_REGION_DENSITY between y_min and
+# y_max, centred on centre_x and never narrower than min_width. With a y_max of
+# "square" it is as tall as it is wide. The placer keeps other cells out of it.
+proc make_region { name pattern centre_x y_min y_max min_width } {
+  upvar 1 block block dbu dbu
   set area 0
   set members {}
   foreach inst [$block getInsts] {
@@ -33,16 +32,13 @@ proc make_region { name pattern centre_x { height 0 } } {
   }
   if { [llength $members] == 0 } {
     utl::warn FLW 30 "Region $name: no cell matches $pattern."
-    return
+    return $y_min
   }
-  if { $height > 0 } {
-    set width [expr { max($height, sqrt($area / $::env(TOP_REGION_DENSITY))) }]
-    set y_min [expr { $band_y + ($band_height - $width) / 2.0 }]
-    set y_max [expr { $y_min + $width }]
+  if { $y_max eq "square" } {
+    set width [expr { max($min_width, sqrt($area / $::env(TOP_REGION_DENSITY))) }]
+    set y_max [expr { $y_min + ceil($width / 0.27) * 0.27 }]
   } else {
-    set width [expr { max($::env(TOP_REGION_MIN_WIDTH), $area / $::env(TOP_REGION_DENSITY) / $band_height) }]
-    set y_min $band_y
-    set y_max [expr { $band_y + $band_height }]
+    set width [expr { max($min_width, $area / $::env(TOP_REGION_DENSITY) / ($y_max - $y_min)) }]
   }
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region \
@@ -53,9 +49,22 @@ proc make_region { name pattern centre_x { height 0 } } {
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "Region %s: %d cells, %.1f um2, %.2f um wide at x %.2f" $name [llength $members] $area $width $centre_x]
+  puts [format "Region %s: %d cells, %.1f um2, %.2f x %.2f um at x %.2f y %.2f" \
+    $name [llength $members] $area $width [expr { $y_max - $y_min }] $centre_x $y_min]
+  return $y_max
 }
 
-make_region clock_root "u_clock_root.*" [expr { $die_width / 2.0 }] 3.0
-make_region group_west "u_group_west.*" [expr { $die_width / 4.0 }]
-make_region group_east "u_group_east.*" [expr { 3.0 * $die_width / 4.0 }]
+# Clock root and read control at the centre
+# The root stands where the middle channel meets the band, and the read control
+# above it. The read control holds the write side's copies too, so that their long
+# wires end on a register and the single-cycle read decision stays in the centre.
+set middle [expr { $die_width / 2.0 }]
+set root_top [make_region clock_root "u_clock_root.*" $middle $band_y square 3.0]
+make_region read_control "u_skew_read.*" $middle [expr { $root_top + 0.27 }] $die_height \
+  $::env(TOP_REGION_MIN_WIDTH)
+
+# Group steps at the middle of each half
+make_region group_west "u_group_west.*" [expr { $die_width / 4.0 }] $band_y $die_height \
+  $::env(TOP_REGION_MIN_WIDTH)
+make_region group_east "u_group_east.*" [expr { 3.0 * $die_width / 4.0 }] $band_y $die_height \
+  $::env(TOP_REGION_MIN_WIDTH)
