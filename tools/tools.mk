@@ -14,6 +14,15 @@ synth_run = mkdir -p $(4) && env SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='
   NUM_CORES=$(NUM_CORES) $(SYNTH_EXE) $(PROJECT_ROOT)/tools/synth.tcl > $(4)/synth.log 2>&1 \
   || { tail -20 $(4)/synth.log; exit 1; }
 
+# Reference of the RTL for equivalence, without the outputs that layout rewires:
+# $(call reference_run,TOP,FILES,OUT,PORTS,LIBERTY)
+reference_run = mkdir -p $(dir $(3)) && $(SYNTH_EXE) ref --top $(1) --ignore-assertions \
+  $(addprefix --lib ,$(5)) $(addprefix --remove-port ,$(4)) -o $(3) $(2) > $(3).log 2>&1
+
+# Equivalence: $(call equiv_run,FOLDER,TOP,REFERENCE,HINTS,NETLIST,CLOCKS,RESETS,CONSTANTS,LIBERTY)
+equiv_run = NUM_CORES=$(NUM_CORES) sh $(PROJECT_ROOT)/tools/equiv.sh $(1) $(2) $(3) $(4) $(5) \
+  '$(6)' '$(7)' '$(8)' $(9)
+
 # Layout: the stock flow with the place-and-route tool as its OpenROAD
 orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(shell command -v $(PNR_EXE)) NUM_CORES=$(NUM_CORES)
