@@ -21,8 +21,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan
-# The core holds the synthesized area grown by 1.28 (scan, clock tree and repair) at a
-# final utilization of 58%, so 45.3% of synthesized area, in the plan's 84 x 71 um shape.
+# Scan, clock tree and repair grow the synthesized area by about 1.28, and the routed
+# core must end at 58%, so the core is sized for 58 / 1.28 = 45.3% after synthesis,
+# in the shape of the plan's 84 x 71 um.
 export CORE_UTILIZATION = 45.3
 export CORE_ASPECT_RATIO = 0.845
 export CORE_MARGIN = 1.08

@@ -11,8 +11,9 @@ SLICE_PLACE_DEF := $(SLICE_BUILD)/frm_slice.place.def
 
 include flow/frm_slice/synth.mk
 
-.PHONY: synth-frm_slice floorplan-frm_slice place-frm_slice ci-frm_slice
-.PHONY: check-flow-frm_slice check-floorplan-frm_slice check-floorplan-bad-frm_slice
+.PHONY: synth-frm_slice equiv-synth-frm_slice equiv-place-frm_slice
+.PHONY: floorplan-frm_slice place-frm_slice ci-frm_slice
+.PHONY: check-flow-frm_slice check-floorplan-frm_slice check-floorplan-bad-frm_slice early-frm_slice
 
 # Synthesis
 synth-frm_slice: $(SLICE_NETLIST)
@@ -21,6 +22,26 @@ $(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl flow/frm_slice/synth
 	@echo "Synthesis of frm_slice into $(SLICE_SYNTH)"
 	@$(call synth_run,frm_slice,$(abspath $(SLICE_RTL)),$(abspath $(SLICE_SDC)),$(SLICE_SYNTH))
 	@cat $(SLICE_SYNTH)/reports/summary.txt
+
+# Equivalence with the RTL in functional mode
+SLICE_CLOCKS := core_clk div2_clk div4_clk ring_clk
+SLICE_RESETS := rst_n ring_rst_n
+SLICE_TEST_INPUTS := scan_en scan_mode
+
+equiv-synth-frm_slice: $(SLICE_NETLIST)
+	$(call equiv_run,$(SLICE_BUILD)/equiv_synth,frm_slice,$(SLICE_SYNTH)/reference/frm_slice.v, \
+	  $(SLICE_SYNTH)/hints,$(SLICE_NETLIST),$(SLICE_CLOCKS),$(SLICE_RESETS),$(SLICE_TEST_INPUTS), \
+	  $(ASAP7_SS_LIBS))
+
+# The placed netlist has its scan chains, so scan_out is compared in neither design.
+equiv-place-frm_slice:
+	rm -f $(SLICE_RESULTS)/3_place.odb.v
+	$(SLICE_FLOW) 3_place.odb.v
+	$(call reference_run,frm_slice,$(abspath $(SLICE_RTL)),$(SLICE_BUILD)/equiv_reference/frm_slice.v, \
+	  scan_out,$(ASAP7_SS_LIBS))
+	REMOVED_PORTS=scan_out $(call equiv_run,$(SLICE_BUILD)/equiv_place,frm_slice, \
+	  $(SLICE_BUILD)/equiv_reference/frm_slice.v,$(SLICE_SYNTH)/hints,$(SLICE_RESULTS)/3_place.odb.v, \
+	  $(SLICE_CLOCKS),$(SLICE_RESETS),$(SLICE_TEST_INPUTS),$(ASAP7_SS_LIBS))
 
 # Layout
 # Only the platform's own bars and the flops without a scan twin are barred in layout,
@@ -88,6 +109,11 @@ $(SLICE_REPORTS)/frm_slice_place.png: $(SLICE_PLACE_DEF) flow/common/picture.tcl
 # Checks for every landing
 ci-frm_slice: place-frm_slice
 	$(MAKE) --no-print-directory check-flow-frm_slice check-floorplan-frm_slice check-floorplan-bad-frm_slice
+	$(MAKE) --no-print-directory equiv-place-frm_slice
+
+# Constraints and taps of the placed DEF, by the sign-off command
+early-frm_slice:
+	signoff run signoff/frm_slice.toml --early $(SLICE_PLACE_DEF)
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies
 check-flow-frm_slice:
