@@ -320,9 +320,17 @@ While the active set is not empty, the read side stops before it reads a frame
 start with MFAS 0 whenever there is a candidate. This join window works as
 above with the active slices counted as arrived, and it closes at the latest
 when an active or arrived slice has written more than 120 words after its
-MFAS 0 frame-start word. Arrived candidates join the active set at that frame
-start, the others raise SKEW_ERROR and try again at the next MFAS 0 frame start.
-The active slices keep running through a join, delayed by at most the window.
+MFAS 0 frame-start word. A candidate that has written more than 120 words after
+its MFAS 0 frame-start word has not arrived. Arrived candidates join the active
+set at that frame start, the others raise SKEW_ERROR and try again at the next
+MFAS 0 frame start. The active slices keep running through a join, delayed by
+at most the window.
+
+Note that the fills do not fall while every input is valid in every cycle,
+because reads and writes then both run at one word a cycle. After a slow slice
+has starved, the others keep the fill that they reached, and a join is refused
+while an active slice holds more than 121 words. With gaps in the inputs the
+reads drain the fills down to the slowest active slice.
 
 A slice leaves the active set when it is disabled, when ``out_locked`` falls,
 when a frame-start check or an OMFI check fails (MISALIGN), or when it starves

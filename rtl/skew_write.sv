@@ -69,7 +69,8 @@ module skew_write (
 
   // OMFI check and prediction
   // A prediction is made only from an OMFI received in the frame just before, so
-  // a frame cut short before word 717 leaves the next one unpredicted.
+  // a frame cut short before word 717 leaves the next one unpredicted. Frames that
+  // the slice drops leave no words, so a fall of its lock also ends the prediction.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       omfi_mismatch <= 1'b0;
@@ -77,7 +78,9 @@ module skew_write (
       next_omfi_valid <= 1'b0;
     end else begin
       omfi_mismatch <= omfi_word && start_omfi_valid && omfi_received != {3'd0, start_omfi};
-      if (omfi_word) begin
+      if (locked && !slice_locked) begin
+        next_omfi_valid <= 1'b0;
+      end else if (omfi_word) begin
         next_omfi <= omfi_received == 8'd19 ? 5'd0 : omfi_received[4:0] + 5'd1;
         next_omfi_valid <= omfi_received < 8'd20;
       end else if (slice_valid && slice_sof) begin
@@ -99,7 +102,7 @@ module skew_write (
         start_address <= next_address;
         start_mfas <= slice_data[55:48];
         start_omfi <= next_omfi;
-        start_omfi_valid <= next_omfi_valid;
+        start_omfi_valid <= next_omfi_valid && position == 10'd955;
         start_count <= 8'd0;
       end else if (start_count != 8'd255) begin
         start_count <= start_count + 8'd1;
