@@ -155,11 +155,6 @@ package frm_model_pkg;
       pair = pair >> (8 * shift);
       return pair[127:0];
     endfunction
-
-    // frame position of an input word index, in frame words from frame 0
-    function longint frame_index(int prefix, longint index);
-      return (16 * index - prefix) / 16;
-    endfunction
   endclass
 
 endpackage

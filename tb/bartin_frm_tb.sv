@@ -222,11 +222,6 @@ module bartin_frm_tb;
     for (int s = 0; s < SLICES; s++) drive_on[s] = 0;
   endfunction
 
-  // frame position of the next input word of a slice
-  function automatic longint input_position(int slice);
-    return drive_stream[slice].frame_index(drive_prefix[slice], drive_index[slice]);
-  endfunction
-
   function automatic void set_gaps(int block, int miss);
     gap_block = block;
     gap_miss = miss;

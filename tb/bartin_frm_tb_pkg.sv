@@ -11,7 +11,6 @@ package bartin_frm_tb_pkg;
     word_t data;
     bit oh;
     bit first;
-    longint cycle;
   } dense_word_t;
 
   typedef struct {
@@ -76,6 +75,12 @@ package bartin_frm_tb_pkg;
     function void error(string text);
       errors++;
       if (errors <= max_reports) $display("BENCH ERROR cycle %0d: %s", cycle, text);
+
+      // a broken design fails quickly instead of running on
+      if (errors == 50) begin
+        $display("BENCH FAIL after %0d errors", errors);
+        $finish;
+      end
     endfunction
 
     function void note(string kind, int frame_number, int word_position, logic [7:0] slices);
@@ -125,7 +130,6 @@ package bartin_frm_tb_pkg;
       entry.data = data;
       entry.oh = oh;
       entry.first = first;
-      entry.cycle = cycle;
       fifo.push_back(entry);
     endfunction
 
