@@ -1,6 +1,6 @@
 # Bartin-FRM build
 
-PROJECT_ROOT := $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD := $(PROJECT_ROOT)/build
 
 # Every run takes eight threads, so that results repeat and two runs fit the machine.
