@@ -1,7 +1,7 @@
 # Feed points of the top's supplies
 # Bumps stand on a square lattice of TOP_BUMP_PITCH for each rail, VSS at the
 # centres of the VDD squares. A bump feeds the M9 straps of its net under its
-# pad, so every strap under a pad gives one feed point at the bump's height.
+# pad, so every strap under a pad gives three feed points along the pad's height.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -50,10 +50,13 @@ for { set column 0 } { $column < $columns } { incr column } {
     foreach strap $straps($net_name) {
       lassign $strap x_min x_max y_min y_max
       set middle [expr { ($x_min + $x_max) / 2.0 }]
-      if { abs($middle - $x) <= $pad / 2.0 && $y_min <= $y && $y <= $y_max } {
-        lappend points($net_name) [format {["M9", %.3f, %.3f]} $middle $y]
-        incr found
+      if { abs($middle - $x) > $pad / 2.0 || $y < $y_min || $y > $y_max } {
+        continue
       }
+      foreach offset [list [expr { -$pad / 3.0 }] 0.0 [expr { $pad / 3.0 }]] {
+        lappend points($net_name) [format {["M9", %.3f, %.3f]} $middle [expr { $y + $offset }]]
+      }
+      incr found
     }
     if { $found == 0 } {
       utl::error FLW 20 [format "No %s strap on M9 under the bump at %.3f %.3f." $net_name $x $y]
@@ -64,7 +67,7 @@ for { set column 0 } { $column < $columns } { incr column } {
 # Sources for sign-off, and the bump list
 file mkdir [file dirname $::env(TOP_FEED_POINTS)]
 set out [open $::env(TOP_FEED_POINTS) w]
-puts $out [format "# %d bumps of %.1f um on a %.1f um lattice for each rail; one point per M9 strap under a pad" \
+puts $out [format "# %d bumps of %.1f um on a %.1f um lattice for each rail; three points on each M9 strap under a pad" \
   [llength $bumps] $pad $pitch]
 puts $out "\[power\]"
 foreach net_name {VDD VSS} {
