@@ -21,7 +21,8 @@ include flow/bartin_frm/synth.mk
 .PHONY: synth-bartin_frm floorplan-bartin_frm place-bartin_frm
 
 synth-bartin_frm floorplan-bartin_frm place-bartin_frm: NUM_CORES = $(TOP_NUM_CORES)
-$(TOP_NETLIST) $(TOP_REPORTS)/place_timing.rpt $(TOP_REPORTS)/bartin_frm_place_placement.png: NUM_CORES = $(TOP_NUM_CORES)
+$(TOP_NETLIST) $(TOP_REPORTS)/place_timing.rpt $(TOP_REPORTS)/place_paths.rpt: NUM_CORES = $(TOP_NUM_CORES)
+$(TOP_REPORTS)/bartin_frm_place_placement.png: NUM_CORES = $(TOP_NUM_CORES)
 
 # Synthesis
 synth-bartin_frm: $(TOP_NETLIST)
@@ -82,7 +83,8 @@ place-bartin_frm: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAGE_STAMPS)
 	rm -f $(TOP_RESULTS)/3_place.odb.def
 	$(TOP_FLOW) 3_place.odb.def
 	cp $(TOP_RESULTS)/3_place.odb.def $(TOP_PLACE_DEF)
-	$(MAKE) --no-print-directory $(TOP_REPORTS)/place_timing.rpt $(TOP_REPORTS)/bartin_frm_place_placement.png
+	$(MAKE) --no-print-directory $(TOP_REPORTS)/place_timing.rpt $(TOP_REPORTS)/place_paths.rpt \
+	  $(TOP_REPORTS)/bartin_frm_place_placement.png
 	@cat $(TOP_REPORTS)/place_timing.rpt
 
 # Timing at SS with placement parasitics, the partitions and SRAMs by their views
@@ -91,6 +93,12 @@ $(TOP_REPORTS)/place_timing.rpt: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/comm
 	  LIBERTY='$(ASAP7_SS_LIBS) $(FRM_SLICE_LIB) $(TOP_SRAM_LIB)' RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
 	  REPORT=$@ $(pnr_run) flow/common/place_timing.tcl \
 	  > $(TOP_REPORTS)/place_timing.log 2>&1
+
+$(TOP_REPORTS)/place_paths.rpt: $(TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/bartin_frm/worst_paths.tcl
+	env DATABASE=$(TOP_RESULTS)/3_place.odb SDC=$(abspath $(TOP_SDC)) SIGNOFF_ROLE=slow \
+	  LIBERTY='$(ASAP7_SS_LIBS) $(FRM_SLICE_LIB) $(TOP_SRAM_LIB)' RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+	  REPORT=$@ PATH_COUNT=20 $(pnr_run) flow/bartin_frm/worst_paths.tcl \
+	  > $(TOP_REPORTS)/place_paths.log 2>&1
 
 $(TOP_REPORTS)/bartin_frm_place_placement.png: $(TOP_PLACE_DEF) flow/bartin_frm/picture.tcl
 	env PICTURE_DEF=$(TOP_PLACE_DEF) PICTURE_PREFIX=$(TOP_REPORTS)/bartin_frm_place \
