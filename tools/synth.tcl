@@ -37,6 +37,14 @@ set_clock_gating -min_bits [var SYNTH_CLOCK_GATE_MIN_BITS 8]
 
 read_sdc -read_dir [var SYNTH_SDC_DIR [file dirname [var SYNTH_SDC]]] [var SYNTH_SDC]
 
+# Instantiated clock gates stay as written, also those that are always enabled, since
+# the constraints define clocks on their outputs.
+foreach cell [get_cells -quiet *] {
+  if { [string match ICG* [get_property $cell ref_name]] } {
+    set_dont_touch $cell
+  }
+}
+
 synthesize -effort [var SYNTH_EFFORT medium] -stages $out/hints
 
 # Results for equivalence
