@@ -44,6 +44,10 @@ proc save_views { } {
   gui::set_display_controls "Nets/Signal" visible false
   gui::set_display_controls "Nets/Clock" visible false
   gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  foreach layer {M5 M8 M9} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
   save_image -resolution $resolution $::env(PICTURE_PREFIX)_grid.png
 }
 
