@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
   }
 }
 result macro_orientation [expr { [llength $misoriented] == 0 }] \
-  "$macros macros, [llength $misoriented] not in $targets(macro_orientations) [join $misoriented {, }]"
+  "$macros macros, [llength $misoriented] not in [join $targets(macro_orientations) {, }] [join $misoriented {, }]"
 
 # Routing layers
 set top_level [layer_level $targets(top_layer)]

@@ -1,5 +1,6 @@
 # frm_slice layout settings for the stock flow
 
+# Paths given by flow/frm_slice/rules.mk
 export PROJECT_ROOT
 export SLICE_REPORTS
 
