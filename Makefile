@@ -34,9 +34,13 @@ help:
 	@echo "  synth-frm_slice            synthesis of the slice partition"
 	@echo "  floorplan-frm_slice        its floorplan, power grid and scan flops"
 	@echo "  place-frm_slice            its placement, scan chains, DEF, timing and picture"
+	@echo "  views-frm_slice            its abstract LEF and timing models, from the latest stage"
 	@echo "  ci-frm_slice               placement and every check of the flow"
 	@echo "  check-flow-frm_slice       constraints, endpoints, macros and supplies"
 	@echo "  check-floorplan-frm_slice  floorplan and scan targets"
+	@echo "  equiv-synth-frm_slice      equivalence of the synthesized netlist with the RTL"
+	@echo "  equiv-place-frm_slice      equivalence of the placed netlist with the RTL"
+	@echo "  early-frm_slice            early sign-off run on the placed DEF"
 
 include tools/tools.mk
 include $(sort $(wildcard flow/*/rules.mk))

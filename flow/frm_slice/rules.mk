@@ -12,7 +12,7 @@ SLICE_PLACE_DEF := $(SLICE_BUILD)/frm_slice.place.def
 include flow/frm_slice/synth.mk
 
 .PHONY: synth-frm_slice equiv-synth-frm_slice equiv-place-frm_slice
-.PHONY: floorplan-frm_slice place-frm_slice ci-frm_slice
+.PHONY: floorplan-frm_slice place-frm_slice views-frm_slice ci-frm_slice
 .PHONY: check-flow-frm_slice check-floorplan-frm_slice check-floorplan-bad-frm_slice early-frm_slice
 
 # Synthesis
@@ -105,6 +105,37 @@ $(SLICE_REPORTS)/place_timing.rpt: $(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) flo
 $(SLICE_REPORTS)/frm_slice_place.png: $(SLICE_PLACE_DEF) flow/common/picture.tcl
 	env DEF=$(SLICE_PLACE_DEF) LEFS='$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS)' IMAGE=$@ \
 	  $(openroad_run) flow/common/picture.tcl > $(SLICE_REPORTS)/picture.log 2>&1
+
+# Views for the top level: abstract LEF and a timing model for each corner
+# They come from the latest stage that the flow reaches, for now the placement, and
+# each corner is written in a session of its own, since a session with several gives
+# every view the slow clock-to-output. The SDC loses its driving cells, which the model
+# would count into every arc.
+SLICE_VIEWS := $(SLICE_BUILD)/views
+SLICE_VIEW_SOURCE := $(SLICE_RESULTS)/3_place.odb
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/frm_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/frm_slice_$(corner).lib)
+
+views-frm_slice: $(SLICE_VIEW_FILES)
+
+# A level above that needs the views before any layout of the slice starts it here.
+$(SLICE_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory place-frm_slice
+
+$(SLICE_VIEWS)/frm_slice.views.sdc: $(SLICE_SDC)
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+slice_view = echo "Timing view of frm_slice at $(1)" && env DATABASE=$(SLICE_VIEW_SOURCE) SDC=$(SLICE_VIEWS)/frm_slice.views.sdc SIGNOFF_ROLE=$(2) \
+  CORNER_NAME=$(1) LIBERTY='$(ASAP7_$(1)_LIBS)' RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+  TIMING_VIEW=$(SLICE_VIEWS)/frm_slice_$(1).lib $(3) \
+  $(pnr_run) flow/common/write_views.tcl > $(SLICE_VIEWS)/frm_slice_$(1).log 2>&1
+
+$(SLICE_VIEWS)/frm_slice_SS.lib $(SLICE_VIEWS)/frm_slice.lef: $(SLICE_VIEW_SOURCE) $(SLICE_VIEWS)/frm_slice.views.sdc flow/common/write_views.tcl
+	@$(call slice_view,SS,slow,LEF_VIEW=$(SLICE_VIEWS)/frm_slice.lef)
+$(SLICE_VIEWS)/frm_slice_TT.lib: $(SLICE_VIEW_SOURCE) $(SLICE_VIEWS)/frm_slice.views.sdc flow/common/write_views.tcl
+	@$(call slice_view,TT,typical)
+$(SLICE_VIEWS)/frm_slice_FF.lib: $(SLICE_VIEW_SOURCE) $(SLICE_VIEWS)/frm_slice.views.sdc flow/common/write_views.tcl
+	@$(call slice_view,FF,fast)
 
 # Checks for every landing
 ci-frm_slice: place-frm_slice
