@@ -44,3 +44,4 @@ help:
 
 include tools/tools.mk
 include $(sort $(wildcard flow/*/rules.mk))
+-include scripts/rules.mk
