@@ -39,10 +39,9 @@ read_sdc -read_dir [var SYNTH_SDC_DIR [file dirname [var SYNTH_SDC]]] [var SYNTH
 
 # Instantiated clock gates stay as written, also those that are always enabled, since
 # the constraints define clocks on their outputs.
-foreach cell [get_cells -quiet *] {
-  if { [string match ICG* [get_property $cell ref_name]] } {
-    set_dont_touch $cell
-  }
+set instantiated_gates [get_cells -quiet -filter {ref_name =~ ICG*} *]
+if { [llength $instantiated_gates] > 0 } {
+  set_dont_touch $instantiated_gates
 }
 
 synthesize -effort [var SYNTH_EFFORT medium] -stages $out/hints
