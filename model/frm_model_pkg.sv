@@ -59,7 +59,13 @@ package frm_model_pkg;
     int mfas_bad_first[SLICES];
     int mfas_bad_last[SLICES];
     int bip_bad_frame[SLICES];
+    int omfi_bad_frame[SLICES];
     logic [7:0] bip_cache[longint];
+
+    // FAS patterns planted in the frame content, by slice, frame and frame byte
+    int false_fas_slice[$];
+    int false_fas_frame[$];
+    int false_fas_byte[$];
 
     function new(logic [31:0] stream_seed, int first_mfas, int first_omfi);
       seed = stream_seed;
@@ -71,6 +77,7 @@ package frm_model_pkg;
         mfas_bad_first[s] = -1;
         mfas_bad_last[s] = -1;
         bip_bad_frame[s] = -1;
+        omfi_bad_frame[s] = -1;
       end
     endfunction
 
@@ -98,6 +105,31 @@ package frm_model_pkg;
       return {mix64(key ^ 64'h5151_0000_0000_0003), mix64(key)};
     endfunction
 
+    // a false FAS must sit within one 16-byte word and off the frame alignment overhead
+    function void plant_fas(int slice, int frame, int frame_byte);
+      false_fas_slice.push_back(slice);
+      false_fas_frame.push_back(frame);
+      false_fas_byte.push_back(frame_byte);
+      bip_cache.delete();
+    endfunction
+
+    // OMFI as sent; a wrong value below 20 on the chosen frame of a slice
+    function logic [7:0] omfi_sent(int slice, int frame);
+      if (frame == omfi_bad_frame[slice]) return 8'(wrap(omfi(frame) + 7, SLOTS));
+      return 8'(omfi(frame));
+    endfunction
+
+    // frame word without the frame alignment overhead
+    function word_t content(int slice, int frame, int position);
+      word_t value;
+      value = raw(slice, frame, position);
+      if (position == OMFI_WORD) value[127:120] = omfi_sent(slice, frame);
+      foreach (false_fas_slice[i])
+        if (slice == false_fas_slice[i] && frame == false_fas_frame[i] && position == false_fas_byte[i] / 16)
+          value[8 * (false_fas_byte[i] % 16) +: 48] = FAS;
+      return value;
+    endfunction
+
     // BIP-8 over the OPU area: bytes 14 and 15 of the row overhead words and every payload byte
     function logic [7:0] bip(int slice, int frame);
       longint key;
@@ -108,8 +140,7 @@ package frm_model_pkg;
       if (bip_cache.exists(key)) return bip_cache[key];
       sum = '0;
       for (int position = 0; position < FRAME_WORDS; position++) begin
-        value = raw(slice, frame, position);
-        if (position == OMFI_WORD) value[127:120] = 8'(omfi(frame));
+        value = content(slice, frame, position);
         if (is_overhead(position)) value[111:0] = '0;
         sum ^= value;
       end
@@ -122,7 +153,7 @@ package frm_model_pkg;
     function word_t word(int slice, int frame, int position);
       word_t value;
       int bad_byte;
-      value = raw(slice, frame, position);
+      value = content(slice, frame, position);
       if (position == 0) begin
         value[47:0] = FAS;
         bad_byte = wrap(frame, 6);
@@ -133,7 +164,6 @@ package frm_model_pkg;
         value[71:64] = bip(slice, frame - 2);
         if (frame == bip_bad_frame[slice]) value[71:64] ^= 8'h5A;
       end
-      if (position == OMFI_WORD) value[127:120] = 8'(omfi(frame));
       return value;
     endfunction
 

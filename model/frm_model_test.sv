@@ -18,6 +18,7 @@ module frm_model_test;
     int found;
     int counts[SLOTS];
     word_t value;
+    logic [7:0] parity;
 
     // slot rule examples
     expect_equal(slot_of(1, 1), 12, "first payload word of OMFI 1");
@@ -53,7 +54,6 @@ module frm_model_test;
 
       for (int f = 0; f < 3; f++) begin
         int base;
-        logic [7:0] parity;
         base = prefix + 15296 * f;
         expect_equal(bytes[base + 6], wrap(250 + f, 256), "MFAS byte");
         expect_equal(bytes[base + 3 * 3824 + 15], wrap(17 + f, 20), "OMFI at row 4 column 16");
@@ -79,6 +79,33 @@ module frm_model_test;
       expect_equal(value[47:0] != FAS, f >= 4 && f <= 8, "errored FAS");
       expect_equal(value[55:48] != stream.mfas(f), f >= 1 && f <= 2, "errored MFAS");
       expect_equal(value[71:64] != stream.bip(2, f - 2), f == 6, "errored BIP");
+    end
+
+    // planted FAS and a wrong OMFI, both inside the BIP-8 of their frame
+    stream = new(32'h77, 0, 5);
+    stream.plant_fas(1, 2, 9);
+    stream.plant_fas(1, 3, 16 * 500 + 7);
+    stream.omfi_bad_frame[1] = 2;
+    value = stream.word(1, 2, 0);
+    expect_equal(value[119:72], FAS, "FAS planted at byte 9 of word 0");
+    expect_equal(value[47:0], FAS, "true FAS beside a planted one");
+    expect_equal(value[55:48], 2, "MFAS beside a planted FAS");
+    value = stream.word(1, 3, 500);
+    expect_equal(value[103:56], FAS, "FAS planted at byte 7 of word 500");
+    expect_equal(stream.word(0, 3, 500) == value, 0, "planted FAS on one slice only");
+    expect_equal(stream.word(1, 2, OMFI_WORD) >> 120, 14, "wrong OMFI");
+    expect_equal(stream.word(1, 3, OMFI_WORD) >> 120, 8, "OMFI after the wrong one");
+    for (int f = 2; f < 4; f++) begin
+      value = '0;
+      for (int p = 0; p < FRAME_WORDS; p++) begin
+        word_t part;
+        part = stream.word(1, f, p);
+        if (is_overhead(p)) part[111:0] = '0;
+        value ^= part;
+      end
+      parity = '0;
+      for (int k = 0; k < 16; k++) parity ^= value[8*k +: 8];
+      expect_equal(stream.word(1, f + 2, 0) >> 64 & 8'hFF, parity, "SM BIP-8 over planted fields");
     end
 
     if (errors == 0) $display("MODEL PASS");
