@@ -149,8 +149,9 @@ module bartin_frm_tb;
   longint drive_taken [SLICES];
   int gap_block = 1;
   int gap_miss = 0;
-  logic [31:0] gap_mask [SLICES];
-  int gap_phase [SLICES];
+  bit gap_common = 0;
+  logic [31:0] gap_mask [SLICES + 1];
+  int gap_phase [SLICES + 1];
 
   initial begin
     for (int s = 0; s < SLICES; s++) begin
@@ -162,10 +163,12 @@ module bartin_frm_tb;
       drive_on[s] = 0;
       drive_stopped[s] = 0;
       drive_taken[s] = 0;
-      gap_mask[s] = '0;
-      gap_phase[s] = 0;
       fec_valid[s] = 1'b0;
       fec_data[s] = '0;
+    end
+    for (int s = 0; s <= SLICES; s++) begin
+      gap_mask[s] = '0;
+      gap_phase[s] = 0;
     end
   end
 
@@ -173,7 +176,8 @@ module bartin_frm_tb;
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
 
-  // gap pattern: gap_miss idle cycles at random places in every block of gap_block
+  // gap pattern: gap_miss idle cycles at random places in every block of gap_block;
+  // pattern SLICES is the one that every slice shares when the gaps are common
   function automatic bit gap_take(int slice);
     if (gap_phase[slice] == 0) begin
       gap_mask[slice] = '0;
@@ -188,6 +192,8 @@ module bartin_frm_tb;
   endfunction
 
   always @(negedge core_clk) begin
+    bit common_take;
+    common_take = gap_common ? gap_take(SLICES) : 1'b1;
     for (int s = 0; s < SLICES; s++) begin
       fec_valid[s] = 1'b0;
       fec_data[s] = random_word();
@@ -195,7 +201,7 @@ module bartin_frm_tb;
         fec_valid[s] = 1'b1;
       end
       else if (drive_on[s] && cycle >= drive_start[s]) begin
-        if (gap_take(s)) begin
+        if (gap_common ? common_take : gap_take(s)) begin
           if (!drive_stopped[s]) begin
             fec_valid[s] = 1'b1;
             fec_data[s] = drive_stream[s].input_word(s, drive_prefix[s], drive_index[s]);
@@ -222,10 +228,11 @@ module bartin_frm_tb;
     for (int s = 0; s < SLICES; s++) drive_on[s] = 0;
   endfunction
 
-  function automatic void set_gaps(int block, int miss);
+  function automatic void set_gaps(int block, int miss, bit common = 0);
     gap_block = block;
     gap_miss = miss;
-    for (int s = 0; s < SLICES; s++) gap_phase[s] = 0;
+    gap_common = common;
+    for (int s = 0; s <= SLICES; s++) gap_phase[s] = 0;
   endfunction
 
   // ---------------------------------------------------------------- dense output
@@ -857,12 +864,15 @@ module bartin_frm_tb;
   endtask
 
   // Slice 2 goes out of frame, slice 5 starves when its input stops and slice 6
-  // fails the frame-start check on a wrong MFAS; all three rejoin at MFAS 0.
+  // fails the frame-start check on a wrong MFAS. Slices 5 and 6 rejoin at the next
+  // MFAS 0 at full rate; slice 2 joins one multiframe later, once gaps in the inputs
+  // have drained the fills.
   task automatic test_relock();
     frm_stream stream;
     int offsets [SLICES];
     int delays [SLICES];
     logic [15:0] values [9];
+    logic [15:0] frames [9];
     sb_event_t left;
     stream = new_stream($urandom_range(19, 0));
     stream.fas_bad_first[2] = 5;
@@ -871,10 +881,14 @@ module bartin_frm_tb;
     stream.mfas_bad_last[6] = 24;
     for (int s = 0; s < SLICES; s++) begin
       offsets[s] = $urandom_range(31, 0);
-      delays[s] = $urandom_range(10, 2);
+      delays[s] = 2;
     end
 
-    // slice 2 will be 10 words ahead of the read side at the rejoin, slice 6 level with it
+    // false FAS at byte offset 3 from the true one, found in HUNT after frame 9
+    stream.plant_fas(2, 9, 16 * 500 + 3);
+
+    // Fixed delays, since the rejoins depend on them. Slice 2 runs at least one word
+    // ahead of the earliest active slice and slice 6 at least 6 words behind it.
     delays[2] = 0;
     delays[6] = 10;
     delays[7] = 10;
@@ -912,7 +926,7 @@ module bartin_frm_tb;
       sb.error($sformatf("slice 6 did not leave at the frame start with a wrong MFAS (left at frame %0d)", left.frame));
 
     wait_read(stream, 30, 0, 12000);
-    snapshot(9'h001 | 9'h008 | 9'h040 | 9'h080);
+    snapshot(9'h001 | 9'h002 | 9'h008 | 9'h040 | 9'h080);
     expect_top(REG_ACTIVE, 16'h019B, "ACTIVE without slices 2, 5 and 6");
     expect_top(REG_LEFT, 16'h0020, "LEFT after slice 5 starved");
     expect_top(REG_MISALIGN, 16'h0040, "MISALIGN after the wrong MFAS of slice 6");
@@ -926,15 +940,42 @@ module bartin_frm_tb;
     if (values[3] !== 16'd1 || values[6] !== 16'd1 || values[7] !== 16'd0)
       sb.error($sformatf("OOF_COUNT %0d, %0d and %0d", values[3], values[6], values[7]));
 
-    // all three rejoin at the next MFAS 0
-    sb.may_join = 8'h64;
+    // Slice 2 drops frames 9 to 11: the false FAS in frame 9 takes it from HUNT to
+    // PRESYNC, the check in frame 10 sends it back, and frame 11 starts PRESYNC again.
+    reg_read_nodes(9'h0CA, REG_FRAME_COUNT, frames);
+    if (16'(frames[1] - frames[3]) !== 16'd3 || frames[7] !== frames[1])
+      sb.error($sformatf("FRAME_COUNT %0d for slice 0, %0d for slice 2 and %0d for slice 6", frames[1], frames[3], frames[7]));
+    reg_read_nodes(9'h008, REG_OFFSET, values);
+    if (values[3][4:0] !== 5'(offsets[2])) sb.error($sformatf("slice 2 OFFSET %h after a false FAS, expected %0d", values[3], offsets[2]));
+
+    // At full rate the fills stay near the 125 words at which slice 5 starved, so the
+    // join window at frame 259 closes at once. Slices 5 and 6 have arrived, and slice 2
+    // is more than 120 words past its frame start.
+    sb.may_join = 8'h60;
     wait_read(stream, 259, 100, 240000);
-    expect_event("join", 259, 8'h64, "rejoin at MFAS 0");
-    if (sb.active !== 8'hFF) sb.error("active set not complete after the rejoin");
+    expect_event("join", 259, 8'h60, "rejoin of slices 5 and 6 at MFAS 0");
+    if (sb.active !== 8'hFB) sb.error($sformatf("active set %02h after the rejoin at full rate", sb.active));
     snapshot(9'h001);
-    expect_top(REG_ACTIVE, 16'h01FF, "ACTIVE after the rejoin");
+    expect_top(REG_ACTIVE, 16'h01FB, "ACTIVE after the rejoin at full rate");
     expect_top(REG_ALIGN_COUNT, 2, "ALIGN_COUNT");
-    expect_top(REG_SKEW_ERROR, 16'h0000, "SKEW_ERROR at the rejoin");
+    expect_top(REG_SKEW_ERROR, 16'h0004, "SKEW_ERROR of slice 2 at the rejoin at full rate");
+    reg_expect(0, REG_EVENTS, 16'h0001, 16'h0005, "EVENTS after the rejoin at full rate");
+
+    // Gaps common to all inputs let the reads drain every fill down to that of slice 5,
+    // the latest. Slice 2 is then about 110 words ahead of the reads and joins at the
+    // next MFAS 0.
+    set_gaps(16, 1, 1);
+    sb.may_join = 8'h04;
+    wait_read(stream, 515, 100, 300000);
+    expect_event("join", 515, 8'h04, "rejoin of slice 2 with drained fills");
+    if (sb.active !== 8'hFF) sb.error($sformatf("active set %02h after the rejoin with drained fills", sb.active));
+    if (sb.count("leave") != 3) sb.error($sformatf("%0d leaves, expected 3", sb.count("leave")));
+    snapshot(9'h001);
+    expect_top(REG_ACTIVE, 16'h01FF, "ACTIVE after the rejoin with drained fills");
+    expect_top(REG_ALIGN_COUNT, 3, "ALIGN_COUNT");
+    expect_top(REG_SKEW_ERROR, 16'h0000, "SKEW_ERROR at the rejoin with drained fills");
+    expect_top(REG_LEFT, 16'h0000, "LEFT while the inputs were sub-rated");
+    expect_top(REG_MISALIGN, 16'h0000, "MISALIGN while the inputs were sub-rated");
   endtask
 
   // ring reset alone, then core reset alone, each in mid-traffic
@@ -1286,7 +1327,11 @@ module bartin_frm_tb;
     real limit_ns;
     sb = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    limit_ns = (test_name == "omfi" || test_name == "relock") ? 300000.0 : 80000.0;
+    case (test_name)
+      "omfi": limit_ns = 300000.0;
+      "relock": limit_ns = 560000.0;
+      default: limit_ns = 80000.0;
+    endcase
     fork
       begin
         #(limit_ns);
