@@ -765,34 +765,73 @@ module bartin_frm_tb;
     expect_top(REG_ACTIVE, 0, "ACTIVE after loss of input");
   endtask
 
-  // one kept slot, a stream that starts at OMFI 10, read across OMFI 0 and MFAS 0
+  // One kept slot, a stream that starts at OMFI 10, read across OMFI 0 and MFAS 0.
+  // Slice 4 sends a wrong OMFI in frame 100, leaves with MISALIGN and rejoins at MFAS 0.
   task automatic test_omfi();
     frm_stream stream;
     logic [159:0] slot_map;
     int offsets [SLICES];
     int delays [SLICES];
     longint earlier;
+    sb_event_t left;
     slot_map = '0;
     slot_map[20 * 3 + 7] = 1'b1;
     apply_config(8'hFF, slot_map);
     stream = new_stream(10);
+    stream.omfi_bad_frame[4] = 100;
     for (int s = 0; s < SLICES; s++) begin
       offsets[s] = $urandom_range(31, 0);
       delays[s] = $urandom_range(60, 0);
     end
+
+    // slice 4 leads the reads by about 60 words, so it leaves before its word 717 is read
+    delays[4] = 0;
+    delays[0] = 60;
     start_all(stream, offsets, delays);
     wait_read(stream, 3, 0, 6000);
     expect_event("align", 3, 8'hFF, "alignment");
     if (stream.omfi(3) != 13) sb.error("stream set-up");
     wait_read(stream, 12, 0, 9000);
     earlier = sb.checked;
-    wait_read(stream, 258, 955, 250000);
+
+    // wrong OMFI of slice 4 in frame 100
+    wait_read(stream, 99, 0, 90000);
+    snapshot(9'h001);
+    expect_top(REG_MISALIGN, 16'h0000, "MISALIGN before the wrong OMFI");
+    sb.allow_leave(4, 100 * FRAME_WORDS + OMFI_WORD - 100);
+    wait_read(stream, 101, 100, 3000);
+    left = sb.last("leave");
+    if (sb.active[4] || left.slices != 8'h10 || left.frame != 100 || left.position != OMFI_WORD)
+      sb.error($sformatf("slice 4 did not leave at word 717 of frame 100 (left at frame %0d word %0d)", left.frame, left.position));
+    snapshot(9'h001);
+    expect_top(REG_MISALIGN, 16'h0010, "MISALIGN after a wrong OMFI of slice 4");
+    expect_top(REG_ACTIVE, 16'h01EF, "ACTIVE after a wrong OMFI of slice 4");
+    expect_top(REG_LEFT, 16'h0000, "LEFT after a wrong OMFI");
+
+    // The prediction follows the wrong value, so frame 101 fails the check too and
+    // frame 102 passes it.
+    wait_read(stream, 102, 100, 3000);
+    snapshot(9'h001);
+    expect_top(REG_MISALIGN, 16'h0010, "MISALIGN from the prediction after a wrong OMFI");
+    wait_read(stream, 103, 100, 3000);
+    snapshot(9'h001);
+    expect_top(REG_MISALIGN, 16'h0000, "MISALIGN once the prediction has recovered");
+
+    // slice 4 rejoins at MFAS 0
+    sb.may_join = 8'h10;
+    wait_read(stream, 258, 955, 160000);
     wait_read(stream, 260, 100, 3000);
-    // 8 overhead words of each frame and 47 or 48 words of slot 7
-    if (sb.checked - earlier < 240 * (32 + 47))
+    expect_event("join", 259, 8'h10, "rejoin of slice 4 at MFAS 0");
+    snapshot(9'h001);
+    expect_top(REG_ACTIVE, 16'h01FF, "ACTIVE after the rejoin");
+    expect_top(REG_SKEW_ERROR, 16'h0000, "SKEW_ERROR at the rejoin");
+    expect_top(REG_MISALIGN, 16'h0000, "MISALIGN at the rejoin");
+
+    // 4 overhead words of each slice in each frame and 47 or 48 words of slot 7
+    if (sb.checked - earlier < 240 * (32 + 47) - 160 * 4)
       sb.error($sformatf("only %0d words checked over 248 frames", sb.checked - earlier));
-    if (sb.count("align") != 1 || sb.count("leave") != 0 || sb.count("join") != 0)
-      sb.error("active set changed while the slices ran");
+    if (sb.count("align") != 1 || sb.count("leave") != 1 || sb.count("join") != 1)
+      sb.error("active set changed other than by slice 4");
   endtask
 
   // scattered map from the start, then all and none applied in mid-traffic
