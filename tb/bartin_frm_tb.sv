@@ -713,24 +713,47 @@ module bartin_frm_tb;
 
   // ---------------------------------------------------------------- tests
 
-  // every byte offset: four epochs of eight slices, each epoch after a loss of input
+  // Every byte offset: four epochs of eight slices, each epoch after a loss of input.
+  // Where the 32-byte word of the first FAS has room, a second FAS follows 9 bytes
+  // after the true one, and the lower offset must win.
   task automatic test_offsets();
     int blocks [4] = '{8, 16, 4, 16};
     int misses [4] = '{1, 1, 1, 3};
     logic [15:0] values [9];
+    logic [15:0] frames_before [9];
+    logic [7:0] doubled;
+    for (int h = 0; h < 9; h++) frames_before[h] = '0;
     for (int phase = 0; phase < 4; phase++) begin
       frm_stream stream;
       int offsets [SLICES];
       int delays [SLICES];
       stream = new_stream($urandom_range(19, 0));
+      doubled = '0;
       for (int s = 0; s < SLICES; s++) begin
         offsets[s] = (8 * phase + 5 * s) % 32;
         delays[s] = $urandom_range(40, 0);
+        if (offsets[s] + 9 < 32) begin
+          stream.plant_fas(s, 0, 9);
+          doubled[s] = 1'b1;
+        end
       end
       set_gaps(blocks[phase], misses[phase]);
       start_all(stream, offsets, delays);
       wait_read(stream, 3, 0, 6000);
       expect_event("align", 3, 8'hFF, "alignment");
+
+      // slices with two FAS in their first word pass as many frames as the others
+      wait_read(stream, 4, 250, 3000);
+      snapshot(SLICE_NODES);
+      reg_read_nodes(SLICE_NODES, REG_FRAME_COUNT, values);
+      for (int s = 1; s < SLICES; s++)
+        if (16'(values[s + 1] - frames_before[s + 1]) !== 16'(values[1] - frames_before[1]))
+          sb.error($sformatf("epoch %0d: %0d frames passed by slice %0d and %0d by slice 0 (two FAS in the first word of slices %02h)",
+                             phase, 16'(values[s + 1] - frames_before[s + 1]), s, 16'(values[1] - frames_before[1]), doubled));
+      reg_read_nodes(SLICE_NODES, REG_ALARMS, values);
+      for (int s = 0; s < SLICES; s++)
+        if (values[s + 1][1:0] !== 2'b11 || (phase == 0 && values[s + 1][4] !== 1'b0))
+          sb.error($sformatf("slice %0d ALARMS %h in epoch %0d", s, values[s + 1], phase));
       wait_read(stream, 4, 900, 3000);
 
       snapshot(SLICE_NODES);
@@ -740,7 +763,7 @@ module bartin_frm_tb;
           sb.error($sformatf("slice %0d OFFSET %h, expected %0d", s, values[s + 1], offsets[s]));
       reg_read_nodes(SLICE_NODES, REG_ALARMS, values);
       for (int s = 0; s < SLICES; s++)
-        if (values[s + 1][1:0] !== 2'b11 || (phase > 0 && values[s + 1][5] !== 1'b1) || (phase == 0 && values[s + 1][4] !== 1'b0))
+        if (values[s + 1][1:0] !== 2'b11 || (phase == 0 && values[s + 1][4] !== 1'b0))
           sb.error($sformatf("slice %0d ALARMS %h in epoch %0d", s, values[s + 1], phase));
       reg_read_nodes(SLICE_NODES, REG_OOF_COUNT, values);
       for (int s = 0; s < SLICES; s++)
@@ -751,13 +774,17 @@ module bartin_frm_tb;
           if (values[s + 1] !== 16'h0) sb.error($sformatf("slice %0d BIP_ERRORS %0d", s, values[s + 1]));
       end
 
-      // loss of input on every slice
+      // loss of input on every slice; the frame counts stand still until the next epoch
       for (int s = 0; s < SLICES; s++) sb.allow_leave(s, sb.read_index());
       stop_all_inputs();
       flow_expected = 0;
       wait_cycles(150);
-      snapshot(9'h001);
+      snapshot(ALL_NODES);
       expect_top(REG_ACTIVE, 0, "ACTIVE after loss of input on every slice");
+      reg_read_nodes(SLICE_NODES, REG_ALARMS, values);
+      for (int s = 0; s < SLICES; s++)
+        if (values[s + 1][5] !== 1'b1) sb.error($sformatf("slice %0d ALARMS %h after loss of input in epoch %0d", s, values[s + 1], phase));
+      reg_read_nodes(SLICE_NODES, REG_FRAME_COUNT, frames_before);
       sb.stop();
     end
     snapshot(9'h001);
