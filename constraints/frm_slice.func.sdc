@@ -8,24 +8,40 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # div2_clk and div4_clk
 # The divided clocks come from clock gates on the core root, so they reach the
-# pins one gate after core_clk, along spines matched to the core spine. The
-# source latency below covers that lag at each corner:
+# pins one gate after core_clk, along spines matched to the core spine. Their
+# lag behind core_clk at each corner:
 #   gate CLK to GCLK (ICGx2, 20 to 40 ps input slew, 3 to 6 fF, 5% OCV)
 #     slow 30 to 49 ps, typical 21 to 34 ps, fast 16 to 24 ps
 #   spine mismatch: 15 ps slow, 10 ps typical, 8 ps fast, either way
+# so 15 to 64 ps slow, 11 to 44 ps typical and 8 to 32 ps fast. We give the
+# divided clocks the middle of that range as source latency, and the half range
+# as extra uncertainty on the paths between clocks alone. A min and max latency
+# would also set launch and capture apart on paths within one divided clock.
 # The flow times several corners in one session and takes the whole range.
 create_clock -name div2_clk -period 1777.8 -waveform {0 444.45} [get_ports div2_clk]
 create_clock -name div4_clk -period 3555.6 -waveform {0 444.45} [get_ports div4_clk]
-set divided_lag {8 64}
+set divided_lag {36 28}
 if {[info exists ::env(SIGNOFF_ROLE)]} {
-  set divided_lag [dict get {slow {15 64} typical {11 44} fast {8 32}} $::env(SIGNOFF_ROLE)]
+  set divided_lag [dict get {slow {40 25} typical {28 17} fast {20 12}} $::env(SIGNOFF_ROLE)]
 }
-set_clock_latency -source -min [lindex $divided_lag 0] [get_clocks {div2_clk div4_clk}]
-set_clock_latency -source -max [lindex $divided_lag 1] [get_clocks {div2_clk div4_clk}]
+lassign $divided_lag lag_middle lag_spread
+set_clock_latency -source $lag_middle [get_clocks {div2_clk div4_clk}]
 set_clock_uncertainty -setup 40 [get_clocks div2_clk]
 set_clock_uncertainty -hold 8 [get_clocks div2_clk]
 set_clock_uncertainty -setup 75 [get_clocks div4_clk]
 set_clock_uncertainty -hold 8 [get_clocks div4_clk]
+
+# crossings among the core family
+# Each pair takes the capture clock's own setup uncertainty and the hold
+# uncertainty, both widened by the spread of the divided clocks' lag.
+foreach {launch capture setup} {
+  core_clk div2_clk 40  div2_clk core_clk 25
+  core_clk div4_clk 75  div4_clk core_clk 25
+  div2_clk div4_clk 75  div4_clk div2_clk 40
+} {
+  set_clock_uncertainty -setup [expr {$setup + $lag_spread}] -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold [expr {8 + $lag_spread}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
 
 # ring_clk
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
