@@ -27,3 +27,100 @@ foreach { bterm name } $renamed {
 }
 
 source $::env(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
+
+# Clock trees within the top chains
+# The shared stitch follows a flop's clock through buffers and clock gates only. At
+# the top the core and ring trees leave the clock root through AO22 multiplexers,
+# so it sees one tree there and mixes their flops. Each top chain is therefore
+# taken apart here and stitched again tree by tree, in its own order, with one
+# lockup latch on the launching clock wherever it passes to the next tree.
+proc clock_source { net } {
+  for { set depth 0 } { $depth < 64 && $net ne "NULL" } { incr depth } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input NULL
+    foreach pin { A CLK } {
+      if { [$inst findITerm $pin] ne "NULL" } {
+        set input [$inst findITerm $pin]
+        break
+      }
+    }
+    if { $input eq "NULL" } {
+      return [$inst getName]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc scan_input_on { net } {
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getName] eq "SI" } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set db [ord::get_db]
+set latches 0
+for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
+  set bit [expr { $::env(SCAN_FIRST_CHAIN) + $chain }]
+  set first_net [[$block findBTerm "$::env(SCAN_IN)\[$bit\]"] getNet]
+
+  # Flops in chain order, grouped by tree in the order the trees first appear
+  set net $first_net
+  set trees {}
+  while { [set scan_input [scan_input_on $net]] ne "NULL" } {
+    set flop [$scan_input getInst]
+    dict lappend trees [clock_source [[$flop findITerm CLK] getNet]] $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  if { [dict size $trees] < 2 } {
+    continue
+  }
+
+  # Stitch again
+  set scan_out [$block findBTerm "$::env(SCAN_OUT)\[$bit\]"]
+  $scan_out disconnect
+  set net $first_net
+  set previous NULL
+  dict for { source flops } $trees {
+    if { $previous ne "NULL" } {
+      set latch [odb::dbInst_create $block [$db findMaster $::env(SCAN_LOCKUP_CELL)] \
+        "scan_lockup_top_${bit}_$latches"]
+      [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm D] connect $net
+      set net [odb::dbNet_create $block "scan_lockup_top_net_${bit}_$latches"]
+      [$latch findITerm Q] connect $net
+      set box [$previous getBBox]
+      $latch setLocation [$box xMin] [$box yMin]
+      $latch setPlacementStatus PLACED
+      incr latches
+    }
+    foreach flop $flops {
+      set scan_input [$flop findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $net
+      set net [[$flop findITerm QN] getNet]
+      set previous $flop
+    }
+  }
+  $scan_out connect $net
+}
+puts "Scan stitch: top chains grouped by clock tree, $latches lockup latches"
+set report [open $::env(SCAN_REPORT) a]
+puts $report "Top chains regrouped by clock tree below the root multiplexers: $latches lockup latches"
+close $report
+global_connect
