@@ -91,6 +91,20 @@ for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
     continue
   }
 
+  # The chain must not end on the first stage of a synchronizer.
+  set last_source [lindex [dict keys $trees] end]
+  set last_flops [dict get $trees $last_source]
+  if { [string match $::env(SCAN_SYNC_FIRST_STAGE) [[lindex $last_flops end] getName]] } {
+    for { set index [expr { [llength $last_flops] - 2 }] } { $index >= 0 } { incr index -1 } {
+      set flop [lindex $last_flops $index]
+      if { ![string match $::env(SCAN_SYNC_FIRST_STAGE) [$flop getName]] } {
+        set last_flops [linsert [lreplace $last_flops $index $index] end $flop]
+        dict set trees $last_source $last_flops
+        break
+      }
+    }
+  }
+
   # Stitch again
   set scan_out [$block findBTerm "$::env(SCAN_OUT)\[$bit\]"]
   $scan_out disconnect
