@@ -1,0 +1,58 @@
+# Clock, crossing, threshold-voltage and flat timing targets that sign-off does not measure
+
+MEASURE := $(BUILD)/measure
+MEASURE_THREADS := 4
+STA_BIN ?= sta
+measure_sta = $(STA_BIN) -exit -no_init -threads $(MEASURE_THREADS)
+
+# Each level's final netlist and parasitics, as its sign-off run leaves them
+SIGNOFF_OUT ?= $(BUILD)/signoff
+MEASURE_TOP_NETLIST ?= $(SIGNOFF_OUT)/bartin_frm/layout/final.v
+MEASURE_SLICE_NETLIST ?= $(SIGNOFF_OUT)/frm_slice/layout/final.v
+measure_top_spef = $(SIGNOFF_OUT)/bartin_frm/parasitics/$(1).spef
+measure_slice_spef = $(SIGNOFF_OUT)/frm_slice/parasitics/$(1).spef
+
+MEASURE_SRAM := fakeregfile_128x64
+MEASURE_PARTITIONS := $(foreach slice,0 1 2 3 4 5 6 7,u_slice_$(slice))
+measure_libs = $(ASAP7_$(1)_LIBS) $(ASAP7_LIB_DIR)/$(MEASURE_SRAM).lib
+
+# Limits of the specification (ps and percent)
+INSERTION_LIMITS := core_clk 595 div2_clk 714 div4_clk 714
+SKEW_TOP_LIMIT := 80
+SKEW_HIERARCHY_LIMIT := 100
+SKEW_CROSSING_LIMIT := 100
+SLVT_LIMIT := 25
+CORE_FAMILY := core_clk div2_clk div4_clk
+
+# Flat session: $(call flat_env,MODE,CORNER,OUT,EXTRA_SDC)
+flat_env = env PROJECT_ROOT=$(PROJECT_ROOT) OUT=$(3) MODE=$(1) CORNER=$(2) \
+  TOP=bartin_frm TOP_NETLIST=$(MEASURE_TOP_NETLIST) TOP_SPEF=$(call measure_top_spef,$(2)) \
+  PARTITION=frm_slice PARTITION_NETLIST=$(MEASURE_SLICE_NETLIST) PARTITION_SPEF=$(call measure_slice_spef,$(2)) \
+  PARTITIONS='$(MEASURE_PARTITIONS)' SDC='constraints/bartin_frm.$(1).sdc $(4)' \
+  LIBERTY='$(call measure_libs,$(2))' MACROS=$(MEASURE_SRAM)
+
+# $(call measure_run,SCRIPT,OUT,REPORT,ENVIRONMENT): runs the script, then shows its report, or the
+# log's end if it stopped. The status is the script's.
+measure_run = rm -f $(2)/$(3) && mkdir -p $(2) && { $(4) $(measure_sta) scripts/$(1) > $(2)/$(basename $(3)).log 2>&1; \
+  status=$$?; if [ -f $(2)/$(3) ]; then cat $(2)/$(3); else tail -20 $(2)/$(basename $(3)).log; fi; test $$status -eq 0; }
+
+# $(call measure_must_fail,RUN,OUT,REPORT,LINE): the run fails, and its report has the expected line
+measure_must_fail = if $(1); then echo "The check passed a bad input"; exit 1; fi; \
+  grep -q '$(4)' $(2)/$(3) && echo "Bad input rejected, as it must be: $$(grep -m 1 '$(4)' $(2)/$(3))"
+
+# Insertion delay at SS
+.PHONY: check-insertion-delay check-insertion-delay-bad
+insertion_env = $(call flat_env,func,SS,$(1),$(2)) LIMITS='$(INSERTION_LIMITS)'
+
+check-insertion-delay:
+	@$(call measure_run,insertion_delay.tcl,$(MEASURE)/insertion_delay,insertion_delay.rpt,$(call insertion_env,$(MEASURE)/insertion_delay))
+
+# A late source at the root must break the limit.
+check-insertion-delay-bad:
+	@$(call measure_must_fail,$(call measure_run,insertion_delay.tcl,$(MEASURE)/insertion_delay_bad,insertion_delay.rpt,$(call \
+	  insertion_env,$(MEASURE)/insertion_delay_bad,tests/cases/insertion_late_root.sdc)),$(MEASURE)/insertion_delay_bad,insertion_delay.rpt,^FAIL core_clk insertion delay)
+
+# All of them, and every check on its bad input
+.PHONY: check-measurements check-measurements-bad
+check-measurements: check-insertion-delay
+check-measurements-bad: check-insertion-delay-bad
