@@ -52,7 +52,20 @@ check-insertion-delay-bad:
 	@$(call measure_must_fail,$(call measure_run,insertion_delay.tcl,$(MEASURE)/insertion_delay_bad,insertion_delay.rpt,$(call \
 	  insertion_env,$(MEASURE)/insertion_delay_bad,tests/cases/insertion_late_root.sdc)),$(MEASURE)/insertion_delay_bad,insertion_delay.rpt,^FAIL core_clk insertion delay)
 
+# Skew at SS
+.PHONY: check-clock-skew check-clock-skew-bad
+skew_env = $(call flat_env,func,SS,$(1),$(2)) DOMAINS='$(CORE_FAMILY) ring_clk' CROSSING_CLOCKS='$(CORE_FAMILY)' \
+  TOP_LIMIT=$(SKEW_TOP_LIMIT) HIERARCHY_LIMIT=$(SKEW_HIERARCHY_LIMIT) CROSSING_LIMIT=$(SKEW_CROSSING_LIMIT)
+
+check-clock-skew:
+	@$(call measure_run,clock_skew.tcl,$(MEASURE)/clock_skew,clock_skew.rpt,$(call skew_env,$(MEASURE)/clock_skew))
+
+# A divided clock that leaves the divider late must break the crossing skew.
+check-clock-skew-bad:
+	@$(call measure_must_fail,$(call measure_run,clock_skew.tcl,$(MEASURE)/clock_skew_bad,clock_skew.rpt,$(call \
+	  skew_env,$(MEASURE)/clock_skew_bad,tests/cases/skew_late_divider.sdc)),$(MEASURE)/clock_skew_bad,clock_skew.rpt,^FAIL core_clk to div2_clk crossing skew)
+
 # All of them, and every check on its bad input
 .PHONY: check-measurements check-measurements-bad
-check-measurements: check-insertion-delay
-check-measurements-bad: check-insertion-delay-bad
+check-measurements: check-insertion-delay check-clock-skew
+check-measurements-bad: check-insertion-delay-bad check-clock-skew-bad
