@@ -65,7 +65,33 @@ check-clock-skew-bad:
 	@$(call measure_must_fail,$(call measure_run,clock_skew.tcl,$(MEASURE)/clock_skew_bad,clock_skew.rpt,$(call \
 	  skew_env,$(MEASURE)/clock_skew_bad,tests/cases/skew_late_divider.sdc)),$(MEASURE)/clock_skew_bad,clock_skew.rpt,^FAIL core_clk to div2_clk crossing skew)
 
+# Crossing table: one timing session for each corner, then the table
+.PHONY: check-crossing-table check-crossing-table-bad crossing-table-doc
+CROSSING_CORNERS := SS TT FF
+CROSSING := $(MEASURE)/crossing
+crossing_tables = $(foreach corner,$(CROSSING_CORNERS),$(CROSSING)/$(corner)/crossing_func_$(corner).tsv)
+crossing_format = python3 scripts/crossing_table.py --corners $(CROSSING_CORNERS) --tables $(crossing_tables) \
+  --source "$(notdir $(MEASURE_TOP_NETLIST)) of bartin_frm and $(notdir $(MEASURE_SLICE_NETLIST)) of frm_slice"
+
+.PHONY: $(addprefix crossing-corner-,$(CROSSING_CORNERS))
+$(addprefix crossing-corner-,$(CROSSING_CORNERS)): crossing-corner-%:
+	@$(call measure_run,crossing_table.tcl,$(CROSSING)/$*,crossing_func_$*.tsv,$(call \
+	  flat_env,func,$*,$(CROSSING)/$*) CROSSING_CLOCKS='$(CORE_FAMILY)')
+
+check-crossing-table: $(addprefix crossing-corner-,$(CROSSING_CORNERS))
+	@$(crossing_format) --sdc constraints/bartin_frm.func.sdc --out $(CROSSING)/crossing_table.rst
+
+# The committed copy is taken only from a run on the signed-off layouts.
+crossing-table-doc: check-crossing-table
+	cp $(CROSSING)/crossing_table.rst doc/crossing_table.rst
+
+# A multicycle path with no written reason must stop the table.
+check-crossing-table-bad:
+	@mkdir -p $(CROSSING)
+	@$(call measure_must_fail,$(crossing_format) --sdc constraints/bartin_frm.func.sdc tests/cases/crossing_unexplained_multicycle.sdc \
+	  --out $(CROSSING)/crossing_table_bad.rst > $(CROSSING)/crossing_table_bad.log 2>&1,$(CROSSING),crossing_table_bad.log,^FAIL .*multicycle path without a reason)
+
 # All of them, and every check on its bad input
 .PHONY: check-measurements check-measurements-bad
-check-measurements: check-insertion-delay check-clock-skew
-check-measurements-bad: check-insertion-delay-bad check-clock-skew-bad
+check-measurements: check-insertion-delay check-clock-skew check-crossing-table
+check-measurements-bad: check-insertion-delay-bad check-clock-skew-bad check-crossing-table-bad
