@@ -91,7 +91,24 @@ check-crossing-table-bad:
 	@$(call measure_must_fail,$(crossing_format) --sdc constraints/bartin_frm.func.sdc tests/cases/crossing_unexplained_multicycle.sdc \
 	  --out $(CROSSING)/crossing_table_bad.rst > $(CROSSING)/crossing_table_bad.log 2>&1,$(CROSSING),crossing_table_bad.log,^FAIL .*multicycle path without a reason)
 
+# SLVT share of each level
+.PHONY: check-slvt-share check-slvt-share-bad
+SLVT := $(MEASURE)/slvt
+slvt_env = LIBERTY='$(call measure_libs,SS)' MACROS='$(MEASURE_SRAM) frm_slice' PARTITIONS='$(MEASURE_PARTITIONS)' \
+  LIMIT=$(SLVT_LIMIT) OUT=$(1) LEVELS='$(2)'
+
+check-slvt-share:
+	@$(call measure_run,slvt_share.tcl,$(SLVT),slvt_share.rpt,env $(call \
+	  slvt_env,$(SLVT),frm_slice $(MEASURE_SLICE_NETLIST) bartin_frm $(MEASURE_TOP_NETLIST)))
+
+# The partition with every RVT cell swapped for its SLVT twin must fail.
+check-slvt-share-bad:
+	mkdir -p $(SLVT)_bad
+	sed -f tests/cases/slvt_all_cells.sed $(MEASURE_SLICE_NETLIST) > $(SLVT)_bad/frm_slice.v
+	@$(call measure_must_fail,$(call measure_run,slvt_share.tcl,$(SLVT)_bad,slvt_share.rpt,env $(call \
+	  slvt_env,$(SLVT)_bad,frm_slice $(SLVT)_bad/frm_slice.v)),$(SLVT)_bad,slvt_share.rpt,^FAIL frm_slice SLVT share)
+
 # All of them, and every check on its bad input
 .PHONY: check-measurements check-measurements-bad
-check-measurements: check-insertion-delay check-clock-skew check-crossing-table
-check-measurements-bad: check-insertion-delay-bad check-clock-skew-bad check-crossing-table-bad
+check-measurements: check-insertion-delay check-clock-skew check-crossing-table check-slvt-share
+check-measurements-bad: check-insertion-delay-bad check-clock-skew-bad check-crossing-table-bad check-slvt-share-bad
