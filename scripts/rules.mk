@@ -108,7 +108,30 @@ check-slvt-share-bad:
 	@$(call measure_must_fail,$(call measure_run,slvt_share.tcl,$(SLVT)_bad,slvt_share.rpt,env $(call \
 	  slvt_env,$(SLVT)_bad,frm_slice $(SLVT)_bad/frm_slice.v)),$(SLVT)_bad,slvt_share.rpt,^FAIL frm_slice SLVT share)
 
+# Flat timing in both modes at the slow and fast corners
+.PHONY: check-flat-timing check-flat-timing-bad
+FLAT := $(MEASURE)/flat
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+flat_mode = $(word 1,$(subst -, ,$(1)))
+flat_corner = $(word 2,$(subst -, ,$(1)))
+
+.PHONY: $(addprefix flat-timing-,$(FLAT_RUNS))
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	@$(call measure_run,flat_timing.tcl,$(FLAT)/$*,flat_timing_$(subst -,_,$*).rpt,$(call \
+	  flat_env,$(call flat_mode,$*),$(call flat_corner,$*),$(FLAT)/$*)) | sed -n '1,/^[A-Z]* flat timing/p'; \
+	  grep -q '^PASS flat timing' $(FLAT)/$*/flat_timing_$(subst -,_,$*).rpt
+
+# Every run goes on after a miss, and any miss fails the check.
+check-flat-timing:
+	@failed=0; for run in $(FLAT_RUNS); do $(MAKE) --no-print-directory flat-timing-$$run || failed=1; done; exit $$failed
+
+# A clock uncertainty beyond the period must show as negative setup slack.
+check-flat-timing-bad:
+	@$(call measure_must_fail,$(call measure_run,flat_timing.tcl,$(FLAT)_bad,flat_timing_func_SS.rpt,$(call \
+	  flat_env,func,SS,$(FLAT)_bad,tests/cases/flat_late_capture.sdc)) > $(FLAT)_bad.log 2>&1,$(FLAT)_bad,flat_timing_func_SS.rpt,^FAIL setup WNS)
+
 # All of them, and every check on its bad input
 .PHONY: check-measurements check-measurements-bad
-check-measurements: check-insertion-delay check-clock-skew check-crossing-table check-slvt-share
-check-measurements-bad: check-insertion-delay-bad check-clock-skew-bad check-crossing-table-bad check-slvt-share-bad
+check-measurements: check-insertion-delay check-clock-skew check-crossing-table check-slvt-share check-flat-timing
+check-measurements-bad: check-insertion-delay-bad check-clock-skew-bad check-crossing-table-bad check-slvt-share-bad \
+  check-flat-timing-bad
