@@ -1,0 +1,1 @@
++no_ring_reset
