@@ -27,10 +27,10 @@ xstate_check = mkdir -p $(XSTATE) && $(call xstate_sim,xstate_tb,$(2),$(3),$(XST
 
 .PHONY: check-xstate check-xstate-rtl check-xstate-netlist check-xstate-bad
 
-check-xstate: check-xstate-rtl
-	@if [ -f $(XSTATE_TOP_NETLIST) ] && [ -f $(XSTATE_SLICE_NETLIST) ]; then \
-	  $(MAKE) --no-print-directory check-xstate-netlist; \
-	else echo "No synthesized netlists yet: RTL only"; fi
+xstate_netlists = $(and $(wildcard $(XSTATE_TOP_NETLIST)),$(wildcard $(XSTATE_SLICE_NETLIST)))
+
+check-xstate: check-xstate-rtl $(if $(xstate_netlists),check-xstate-netlist)
+	@$(if $(xstate_netlists),true,echo "No synthesized netlists yet: RTL only")
 
 check-xstate-rtl: $(XSTATE_MODELS)
 	@$(call xstate_check,rtl,$(XSTATE_BENCH) $(XSTATE_RTL) $(XSTATE_MODELS))
