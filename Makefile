@@ -41,7 +41,10 @@ help:
 	@echo "  equiv-synth-frm_slice      equivalence of the synthesized netlist with the RTL"
 	@echo "  equiv-place-frm_slice      equivalence of the placed netlist with the RTL"
 	@echo "  early-frm_slice            early sign-off run on the placed DEF"
+	@echo "  ci                         the checks of every landing, as .ci/run calls them"
 
 include tools/tools.mk
 include $(sort $(wildcard flow/*/rules.mk))
--include scripts/rules.mk
+include scripts/rules.mk
+include $(sort $(wildcard tests/*/rules.mk))
+include ci.mk
