@@ -70,3 +70,4 @@ export TOP_REGION_DENSITY = 0.5
 export TOP_REGION_MIN_WIDTH = 8.0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair.tcl

@@ -67,8 +67,10 @@ $(TOP_STAMPS)/pdn: flow/bartin_frm/pdn.tcl flow/bartin_frm/post_pdn.tcl flow/bar
 $(TOP_STAMPS)/place: flow/bartin_frm/regions.tcl flow/bartin_frm/global_place.tcl \
     flow/common/scan_stitch.tcl flow/common/scan_enable_tree.tcl
 	$(call top_stage,3_3_place_gp.odb)
+$(TOP_STAMPS)/repair: flow/bartin_frm/repair.tcl
+	$(call top_stage,3_5_place_dp.odb)
 
-TOP_STAGE_STAMPS := $(addprefix $(TOP_STAMPS)/,floorplan macros tapcell pdn place)
+TOP_STAGE_STAMPS := $(addprefix $(TOP_STAMPS)/,floorplan macros tapcell pdn place repair)
 
 floorplan-bartin_frm: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAGE_STAMPS)
 	mkdir -p $(TOP_REPORTS)
