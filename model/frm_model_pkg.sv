@@ -54,10 +54,8 @@ package frm_model_pkg;
     logic [31:0] seed;
     int mfas0;
     int omfi0;
-    int fas_bad_first[SLICES];
-    int fas_bad_last[SLICES];
-    int mfas_bad_first[SLICES];
-    int mfas_bad_last[SLICES];
+    bit fas_bad[longint];
+    bit mfas_bad[longint];
     int bip_bad_frame[SLICES];
     int omfi_bad_frame[SLICES];
     logic [7:0] bip_cache[longint];
@@ -72,10 +70,6 @@ package frm_model_pkg;
       mfas0 = first_mfas;
       omfi0 = first_omfi;
       for (int s = 0; s < SLICES; s++) begin
-        fas_bad_first[s] = -1;
-        fas_bad_last[s] = -1;
-        mfas_bad_first[s] = -1;
-        mfas_bad_last[s] = -1;
         bip_bad_frame[s] = -1;
         omfi_bad_frame[s] = -1;
       end
@@ -103,6 +97,15 @@ package frm_model_pkg;
       logic [63:0] key;
       key = {seed, slice[3:0], 16'(frame + 1024), position[11:0]};
       return {mix64(key ^ 64'h5151_0000_0000_0003), mix64(key)};
+    endfunction
+
+    // errored FAS or MFAS in frames first to last of a slice
+    function void error_fas(int slice, int first, int last);
+      for (int f = first; f <= last; f++) fas_bad[longint'(slice) * 65536 + f] = 1;
+    endfunction
+
+    function void error_mfas(int slice, int first, int last);
+      for (int f = first; f <= last; f++) mfas_bad[longint'(slice) * 65536 + f] = 1;
     endfunction
 
     // a false FAS must sit within one 16-byte word and off the frame alignment overhead
@@ -157,10 +160,10 @@ package frm_model_pkg;
       if (position == 0) begin
         value[47:0] = FAS;
         bad_byte = wrap(frame, 6);
-        if (frame >= fas_bad_first[slice] && frame <= fas_bad_last[slice])
+        if (fas_bad.exists(longint'(slice) * 65536 + frame))
           value[8*bad_byte +: 8] ^= 8'h10;
         value[55:48] = 8'(mfas(frame));
-        if (frame >= mfas_bad_first[slice] && frame <= mfas_bad_last[slice]) value[55:48] ^= 8'h80;
+        if (mfas_bad.exists(longint'(slice) * 65536 + frame)) value[55:48] ^= 8'h80;
         value[71:64] = bip(slice, frame - 2);
         if (frame == bip_bad_frame[slice]) value[71:64] ^= 8'h5A;
       end

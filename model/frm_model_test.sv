@@ -69,11 +69,9 @@ module frm_model_test;
 
     // errored FAS and BIP fields
     stream = new(32'h55, 0, 0);
-    stream.fas_bad_first[2] = 4;
-    stream.fas_bad_last[2] = 8;
+    stream.error_fas(2, 4, 8);
     stream.bip_bad_frame[2] = 6;
-    stream.mfas_bad_first[2] = 1;
-    stream.mfas_bad_last[2] = 2;
+    stream.error_mfas(2, 1, 2);
     for (int f = 0; f < 10; f++) begin
       value = stream.word(2, f, 0);
       expect_equal(value[47:0] != FAS, f >= 4 && f <= 8, "errored FAS");

@@ -628,6 +628,23 @@ module bartin_frm_tb;
     end
   end
 
+  // wait until every driven input has sent word 'position' of frame 'frame'
+  task automatic wait_input(int frame, int position, int limit = 20000);
+    longint target;
+    bit reached;
+    target = longint'(frame) * FRAME_WORDS + position;
+    reached = 0;
+    foreach (drive_index[s])
+      if (drive_on[s] && drive_index[s] > target)
+        sb.error($sformatf("test sequence late: input of slice %0d already past frame %0d word %0d", s, frame, position));
+    for (int waited = 0; waited < limit && !reached; waited++) begin
+      reached = 1;
+      for (int s = 0; s < SLICES; s++) if (drive_on[s] && drive_index[s] <= target) reached = 0;
+      if (!reached) @(negedge core_clk);
+    end
+    if (!reached) sb.error($sformatf("inputs did not reach frame %0d word %0d within %0d cycles", frame, position, limit));
+  endtask
+
   task automatic wait_mid_frame();
     while (!(sb.running && sb.position >= 200 && sb.position < 500)) @(negedge core_clk);
   endtask
@@ -721,7 +738,10 @@ module bartin_frm_tb;
     int misses [4] = '{1, 1, 1, 3};
     logic [15:0] values [9];
     logic [15:0] frames_before [9];
+    logic [15:0] bip_before [9];
     logic [7:0] doubled;
+    int oof_expected;
+    oof_expected = 0;
     for (int h = 0; h < 9; h++) frames_before[h] = '0;
     for (int phase = 0; phase < 4; phase++) begin
       frm_stream stream;
@@ -736,6 +756,18 @@ module bartin_frm_tb;
           stream.plant_fas(s, 0, 9);
           doubled[s] = 1'b1;
         end
+        case (phase)
+          0: begin
+            stream.error_fas(s, 6, 9);
+            stream.error_fas(s, 11, 15);
+          end
+          1: begin
+            stream.error_mfas(s, 9, 12);
+            stream.error_mfas(s, 14, 18);
+          end
+          2: stream.bip_bad_frame[s] = 10;
+          default: ;
+        endcase
       end
       set_gaps(blocks[phase], misses[phase]);
       start_all(stream, offsets, delays);
@@ -767,12 +799,33 @@ module bartin_frm_tb;
           sb.error($sformatf("slice %0d ALARMS %h in epoch %0d", s, values[s + 1], phase));
       reg_read_nodes(SLICE_NODES, REG_OOF_COUNT, values);
       for (int s = 0; s < SLICES; s++)
-        if (values[s + 1] !== 16'(phase)) sb.error($sformatf("slice %0d OOF_COUNT %0d, expected %0d", s, values[s + 1], phase));
+        if (values[s + 1] !== 16'(oof_expected)) sb.error($sformatf("slice %0d OOF_COUNT %0d, expected %0d", s, values[s + 1], oof_expected));
       if (phase == 0) begin
         reg_read_nodes(SLICE_NODES, REG_BIP_ERRORS, values);
         for (int s = 0; s < SLICES; s++)
           if (values[s + 1] !== 16'h0) sb.error($sformatf("slice %0d BIP_ERRORS %0d", s, values[s + 1]));
       end
+
+      case (phase)
+        0: offsets_fas_errors(stream, oof_expected);
+        1: offsets_mfas_errors(stream);
+        2: begin
+          // SM BIP-8 of frame 10 wrong on every slice
+          wait_input(9, 100);
+          snapshot(SLICE_NODES);
+          reg_read_nodes(SLICE_NODES, REG_BIP_ERRORS, bip_before);
+          wait_input(11, 300);
+          snapshot(SLICE_NODES);
+          reg_read_nodes(SLICE_NODES, REG_BIP_ERRORS, values);
+          for (int s = 0; s < SLICES; s++)
+            if (16'(values[s + 1] - bip_before[s + 1]) !== 16'd1)
+              sb.error($sformatf("slice %0d BIP_ERRORS went from %0d to %0d over one errored SM BIP-8", s, bip_before[s + 1], values[s + 1]));
+          reg_read_nodes(SLICE_NODES, REG_ALARMS, values);
+          for (int s = 0; s < SLICES; s++)
+            if (values[s + 1][4] !== 1'b1) sb.error($sformatf("slice %0d ALARMS %h after a BIP error", s, values[s + 1]));
+        end
+        default: ;
+      endcase
 
       // loss of input on every slice; the frame counts stand still until the next epoch
       for (int s = 0; s < SLICES; s++) sb.allow_leave(s, sb.read_index());
@@ -786,10 +839,62 @@ module bartin_frm_tb;
         if (values[s + 1][5] !== 1'b1) sb.error($sformatf("slice %0d ALARMS %h after loss of input in epoch %0d", s, values[s + 1], phase));
       reg_read_nodes(SLICE_NODES, REG_FRAME_COUNT, frames_before);
       sb.stop();
+      oof_expected++;
     end
     snapshot(9'h001);
     expect_top(REG_ALIGN_COUNT, 4, "ALIGN_COUNT after four epochs");
     expect_top(REG_ACTIVE, 0, "ACTIVE after loss of input");
+  endtask
+
+  // Errored FAS in frames 6 to 9 keep SYNC, the fifth in frames 11 to 15 takes every
+  // slice out of frame. The slices regain SYNC before the epoch ends.
+  task automatic offsets_fas_errors(frm_stream stream, inout int oof_expected);
+    logic [15:0] values [9];
+    wait_read(stream, 12, 300, 9000);
+    snapshot(SLICE_NODES);
+    reg_read_nodes(SLICE_NODES, REG_ALARMS, values);
+    for (int s = 0; s < SLICES; s++)
+      if (values[s + 1][2:0] !== 3'b011) sb.error($sformatf("slice %0d ALARMS %h after four errored FAS", s, values[s + 1]));
+    if (sb.count("leave") != 0) sb.error("a slice left after four errored FAS");
+
+    // the frame with the fifth errored FAS is not passed on
+    for (int s = 0; s < SLICES; s++) sb.allow_leave(s, 14 * FRAME_WORDS + 800);
+    flow_expected = 0;
+    wait_input(18, 500);
+    sb.stop();
+    snapshot(ALL_NODES);
+    expect_top(REG_ACTIVE, 16'h0000, "ACTIVE after every slice went out of frame");
+    expect_top(REG_LEFT, 16'h00FF, "LEFT after every slice went out of frame");
+    reg_read_nodes(SLICE_NODES, REG_ALARMS, values);
+    for (int s = 0; s < SLICES; s++)
+      if (values[s + 1][2:0] !== 3'b111) sb.error($sformatf("slice %0d ALARMS %h after out of frame and SYNC again", s, values[s + 1]));
+    oof_expected++;
+    reg_read_nodes(SLICE_NODES, REG_OOF_COUNT, values);
+    for (int s = 0; s < SLICES; s++)
+      if (values[s + 1] !== 16'(oof_expected)) sb.error($sformatf("slice %0d OOF_COUNT %0d, expected %0d", s, values[s + 1], oof_expected));
+  endtask
+
+  // Wrong MFAS in frames 9 to 12 fail the frame-start check but keep multiframe
+  // alignment; five in frames 14 to 18 lose it.
+  task automatic offsets_mfas_errors(frm_stream stream);
+    logic [15:0] values [9];
+    for (int s = 0; s < SLICES; s++) sb.allow_leave(s, 9 * FRAME_WORDS);
+    flow_expected = 0;
+    wait_input(15, 300);
+    sb.stop();
+    snapshot(ALL_NODES);
+    expect_top(REG_ACTIVE, 16'h0000, "ACTIVE after a wrong MFAS on every slice");
+    expect_top(REG_MISALIGN, 16'h00FF, "MISALIGN after a wrong MFAS on every slice");
+    reg_read_nodes(SLICE_NODES, REG_ALARMS, values);
+    for (int s = 0; s < SLICES; s++)
+      if (values[s + 1][3:0] !== 4'b0011) sb.error($sformatf("slice %0d ALARMS %h after four wrong MFAS", s, values[s + 1]));
+
+    // lost at frame 18 and regained at frame 20
+    wait_input(18, 300);
+    snapshot(SLICE_NODES);
+    reg_read_nodes(SLICE_NODES, REG_ALARMS, values);
+    for (int s = 0; s < SLICES; s++)
+      if (values[s + 1][3:0] !== 4'b1001) sb.error($sformatf("slice %0d ALARMS %h after five wrong MFAS", s, values[s + 1]));
   endtask
 
   // One kept slot, a stream that starts at OMFI 10, read across OMFI 0 and MFAS 0.
@@ -941,10 +1046,8 @@ module bartin_frm_tb;
     logic [15:0] frames [9];
     sb_event_t left;
     stream = new_stream($urandom_range(19, 0));
-    stream.fas_bad_first[2] = 5;
-    stream.fas_bad_last[2] = 9;
-    stream.mfas_bad_first[6] = 20;
-    stream.mfas_bad_last[6] = 24;
+    stream.error_fas(2, 5, 9);
+    stream.error_mfas(6, 20, 24);
     for (int s = 0; s < SLICES; s++) begin
       offsets[s] = $urandom_range(31, 0);
       delays[s] = 2;
@@ -1396,6 +1499,7 @@ module bartin_frm_tb;
     case (test_name)
       "omfi": limit_ns = 300000.0;
       "relock": limit_ns = 560000.0;
+      "offsets": limit_ns = 160000.0;
       default: limit_ns = 80000.0;
     endcase
     fork
