@@ -147,6 +147,8 @@ module bartin_frm_tb;
   bit drive_on [SLICES];
   bit drive_stopped [SLICES];
   longint drive_taken [SLICES];
+  longint pause_from = 0;
+  longint pause_until = 0;
   int gap_block = 1;
   int gap_miss = 0;
   bit gap_common = 0;
@@ -200,7 +202,7 @@ module bartin_frm_tb;
       if (cycle < junk_until[s]) begin
         fec_valid[s] = 1'b1;
       end
-      else if (drive_on[s] && cycle >= drive_start[s]) begin
+      else if (drive_on[s] && cycle >= drive_start[s] && !(cycle >= pause_from && cycle < pause_until)) begin
         if (gap_common ? common_take : gap_take(s)) begin
           if (!drive_stopped[s]) begin
             fec_valid[s] = 1'b1;
@@ -223,6 +225,14 @@ module bartin_frm_tb;
     gap_phase[slice] = 0;
     drive_on[slice] = 1;
   endfunction
+
+  // every input idle for 'length' cycles, the streams resume where they stopped
+  task automatic pause_inputs(int length);
+    @(negedge core_clk);
+    pause_from = cycle;
+    pause_until = cycle + length;
+    wait_cycles(length + 1);
+  endtask
 
   function automatic void stop_all_inputs();
     for (int s = 0; s < SLICES; s++) drive_on[s] = 0;
@@ -906,6 +916,7 @@ module bartin_frm_tb;
     int delays [SLICES];
     longint earlier;
     sb_event_t left;
+    logic [15:0] values [9];
     slot_map = '0;
     slot_map[20 * 3 + 7] = 1'b1;
     apply_config(8'hFF, slot_map);
@@ -949,6 +960,16 @@ module bartin_frm_tb;
     snapshot(9'h001);
     expect_top(REG_MISALIGN, 16'h0000, "MISALIGN once the prediction has recovered");
 
+    // 63 idle cycles on every input are no loss of input
+    snapshot(SLICE_NODES);
+    pause_inputs(63);
+    wait_read(stream, 105, 0, 3000);
+    if (sb.count("leave") != 1) sb.error("a slice left after 63 idle input cycles");
+    snapshot(SLICE_NODES);
+    reg_read_nodes(SLICE_NODES, REG_ALARMS, values);
+    for (int s = 0; s < SLICES; s++)
+      if (values[s + 1][5:0] !== 6'b000011) sb.error($sformatf("slice %0d ALARMS %h after 63 idle input cycles", s, values[s + 1]));
+
     // slice 4 rejoins at MFAS 0
     sb.may_join = 8'h10;
     wait_read(stream, 258, 955, 160000);
@@ -964,6 +985,22 @@ module bartin_frm_tb;
       sb.error($sformatf("only %0d words checked over 248 frames", sb.checked - earlier));
     if (sb.count("align") != 1 || sb.count("leave") != 1 || sb.count("join") != 1)
       sb.error("active set changed other than by slice 4");
+
+    // 64 idle cycles on every input are a loss of input
+    for (int s = 0; s < SLICES; s++) sb.allow_leave(s, sb.read_index());
+    flow_expected = 0;
+    pause_inputs(64);
+    wait_cycles(100);
+    sb.stop();
+    snapshot(ALL_NODES);
+    expect_top(REG_ACTIVE, 16'h0000, "ACTIVE after 64 idle input cycles");
+    expect_top(REG_LEFT, 16'h00FF, "LEFT after 64 idle input cycles");
+    reg_read_nodes(SLICE_NODES, REG_ALARMS, values);
+    for (int s = 0; s < SLICES; s++)
+      if (values[s + 1][5] !== 1'b1) sb.error($sformatf("slice %0d ALARMS %h after 64 idle input cycles", s, values[s + 1]));
+    reg_read_nodes(SLICE_NODES, REG_OOF_COUNT, values);
+    for (int s = 0; s < SLICES; s++)
+      if (values[s + 1] !== 16'd1) sb.error($sformatf("slice %0d OOF_COUNT %0d after 64 idle input cycles", s, values[s + 1]));
   endtask
 
   // scattered map from the start, then all and none applied in mid-traffic
