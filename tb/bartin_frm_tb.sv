@@ -1381,6 +1381,18 @@ module bartin_frm_tb;
              data[3][2], data[4][2], data[5][2], data[6][2]);
     wait_status_clear(9'h001, STATUS_SNAP_BUSY, "snapshot");
 
+    // Every slice node is busy when read right after its snapshot starts, since the
+    // request and acknowledge each cross two synchronizer flops.
+    requests.delete();
+    for (int h = 1; h < 9; h++) begin
+      requests.push_back(request(1, h, REG_CONTROL, CONTROL_SNAPSHOT));
+      requests.push_back(request(0, h, REG_STATUS));
+    end
+    ring_access(requests, data);
+    for (int h = 1; h < 9; h++)
+      if (data[2 * h - 1][2] !== 1'b1) sb.error($sformatf("node %0d STATUS %h right after a snapshot started", h, data[2 * h - 1]));
+    wait_status_clear(SLICE_NODES, STATUS_SNAP_BUSY, "slice snapshots");
+
     // the apply carries the enable pattern held at its start
     stream = new_stream(12);
     stream.bip_bad_frame[3] = 4;
