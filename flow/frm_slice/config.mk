@@ -21,6 +21,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
+# Wire parasitics of every stage
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/frm_slice/parasitics.tcl
+
 # Floorplan
 # Scan, clock tree and repair grow the synthesized area by about 1.28, and the routed
 # core must end at 58%, so the core is sized for 58 / 1.28 = 45.3% after synthesis,

@@ -64,7 +64,8 @@ $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(SLICE_SDC)
 # A changed hook restarts the flow at the stage that runs it.
 slice_stage = mkdir -p $(SLICE_STAMPS) && rm -f $(addprefix $(SLICE_RESULTS)/,$(1)) && touch $@
 
-$(SLICE_STAMPS)/floorplan: flow/frm_slice/config.mk flow/frm_slice/floorplan.tcl flow/common/scan_swap.tcl
+$(SLICE_STAMPS)/floorplan: flow/frm_slice/config.mk flow/frm_slice/floorplan.tcl flow/common/scan_swap.tcl \
+  flow/frm_slice/parasitics.tcl
 	$(call slice_stage,2_1_floorplan.odb)
 $(SLICE_STAMPS)/pdn: flow/frm_slice/pdn.tcl
 	$(call slice_stage,2_4_floorplan_pdn.odb)
