@@ -5,4 +5,9 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.05 $::env(IMAGE)
+# Microns a pixel; a coarser one keeps a picture for a record small.
+set resolution 0.05
+if { [info exists ::env(RESOLUTION)] } {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE)

@@ -64,3 +64,18 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+# The hook builds and balances the trees, so the stock step only keeps them. Its
+# repair comes from the second hook, once the SDC has been read against the tree.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/frm_slice/cts.tcl
+export CTS_ARGS = -keep_tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/frm_slice/cts_repair.tcl
+
+# Timing repair at both corners (ps)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/frm_slice/global_route.tcl

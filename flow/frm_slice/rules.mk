@@ -12,7 +12,8 @@ SLICE_PLACE_DEF := $(SLICE_BUILD)/frm_slice.place.def
 include flow/frm_slice/synth.mk
 
 .PHONY: synth-frm_slice equiv-synth-frm_slice equiv-place-frm_slice
-.PHONY: floorplan-frm_slice place-frm_slice views-frm_slice ci-frm_slice
+.PHONY: floorplan-frm_slice place-frm_slice cts-frm_slice route-frm_slice gds-frm_slice views-frm_slice ci-frm_slice
+.PHONY: signoff-frm_slice timing-frm_slice
 .PHONY: check-flow-frm_slice check-floorplan-frm_slice check-floorplan-bad-frm_slice early-frm_slice
 
 # Synthesis
@@ -75,8 +76,13 @@ $(SLICE_STAMPS)/pins: flow/frm_slice/pins.tcl
 	$(call slice_stage,3_2_place_iop.odb)
 $(SLICE_STAMPS)/scan_enable: flow/common/scan_enable_tree.tcl
 	$(call slice_stage,3_3_place_gp.odb)
+$(SLICE_STAMPS)/cts: flow/frm_slice/cts.tcl flow/frm_slice/cts_repair.tcl flow/frm_slice/clock_latency.tcl \
+  flow/frm_slice/modes.tcl $(SLICE_SDC) constraints/frm_slice.shift.sdc
+	$(call slice_stage,4_1_cts.odb)
+$(SLICE_STAMPS)/global_route: flow/frm_slice/global_route.tcl flow/frm_slice/modes.tcl
+	$(call slice_stage,5_1_grt.odb)
 
-SLICE_STAGE_STAMPS := $(addprefix $(SLICE_STAMPS)/,floorplan pdn scan pins scan_enable)
+SLICE_STAGE_STAMPS := $(addprefix $(SLICE_STAMPS)/,floorplan pdn scan pins scan_enable cts global_route)
 
 # Every stage leaves its database, and a DEF of it for OpenROAD and sign-off.
 slice_defs = rm -f $(SLICE_RESULTS)/*.odb.def && \
@@ -107,13 +113,67 @@ $(SLICE_REPORTS)/frm_slice_place.png: $(SLICE_PLACE_DEF) flow/common/picture.tcl
 	env DEF=$(SLICE_PLACE_DEF) LEFS='$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS)' IMAGE=$@ \
 	  $(openroad_run) flow/common/picture.tcl > $(SLICE_REPORTS)/picture.log 2>&1
 
-# Views for the top level: abstract LEF and a timing model for each corner
-# They come from the latest stage that the flow reaches, for now the placement, and
-# each corner is written in a session of its own, since a session with several gives
-# every view the slow clock-to-output. The SDC loses its driving cells, which the model
-# would count into every arc.
+# Clock tree, routing and the final database
+# Each stage also leaves a DEF of its database, for pictures and the sign-off run.
+slice_stage_defs = cd $(SLICE_RESULTS) && rm -f $(addsuffix .def,$(1)) && $(SLICE_FLOW) $(addsuffix .def,$(1))
+
+cts-frm_slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_STAGE_STAMPS)
+	mkdir -p $(SLICE_REPORTS)
+	$(SLICE_FLOW) cts
+	$(call slice_stage_defs,4_cts.odb)
+
+route-frm_slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_STAGE_STAMPS)
+	mkdir -p $(SLICE_REPORTS)
+	$(SLICE_FLOW) route
+	$(call slice_stage_defs,5_1_grt.odb 5_route.odb)
+
+# The final stage writes the DEF, the netlist without physical cells and the GDS.
+SLICE_FINAL_DEF := $(SLICE_RESULTS)/6_final.def
+gds-frm_slice: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_STAGE_STAMPS)
+	mkdir -p $(SLICE_REPORTS)
+	$(SLICE_FLOW) finish
+	$(MAKE) --no-print-directory $(SLICE_REPORTS)/frm_slice_final.png $(SLICE_REPORTS)/final_utilization.rpt \
+	  $(SLICE_REPORTS)/final_timing.rpt
+	@cat $(SLICE_REPORTS)/final_utilization.rpt $(SLICE_REPORTS)/final_timing.rpt
+
+$(SLICE_REPORTS)/frm_slice_final.png: $(SLICE_FINAL_DEF) flow/common/picture.tcl
+	env DEF=$(SLICE_FINAL_DEF) LEFS='$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS)' IMAGE=$@ \
+	  $(openroad_run) flow/common/picture.tcl > $(SLICE_REPORTS)/picture_final.log 2>&1
+
+# Routed utilization: cells, taps, tree and repair buffers without fill, against 58%
+$(SLICE_REPORTS)/final_utilization.rpt: $(SLICE_FINAL_DEF) flow/common/utilization.tcl
+	env DEF=$(SLICE_FINAL_DEF) LEFS='$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS)' REPORT=$@ \
+	  $(openroad_run) flow/common/utilization.tcl > $(SLICE_REPORTS)/final_utilization.log 2>&1
+
+# Setup and hold of the final database with extracted wires, one corner and mode
+# a session as in sign-off
+SLICE_TIMING_RUNS := func-SS func-FF shift-SS shift-FF
+
+$(SLICE_REPORTS)/final_timing.rpt: $(SLICE_RESULTS)/6_final.odb $(SLICE_SDC) constraints/frm_slice.shift.sdc \
+  flow/common/route_timing.tcl
+	rm -f $@
+	for run in $(SLICE_TIMING_RUNS); do \
+	  mode=$${run%-*}; corner=$${run#*-}; \
+	  env DATABASE=$(SLICE_RESULTS)/6_final.odb SDC=$(PROJECT_ROOT)/constraints/frm_slice.$$mode.sdc \
+	    SIGNOFF_ROLE=$$( [ $$corner = SS ] && echo slow || echo fast ) MODE=$$mode CORNER_NAME=$$corner \
+	    LIBERTY="$$( [ $$corner = SS ] && echo '$(ASAP7_SS_LIBS)' || echo '$(ASAP7_FF_LIBS)' )" \
+	    RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORT=$@ \
+	    $(pnr_run) flow/common/route_timing.tcl > $(SLICE_REPORTS)/final_timing_$$run.log 2>&1 || exit 1; \
+	done
+
+timing-frm_slice: $(SLICE_REPORTS)/final_timing.rpt
+	@cat $<
+
+# Whole sign-off run of the final layout
+signoff-frm_slice:
+	signoff run signoff/frm_slice.toml -j 4
+
+# Views for the top level: abstract LEF, a timing model and parasitics for each corner
+# They come from the final database, and each corner is written in a session of its
+# own, since a session with several gives every view the slow clock-to-output. The
+# SDC loses its driving cells, which the model would count into every arc.
 SLICE_VIEWS := $(SLICE_BUILD)/views
-SLICE_VIEW_SOURCE := $(SLICE_RESULTS)/3_place.odb
+SLICE_VIEW_SOURCE := $(SLICE_RESULTS)/6_final.odb
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/frm_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/frm_slice_$(corner).lib)
 
 views-frm_slice: $(SLICE_VIEW_FILES)
@@ -121,14 +181,17 @@ views-frm_slice: $(SLICE_VIEW_FILES)
 # A level above that needs the views before any layout of the slice starts it here.
 $(SLICE_RESULTS)/3_place.odb:
 	$(MAKE) --no-print-directory place-frm_slice
+$(SLICE_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory gds-frm_slice
 
 $(SLICE_VIEWS)/frm_slice.views.sdc: $(SLICE_SDC)
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-slice_view = echo "Timing view of frm_slice at $(1)" && env DATABASE=$(SLICE_VIEW_SOURCE) SDC=$(SLICE_VIEWS)/frm_slice.views.sdc SIGNOFF_ROLE=$(2) \
-  CORNER_NAME=$(1) LIBERTY='$(ASAP7_$(1)_LIBS)' RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
-  TIMING_VIEW=$(SLICE_VIEWS)/frm_slice_$(1).lib $(3) \
+slice_view = echo "Views of frm_slice at $(1)" && env DATABASE=$(SLICE_VIEW_SOURCE) SDC=$(SLICE_VIEWS)/frm_slice.views.sdc \
+  SIGNOFF_ROLE=$(2) CORNER_NAME=$(1) LIBERTY='$(ASAP7_$(1)_LIBS)' RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules TIMING_VIEW=$(SLICE_VIEWS)/frm_slice_$(1).lib \
+  SPEF_VIEW=$(SLICE_VIEWS)/frm_slice_$(1).spef $(3) \
   $(pnr_run) flow/common/write_views.tcl > $(SLICE_VIEWS)/frm_slice_$(1).log 2>&1
 
 $(SLICE_VIEWS)/frm_slice_SS.lib $(SLICE_VIEWS)/frm_slice.lef: $(SLICE_VIEW_SOURCE) $(SLICE_VIEWS)/frm_slice.views.sdc flow/common/write_views.tcl
