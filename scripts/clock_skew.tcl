@@ -105,10 +105,13 @@ puts $report ""
 puts $report [format "%-10s %-11s %7s %8s %8s %8s %6s  %s" clock scope sinks earliest latest skew limit "latest sink / earliest sink"]
 foreach clock $domains {
   foreach scope {top partitions hierarchy} {
+    # A domain may live in the partitions alone, but it must reach some register.
     if {![dict exists $spread [list $clock $scope]]} {
-      if {$scope ne "partitions"} {
-        puts $report "FAIL $clock has no sink in scope $scope"
+      if {$scope eq "hierarchy"} {
+        puts $report "FAIL $clock reaches no register"
         set failed 1
+      } else {
+        puts $report [format "%-10s %-11s %7d" $clock $scope 0]
       }
       continue
     }
