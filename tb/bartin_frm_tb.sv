@@ -774,6 +774,7 @@ module bartin_frm_tb;
           1: begin
             stream.error_mfas(s, 9, 12);
             stream.error_mfas(s, 14, 18);
+            stream.error_mfas(s, 20, 20);
           end
           2: stream.bip_bad_frame[s] = 10;
           default: ;
@@ -885,7 +886,8 @@ module bartin_frm_tb;
   endtask
 
   // Wrong MFAS in frames 9 to 12 fail the frame-start check but keep multiframe
-  // alignment; five in frames 14 to 18 lose it.
+  // alignment; five in frames 14 to 18 lose it. With a wrong MFAS in frame 20 as
+  // well, frames 21 and 22 are the first consecutive pair that regains it.
   task automatic offsets_mfas_errors(frm_stream stream);
     logic [15:0] values [9];
     for (int s = 0; s < SLICES; s++) sb.allow_leave(s, 9 * FRAME_WORDS);
@@ -899,12 +901,21 @@ module bartin_frm_tb;
     for (int s = 0; s < SLICES; s++)
       if (values[s + 1][3:0] !== 4'b0011) sb.error($sformatf("slice %0d ALARMS %h after four wrong MFAS", s, values[s + 1]));
 
-    // lost at frame 18 and regained at frame 20
     wait_input(18, 300);
     snapshot(SLICE_NODES);
     reg_read_nodes(SLICE_NODES, REG_ALARMS, values);
     for (int s = 0; s < SLICES; s++)
       if (values[s + 1][3:0] !== 4'b1001) sb.error($sformatf("slice %0d ALARMS %h after five wrong MFAS", s, values[s + 1]));
+    wait_input(20, 400);
+    snapshot(SLICE_NODES);
+    reg_read_nodes(SLICE_NODES, REG_ALARMS, values);
+    for (int s = 0; s < SLICES; s++)
+      if (values[s + 1][3:0] !== 4'b0001) sb.error($sformatf("slice %0d ALARMS %h in frame 20, before a consecutive MFAS pair", s, values[s + 1]));
+    wait_input(22, 500);
+    snapshot(SLICE_NODES);
+    reg_read_nodes(SLICE_NODES, REG_ALARMS, values);
+    for (int s = 0; s < SLICES; s++)
+      if (values[s + 1][3:0] !== 4'b0011) sb.error($sformatf("slice %0d ALARMS %h in frame 22, after a consecutive MFAS pair", s, values[s + 1]));
   endtask
 
   // One kept slot, a stream that starts at OMFI 10, read across OMFI 0 and MFAS 0.
