@@ -659,8 +659,9 @@ module bartin_frm_tb;
     while (!(sb.running && sb.position >= 200 && sb.position < 500)) @(negedge core_clk);
   endtask
 
-  // core reset; 'junk_slice' drives valid junk until edge 10 and starts 'stream' at edge 11
-  task automatic core_reset(int hold, int junk_slice = -1, frm_stream stream = null);
+  // core reset; the slices in 'junk_slices' get valid junk until edge 10 and 'stream'
+  // from edge 11, its frames at byte 5s mod 32 of their 32-byte words
+  task automatic core_reset(int hold, logic [7:0] junk_slices = '0, frm_stream stream = null);
     @(negedge core_clk);
     rst_n = 1'b0;
     monitor_on = 0;
@@ -668,16 +669,17 @@ module bartin_frm_tb;
     sb.reset();
     stop_all_inputs();
     for (int k = 0; k < hold; k++) begin
-      if (junk_slice >= 0) junk_until[junk_slice] = cycle + 2;
+      for (int s = 0; s < SLICES; s++) if (junk_slices[s]) junk_until[s] = cycle + 2;
       @(negedge core_clk);
       if (k >= 20 && dense_valid !== 8'h00) sb.error($sformatf("dense_valid %b while the core family is in reset", dense_valid));
     end
     rst_n = 1'b1;
     for (int s = 0; s < SLICES; s++) drive_taken[s] = 0;
-    if (junk_slice >= 0) begin
-      junk_until[junk_slice] = cycle + 10;
-      start_stream(junk_slice, stream, 0, 10);
-    end
+    for (int s = 0; s < SLICES; s++)
+      if (junk_slices[s]) begin
+        junk_until[s] = cycle + 10;
+        start_stream(s, stream, 5 * s, 10);
+      end
     while (release_edges < 10) begin
       @(negedge core_clk);
       if (dense_valid !== 8'h00) sb.error($sformatf("dense_valid %b at release edge %0d", dense_valid, release_edges));
@@ -1245,7 +1247,7 @@ module bartin_frm_tb;
     write_config(8'hBF, second_map);
     second = new_stream($urandom_range(19, 0));
     fork
-      core_reset(400, 0, second);
+      core_reset(400, 8'hFF, second);
       begin
         wait_cycles(100);
         reg_read(0, REG_STATUS, value);
@@ -1254,13 +1256,14 @@ module bartin_frm_tb;
     join
     sb.next_stream = second;
     sb.apply(8'hBF, second_map);
-    for (int s = 1; s < SLICES; s++) start_stream(s, second, $urandom_range(31, 0), $urandom_range(60, 0) + 10);
     flow_expected = 1;
     wait_read(second, 3, 0, 6000);
     expect_event("align", 3, 8'hBF, "alignment after the core reset");
     wait_read(second, 4, 400, 3000);
-    snapshot(9'h003);
-    reg_expect(1, REG_OFFSET, 16'h0000, 16'hFFFF, "slice 0 frame started at release edge 11");
+    snapshot(ALL_NODES);
+    reg_read_nodes(SLICE_NODES, REG_OFFSET, values);
+    for (int s = 0; s < SLICES; s++)
+      if (values[s + 1] !== 16'((5 * s) % 32)) sb.error($sformatf("slice %0d OFFSET %h, frame started at byte %0d of the word at release edge 11", s, values[s + 1], (5 * s) % 32));
     expect_top(REG_ALIGN_COUNT, 1, "ALIGN_COUNT cleared by the core reset");
     expect_top(REG_STATUS, STATUS_CORE_RESET_SEEN | STATUS_RING_RESET_SEEN | STATUS_CONFIG_VALID, "STATUS after both resets");
     reg_read_nodes(SLICE_NODES, REG_STATUS, values);
