@@ -764,11 +764,13 @@ module bartin_frm (
 
   // A word kept at the read address register (edge 0) is in the lane after the words of
   // the lower kept slices, counted from check_lane, at the dense output register (edge 6).
-  assert property (@(posedge clk_core) disable iff (rst_top_n !== 1'b1)
+  // The checks also wait for the reset port, since gate-level runs start every register
+  // at random, the reset pipe included, and judge nothing before the reset has acted.
+  assert property (@(posedge clk_core) disable iff (!rst_n || rst_top_n !== 1'b1)
     dense_valid == 8'(({8'((9'd1 << $countones($past(keep, 4))) - 9'd1), 8'((9'd1 << $countones($past(keep, 4))) - 9'd1)} << check_lane) >> 8));
 
   for (genvar s = 0; s < 8; s++) begin : g_check
-    assert property (@(posedge clk_core) disable iff (rst_top_n !== 1'b1)
+    assert property (@(posedge clk_core) disable iff (!rst_n || rst_top_n !== 1'b1)
       $past(keep[s], 4) |-> $past(read_enable[s], 7)
         && dense_lanes[check_lane + 3'($countones($past(keep, 4) & 8'((1 << s) - 1)))] == $past(read_data[s], 4));
   end
