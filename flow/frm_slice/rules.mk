@@ -46,9 +46,10 @@ equiv-place-frm_slice:
 
 # Layout
 # Only the platform's own bars and the flops without a scan twin are barred in layout,
-# so that repair may size scan flops and clock gates. The platform overwrites a list
-# given in config.mk, so it goes on the command line.
-SLICE_PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*DC_*
+# so that repair may size scan flops and clock gates. Clock gates stay RVT, as in
+# synthesis, so that every branch of a tree scales alike over the corners. The
+# platform overwrites a list given in config.mk, so it goes on the command line.
+SLICE_PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*DC_* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL
 
 SLICE_FLOW = $(orfs_make) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/frm_slice/config.mk \
   WORK_HOME=$(SLICE_LAYOUT) PROJECT_ROOT=$(PROJECT_ROOT) SLICE_NETLIST=$(SLICE_NETLIST) \
