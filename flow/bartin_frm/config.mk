@@ -18,8 +18,20 @@ export SYNTH_NETLIST_FILES = $(TOP_SYNTH_NETLIST)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/bartin_frm.func.sdc
 export FRM_SLICE_LEF ?= $(PROJECT_ROOT)/build/frm_slice/views/frm_slice.lef
 export FRM_SLICE_LIB ?= $(PROJECT_ROOT)/build/frm_slice/views/frm_slice_SS.lib
+export FRM_SLICE_FAST_LIB ?= $(PROJECT_ROOT)/build/frm_slice/views/frm_slice_FF.lib
+export FRM_SLICE_GDS ?= $(PROJECT_ROOT)/build/frm_slice/layout/results/asap7/frm_slice/base/6_final.gds
+export TOP_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(FRM_SLICE_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS = $(FRM_SLICE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(FRM_SLICE_LIB) $(TOP_SRAM_LIB)
+
+# Both corners in every stage, each with its own partition view; the SRAM has a
+# typical view only.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FRM_SLICE_LIB) $(TOP_SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FRM_SLICE_FAST_LIB) $(TOP_SRAM_LIB)
+
+# Wire parasitics of every stage
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
 
 # Floorplan
 export TOP_CHANNEL_WIDTH = 4.0

@@ -12,6 +12,7 @@ TOP_PLACE_DEF := $(TOP_BUILD)/bartin_frm.place.def
 # Views of the hardened partition, as its flow writes them
 FRM_SLICE_LEF ?= $(BUILD)/frm_slice/views/frm_slice.lef
 FRM_SLICE_LIB ?= $(BUILD)/frm_slice/views/frm_slice_SS.lib
+FRM_SLICE_FAST_LIB ?= $(BUILD)/frm_slice/views/frm_slice_FF.lib
 
 # The top's runs keep to four threads, beside the partition's.
 TOP_NUM_CORES := 4
@@ -39,13 +40,13 @@ TOP_PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*DC_*
 
 TOP_FLOW = $(orfs_make) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/bartin_frm/config.mk \
   WORK_HOME=$(TOP_LAYOUT) TOP_SYNTH_NETLIST=$(TOP_NETLIST) \
-  FRM_SLICE_LEF=$(FRM_SLICE_LEF) FRM_SLICE_LIB=$(FRM_SLICE_LIB) \
+  FRM_SLICE_LEF=$(FRM_SLICE_LEF) FRM_SLICE_LIB=$(FRM_SLICE_LIB) FRM_SLICE_FAST_LIB=$(FRM_SLICE_FAST_LIB) \
   TOP_FEED_POINTS=$(TOP_BUILD)/feed_points.toml TOP_REPORTS=$(TOP_REPORTS) \
   DONT_USE_CELLS='$(TOP_PNR_DONT_USE)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # A new netlist, SDC or partition view restarts the flow at its first stage.
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(FRM_SLICE_LEF) $(FRM_SLICE_LIB)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(FRM_SLICE_LEF) $(FRM_SLICE_LIB) $(FRM_SLICE_FAST_LIB)
 	mkdir -p $(TOP_RESULTS)
 	rm -f $(TOP_RESULTS)/1_synth.*
 	cp $(TOP_NETLIST) $@
@@ -55,7 +56,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(FRM_SLICE_LEF) $(FRM_SLI
 top_stage = mkdir -p $(TOP_STAMPS) && rm -f $(addprefix $(TOP_RESULTS)/,$(1)) && touch $@
 
 $(TOP_STAMPS)/floorplan: flow/bartin_frm/config.mk flow/bartin_frm/plan.tcl flow/bartin_frm/floorplan.tcl \
-    flow/common/scan_swap.tcl
+    flow/common/scan_swap.tcl flow/bartin_frm/parasitics.tcl
 	$(call top_stage,2_1_floorplan.odb)
 $(TOP_STAMPS)/macros: flow/bartin_frm/macros.tcl
 	$(call top_stage,2_2_floorplan_macro.odb)
