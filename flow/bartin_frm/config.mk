@@ -83,3 +83,17 @@ export TOP_REGION_MIN_WIDTH = 8.0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair.tcl
+
+# Clock trees
+# The hook builds the spines, the register trees and their balance, so the stock
+# step only keeps them. Repair follows in the second hook, once the SDC has been
+# read against the trees.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+export CTS_ARGS = -keep_tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+export TOP_SPINE_REPORT = $(TOP_REPORTS)/clock_spines.rpt
+
+# Timing repair at both corners (ps)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10

@@ -19,9 +19,9 @@ TOP_NUM_CORES := 4
 
 include flow/bartin_frm/synth.mk
 
-.PHONY: synth-bartin_frm floorplan-bartin_frm place-bartin_frm
+.PHONY: synth-bartin_frm floorplan-bartin_frm place-bartin_frm cts-bartin_frm
 
-synth-bartin_frm floorplan-bartin_frm place-bartin_frm: NUM_CORES = $(TOP_NUM_CORES)
+synth-bartin_frm floorplan-bartin_frm place-bartin_frm cts-bartin_frm: NUM_CORES = $(TOP_NUM_CORES)
 $(TOP_NETLIST) $(TOP_REPORTS)/place_timing.rpt $(TOP_REPORTS)/place_paths.rpt: NUM_CORES = $(TOP_NUM_CORES)
 $(TOP_REPORTS)/bartin_frm_place_placement.png: NUM_CORES = $(TOP_NUM_CORES)
 
@@ -71,7 +71,11 @@ $(TOP_STAMPS)/place: flow/bartin_frm/regions.tcl flow/bartin_frm/global_place.tc
 $(TOP_STAMPS)/repair: flow/bartin_frm/repair.tcl
 	$(call top_stage,3_5_place_dp.odb)
 
-TOP_STAGE_STAMPS := $(addprefix $(TOP_STAMPS)/,floorplan macros tapcell pdn place repair)
+$(TOP_STAMPS)/cts: flow/bartin_frm/cts.tcl flow/bartin_frm/cts_repair.tcl flow/bartin_frm/clock_latency.tcl \
+    flow/bartin_frm/modes.tcl $(TOP_SDC) constraints/bartin_frm.shift.sdc
+	$(call top_stage,4_1_cts.odb)
+
+TOP_STAGE_STAMPS := $(addprefix $(TOP_STAMPS)/,floorplan macros tapcell pdn place repair cts)
 
 floorplan-bartin_frm: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAGE_STAMPS)
 	mkdir -p $(TOP_REPORTS)
@@ -107,3 +111,14 @@ $(TOP_REPORTS)/bartin_frm_place_placement.png: $(TOP_PLACE_DEF) flow/bartin_frm/
 	env PICTURE_DEF=$(TOP_PLACE_DEF) PICTURE_PREFIX=$(TOP_REPORTS)/bartin_frm_place \
 	  PICTURE_LEFS='$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(FRM_SLICE_LEF) $(TOP_SRAM_LEF)' \
 	  $(openroad_run) flow/bartin_frm/picture.tcl > $(TOP_REPORTS)/picture.log 2>&1
+
+# Clock trees
+# Each stage leaves a DEF of its database, for pictures and the sign-off run.
+top_stage_defs = cd $(TOP_RESULTS) && rm -f $(addsuffix .def,$(1)) && $(TOP_FLOW) $(addsuffix .def,$(1))
+
+cts-bartin_frm: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAGE_STAMPS)
+	mkdir -p $(TOP_REPORTS)
+	rm -f $(TOP_REPORTS)/clock_spines.rpt
+	$(TOP_FLOW) cts
+	$(call top_stage_defs,4_cts.odb)
+	@cat $(TOP_REPORTS)/clock_spines.rpt
