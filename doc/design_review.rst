@@ -7,8 +7,9 @@ calculation, and reported only faults that they could show. A second review of
 the fixed plan worked six more cases. Every fix below is part of the design as
 *Bartin-FRM specification* and *Bartin-FRM interface* describe it, and no
 target was relaxed. Rows 1 to 15 come from the first review and rows 16 to 21
-from the second. Physical checks that need a routed layout are planned in the
-first full pass and are not yet run.
+from the second. The partition has had its first whole sign-off run. The top
+is placed but has no clock tree or routing yet, so its physical checks are not
+run.
 
 .. list-table::
    :header-rows: 1
@@ -76,39 +77,45 @@ first full pass and are not yet run.
      - The divided clocks are ``core_clk`` through clock gates, so ``core_clk``
        needs no matching delay. The budget is about 550 ps for ``core_clk``
        and 595 ps for the divided clocks.
-     - insertion-delay and crossing-skew scripts, planned in the first full
-       pass
+     - insertion-delay and clock-skew checks. The partition's tree takes
+       196 ps (sign-off of frm_slice, first whole run), and the top's figures
+       wait for its clock tree.
    * - 8
      - The partitions were sized from the area before scan. Scan flops and
        tree, repair and hold buffers would have taken a 74 by 63 um partition
        to 69% to 79%.
      - serious
-     - Each partition is sized at 1.28 times the synthesized area over 0.58,
-       about 84 by 71 um, in an outline of about 720 by 115 um. The first full
-       pass measures the growth before RTL freeze.
-     - utilization script on the routed partition, planned in the first full
-       pass
+     - Each partition is sized at its synthesized area times the growth
+       measured after routing (1.35, first routed pass of frm_slice), over
+       0.58. The partition is 70.4 by 59.9 um in an outline of 601.8 by
+       104.2 um (place_bartin_frm_1).
+     - routed utilization 57.6% (sign-off of frm_slice, first whole run)
    * - 9
      - The IR split gave a partition budget it cannot use. A partition drops
        about 0.2%, while the top fed at points 50 um apart drops about 3%.
      - serious
-     - 0.5% in a partition and 2.5% at the top. The top is fed over pad-sized
-       areas on a 40 um pitch for each rail.
-     - ir check of each level's sign-off run, planned in the first full pass
+     - 0.5% in a partition and 2.5% at the top. The top is fed under 16 um
+       bumps on a 50 um lattice for each rail, with three feed points on
+       every M9 strap under a bump.
+     - ir check of each level's sign-off run. The partition drops 0.17%
+       (sign-off of frm_slice, first whole run), and the top is still to be
+       measured.
    * - 10
      - Read advance was a second single-cycle loop across the band, about
        875 ps of 889.
      - minor
      - The read pointers and the decision sit at the centre, write pointers
        reach it through a register, and addresses go out a cycle early.
-     - setup of the top's sign-off run, planned in the first full pass
+     - setup of the top's sign-off run, still to come. At placement with
+       ideal clocks the top has +26.1 ps (place_bartin_frm_1).
    * - 11
      - The top may come to about 30,000 instances, and its centre did not fit
        between the SRAM pairs of slices 3 and 4.
      - minor
-     - Those pairs stand at the outer ends of their columns, leaving about
-       120 um at the centre. The first synthesis recounts.
-     - first synthesis and the floorplan check, planned in the first full pass
+     - Those pairs stand at the outer ends of their columns. With the narrower
+       partition this leaves 111.7 um at the centre (place_bartin_frm_1).
+       Synthesis counted 24,762 instances in the top.
+     - synthesis and placement of the top (place_bartin_frm_1)
    * - 12
      - After alignment the overhead of rows 2 and 4 is in the upper half of a
        32-byte word, where a lower-half BIP-8 mask covers the wrong bytes.
@@ -143,7 +150,8 @@ first full pass and are not yet run.
      - Loss of input after 64 cycles without a word drops ``out_locked``. A
        slice that is empty while another active slice has a seen fill of 125
        leaves as STARVED. The others keep running.
-     - ``test=relock`` (a stopped input)
+     - ``test=relock`` (slice 5's input stops and it leaves as STARVED),
+       ``test=omfi`` for the 64-cycle limit
    * - 17
      - Overflow at 128 was seen too late, because the centre sees write
        pointers a cycle late and its read address reaches the SRAM two edges
@@ -152,25 +160,28 @@ first full pass and are not yet run.
      - The STARVED and overflow threshold is a seen fill of 125, so at most
        three more writes land before the oldest word is read (125 + 3 = 128).
        The usable skew is 120 words.
-     - ``test=skew`` for the 120-word limit. No run yet forces a seen fill of
-       125.
+     - ``test=skew`` for the 120-word limit, ``test=relock`` for STARVED at a
+       seen fill of 125 (slice 5)
    * - 18
      - The partitions were timed with the three clocks in phase at their pins,
        but the divided clocks arrive one clock gate later.
      - serious
-     - The partition's constraints give ``div2_clk`` and ``div4_clk`` a minimum
-       and maximum source latency after ``core_clk`` (8 to 64 ps over the
-       corners), covering the gate and the spine mismatch. The top's pin skew
-       is checked against that range.
-     - crossing-skew script, planned in the first full pass
+     - The partition's constraints give ``div2_clk`` and ``div4_clk`` a source
+       latency after ``core_clk`` at the middle of the lag range, which covers
+       the gate and the spine mismatch (8 to 64 ps over the corners). The half
+       range widens the setup and hold uncertainty of the crossing paths among
+       the three clocks only. The top's pin skew is checked against the range.
+     - clock-skew check, which waits for the top's clock tree
    * - 19
      - OMFI arrives at frame word 717, after the slot masks of the frame need
        it.
      - serious
      - The masks use a predicted OMFI (the previous one plus 1, mod 20), valid
        before alignment. At word 717 a mismatch raises MISALIGN and removes the
-       slice.
-     - ``test=omfi`` for the prediction. No run yet gives a wrong OMFI.
+       slice. The prediction ends when the slice's lock falls and needs each
+       frame start to follow the previous frame's last word.
+     - ``test=omfi`` (a wrong OMFI in frame 100 raises MISALIGN),
+       ``test=relock`` for the prediction after a relock
    * - 20
      - Nothing started a new alignment while others ran, so a slice that
        locked late might never join.
@@ -188,5 +199,6 @@ first full pass and are not yet run.
      - Capture is ``scan_mode`` = 1 and ``scan_en`` = 0. The divider's gates
        take their test enable from ``scan_mode`` and pass every ``scan_clk``
        pulse. The capture-mode timing of ring-to-core paths is still open.
-     - scan shift simulation through every chain and the capture-mode timing
-       check, both planned in the first full pass
+     - scan shift simulation through every chain of the routed partition,
+       which passes. The capture-mode timing check is open, with no capture
+       constraints yet.

@@ -109,9 +109,10 @@ from the ring registers by itself. What each reset does alone is given in
 Outline and pins
 ----------------
 
-The outline is about 720 by 115 um as a first estimate, and it is fixed at RTL
-freeze. The LEF gives the exact outline and pin positions. Pins are on M5 at
-the north and south edges and on M4 at the west edge.
+The outline is 601.8 by 104.2 um in the current floorplan (place_bartin_frm_1),
+and it is fixed at RTL freeze. The LEF gives the exact outline and pin
+positions. Pins are on M5 at the north and south edges and on M4 at the west
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -138,15 +139,59 @@ whole area, so the chip cannot route signals across it.
 Power
 -----
 
-The block is fed on M9 only over feed areas 12 um square, on a 40 um pitch for
-each rail. They lie in three rows at y = 17.5, 57.5 and 97.5 um from the
-block's south edge. VDD areas are centred at x = 10 + 40i um and VSS areas at
-x = 30 + 40i um from the west edge, as far as the outline reaches (54 of each
-at a width of 720 um). The chip's bumps must land on these areas. The block's static IR drop is held
-to 3% from the feed areas inward (2.5% in the top and 0.5% in a partition), and
-the chip's own drop to the bumps comes on top of that. At the estimated
+The block is fed on M9 only under 48 bumps of 16 um, 24 for each rail. Each
+rail's bumps stand on a 50 um square lattice, and every VSS bump sits at the
+centre of a square of VDD bumps. The flow centres the lattice on the die, so
+the positions below, measured from the block's south-west corner in the
+floorplan of place_bartin_frm_1, move if the outline changes.
+
+.. list-table:: Bump positions
+   :header-rows: 1
+   :widths: 16 42 26 16
+
+   * - rail
+     - x
+     - y
+     - bumps
+   * - VDD
+     - 13.4 + 50i um, i = 0 to 11
+     - 14.6 and 64.6 um
+     - 24
+   * - VSS
+     - 38.4 + 50i um, i = 0 to 11
+     - 39.6 and 89.6 um
+     - 24
+
+The chip's bumps must land on these sites. The block's static IR drop is held
+to 3% from the bumps inward (2.5% in the top and 0.5% in a partition), and the
+chip's own drop to the bumps comes on top of that. At the estimated
 1.8 W/mm\ :sup:`2` the block draws about 150 mW, and each SRAM is counted at
-1.5 mW. A power figure from the workload's activity is to be measured.
+1.5 mW.
+
+.. list-table:: Measured power figures
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - static IR drop, ``frm_slice``
+     - 0.5%
+     - 0.17%
+     - sign-off of frm_slice, first whole run
+   * - power of one ``frm_slice`` on the workload
+     -
+     - 6.1 mW
+     - sign-off of frm_slice, first whole run
+   * - static IR drop, ``bartin_frm``
+     - 2.5%
+     - to be measured
+     -
+   * - power of the block on the workload
+     -
+     - to be measured
+     -
 
 Constraints
 -----------
@@ -208,7 +253,14 @@ Open items
 
 Until the block signs off, the following are known to be open.
 
-* The first full pass, which measures utilization, insertion delay, crossing
-  skew, IR drop and the crossing table's slacks.
-* The capture-mode timing check of the paths between the ring and core trees.
+* The partition's first whole sign-off run passed its timing, IR drop and
+  utilization limits. Its gate-level simulation is to be repeated (an RTL
+  assertion at the top fired on random start states and has been fixed since),
+  its structure check must list the 16 scan lockup latches and the unread
+  ``scan_mode`` input, and its figures are to be recorded.
+* The top's clock tree, routing and whole sign-off run, which measure insertion
+  delay, skew across the hierarchy, the top's IR drop and the crossing table's
+  slacks.
+* The capture-mode timing check of the paths between the ring and core trees,
+  for which there are no capture constraints yet.
 * The SRAM figures, which rest on a typical-only model and stay estimates.

@@ -667,9 +667,14 @@ pulse, so that every synchronous reset sees edges.
      - clears
      - keeps
    * - ``rst_n``
-     - every core-family register: input, framing, skew buffers' pointers and
-       records, active set, dense output (valid low), counters and flags of the
-       core family, core copies of the configuration (invalid, nothing enabled)
+     - every control register of the core family (valid flags, pointers,
+       records, states, counters, flags and core copies): input, framing, skew
+       buffers' pointers and records, active set, dense output (valid low),
+       counters and flags of the core family, core copies of the
+       configuration (invalid, nothing enabled). Data registers (write data,
+       read data, lane data, ``dense_data``, ``out_data`` and the held
+       configuration and snapshot copies) take no reset and are qualified by
+       their valids or handshakes.
      - every ring register, which reloads the core copy after the release;
        CORE_RESET_SEEN is set
    * - ``ring_rst_n``

@@ -9,7 +9,7 @@ boundary, drops the tributary slots that the slot map does not keep, and packs
 the remaining 16-byte words in slice order into a dense output of up to eight
 words a core cycle. We build it in ASAP7 for a 1.125 GHz core clock at SS
 (0.63 V, 100 C) as eight hardened copies of ``frm_slice`` under the top, with 16
-SRAMs and about 195,000 instances in all.
+SRAMs.
 
 What is seen at the ports and in the registers is specified in *Bartin-FRM
 interface*, which the testbench and the reference model follow. This document
@@ -87,9 +87,10 @@ to ``core_clk``) and the overhead path into the checker (``div2_clk`` to
 node crosses between ``ring_clk`` and ``div4_clk`` by a four-phase request and
 acknowledge through bit synchronizers.
 
-FIFO_DEPTH is 4 as planned, within the 2 to 6 entries that the requirements
-allow, and the first synthesis fixes it. It is set in ``frm_slice`` and never
-overridden from the top, so all eight copies are one hardened partition.
+FIFO_DEPTH is 6, the largest of the 2 to 6 entries that the requirements allow
+and the one that brings the partition nearest its planned size (see Size). It
+is set in ``frm_slice`` and never overridden from the top, so all eight copies
+are one hardened partition.
 
 Data flows from south to north inside the partition. The input register sits
 at the south edge above the ``in_data`` pins, the framer and aligner in the
@@ -139,6 +140,12 @@ every one of them holds a word that is already in its SRAM. The rules for the
 active set, the alignment and join windows and the checks at each frame start
 are given in *Bartin-FRM interface*, sections Active set and alignment and
 Reads and checks.
+
+Each frame-start record carries a predicted OMFI, the previous frame's plus one
+(mod 20). The prediction ends when the slice's lock falls, and it carries on
+only when a frame start follows the previous frame's last word. A slice that
+dropped frames is therefore not flagged MISALIGN at its first OMFI after it
+locks again. ``test=relock`` found this case.
 
 The keep mask of a read depends only on the common frame position, the
 predicted OMFI and the slot map, never on the data. So ``u_slot_mask``
@@ -242,7 +249,8 @@ Clocks and resets
      - middle of the south edge, test modes only
      - 200 ps
 
-Hold uncertainty is 8 ps on every clock.
+Hold uncertainty is 8 ps on every clock. Inside a partition the crossing paths
+among the core family take more of both (see Clock root and divider).
 
 Clock root and divider
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -268,34 +276,59 @@ their test enable.
 Three matched spines run east and west along the band from the root and
 deliver ``core_clk``, ``div2_clk`` and ``div4_clk`` to the clock pins at the
 middle of each partition's north edge. Each partition builds its three trees to
-one target latency. Its functional constraints give ``div2_clk`` and
-``div4_clk`` a source latency relative to ``core_clk``, which covers the gate's
-delay and the mismatch between the spines at each corner.
+one target latency. The divided clocks reach those pins later than
+``core_clk`` by the gate's delay and the mismatch between the spines, which
+vary with the corner.
 
 .. list-table:: Lag of the divided clocks at the partition pins
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 17 17 17 16 17
 
    * - corner
      - clock gate
      - spine mismatch
+     - lag
      - source latency
+     - added uncertainty
    * - SS
      - 30 to 49 ps
      - 15 ps either way
      - 15 to 64 ps
+     - 40 ps
+     - 25 ps
    * - TT
      - 21 to 34 ps
      - 10 ps either way
      - 11 to 44 ps
+     - 28 ps
+     - 17 ps
    * - FF
      - 16 to 24 ps
      - 8 ps either way
      - 8 to 32 ps
+     - 20 ps
+     - 12 ps
+   * - all three
+     -
+     -
+     - 8 to 64 ps
+     - 36 ps
+     - 28 ps
 
-Where several corners are timed in one session, the whole range of 8 to 64 ps
-applies. The top's measured arrival of the divided clocks at each partition's
-pins, relative to ``core_clk``, must lie within the range of its corner.
+The partition's functional constraints give ``div2_clk`` and ``div4_clk`` one
+source latency at the middle of the lag range of the corner. The half range is
+added to the setup and hold uncertainty of the crossing paths among
+``core_clk``, ``div2_clk`` and ``div4_clk`` only, and paths within one clock
+keep the uncertainty of the clock table. The flow times several corners in one
+session and uses the last row.
+
+We first gave the divided clocks a minimum and a maximum source latency. The
+timer then also set launch and capture of one divided clock up to 56 ps apart.
+As recorded in *Trial placement of frm_slice*, 3,314 ``div2_clk`` paths failed
+hold at FF with ideal clocks, and a trial clock tree took 1,862 hold buffers.
+
+The top's measured arrival of the divided clocks at each partition's pins,
+relative to ``core_clk``, must lie within the lag range of its corner.
 
 Note that every partition's input registers are port registers of the top's
 ``fec_data_N`` inputs. The spines must therefore deliver ``core_clk`` to the
@@ -368,6 +401,10 @@ the top each domain is held to 80 ps of skew, and across the hierarchy to
      - 714 ps
      - to be measured
      -
+   * - clock latency of the tree inside ``frm_slice``
+     - 200 ps budget
+     - 196 ps
+     - sign-off of frm_slice, first whole run
    * - divided clocks after ``core_clk`` at partition pins
      - 8 to 64 ps
      - to be measured
@@ -437,74 +474,84 @@ and ``ring_out`` on its east edge), and returns over the band to ``ring_out``.
 Floorplan
 ---------
 
-The outline is about 6:1, about 720 by 115 um as a first estimate, and it is
-fixed at RTL freeze. From south to north it holds a south channel of 5 um, one
-row of eight partitions 71 um tall and a north band of 39 um, so
-5 + 71 + 39 = 115 um. Along the row there are eight partitions 84 um wide and
-seven channels of about 4 um, so 8 x 84 + 7 x 4 = 700 um, plus a margin at
-each end. The floorplan script derives the exact outline from the partition's
-abstract.
+The outline is 601.8 by 104.2 um (5.8:1) in the floorplan of
+place_bartin_frm_1, and it is fixed at RTL freeze. From south to north it holds
+a south channel of 5.1 um, one row of eight partitions 59.9 um tall and a north
+band of 39.2 um, so 5.1 + 59.9 + 39.2 = 104.2 um. Along the row the partitions,
+70.4 um wide, stand at a pitch of 74.7 um with channels of 4.2 um, plus a
+margin at each end. The floorplan script derives the exact outline from the
+partition's abstract.
 
 Partition size
 ~~~~~~~~~~~~~~
 
-Each partition's core is sized so that its final routed utilization (cells,
-taps, clock tree and repair buffers, without fill) is the specification's 58%.
-The synthesized area is the starting point, and the growth after synthesis is
-estimated as follows.
+Each partition's core is sized so that its routed utilization (cells, taps,
+clock tree and repair buffers, without fill) is the specification's 58%. The
+plan took about 2,700 um\ :sup:`2` of synthesized area and a growth of 1.28
+after synthesis (scan flops about +10%, clock tree, repair and hold buffers
++8% to +24%), for a partition of 84 by 71 um. Synthesis gave much less area,
+and the first placement sized the core from it at the planned growth. The first
+routed pass then measured the growth, and the core was resized from it to a
+partition of 70.4 by 59.9 um.
 
-.. list-table::
+.. list-table:: Partition size
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 20 20 20
 
-   * - step
-     - figure
-   * - synthesized area of about 22,000 instances (about 3,800 flops, about
-       0.12 um\ :sup:`2` an instance on average)
-     - about 2,700 um\ :sup:`2`
-   * - scan flops (``SDFHx1`` 0.365 um\ :sup:`2` for ``DFFHQNx1``
-       0.292 um\ :sup:`2`, 3,800 x 0.073)
-     - +277 um\ :sup:`2`, about +10%
-   * - clock tree, repair and hold buffers
-     - +8% to +24%
-   * - growth over the synthesized area
-     - 1.19 to 1.36, taken as 1.28
-   * - core area at 58%
-     - 1.28 x 2,700 / 0.58 = 5,960 um\ :sup:`2`
-   * - outline
-     - 84 x 71 um = 5,964 um\ :sup:`2`, 263 rows of 0.27 um
-
-The first full pass measures the real growth, and the outline is corrected
-before RTL freeze if it misses. Sized from the synthesized area alone, at 74 by
-63 um, a partition would have routed at 69% to 79%.
+   * - figure
+     - plan
+     - measured
+     - run
+   * - synthesized area
+     - 2,700 um\ :sup:`2`
+     - 1,678.5 um\ :sup:`2`
+     - place_frm_slice_1
+   * - area without fill, routed
+     - 3,456 um\ :sup:`2`
+     - 2,260.7 um\ :sup:`2`
+     - first routed pass of frm_slice
+   * - growth over synthesized area
+     - 1.28
+     - 1.35
+     - first routed pass of frm_slice
+   * - partition outline
+     - 84 x 71 um
+     - 70.4 x 59.9 um
+     - place_bartin_frm_1
+   * - routed utilization
+     - 58%
+     - 57.6%
+     - sign-off of frm_slice, first whole run
 
 Channels and the north band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partitions stand in one row above the south channel, slice 0 at the west,
-all in R0, with channels of about 4 um and never more than 10 um between them.
+all in R0, with channels of 4.2 um and never more than 10 um between them.
 The south channel holds the top's input port buffers and the ``core_clk``
 entry. ``fec_data_N`` pins sit directly below partition N, and its ``in_data``
 pins directly above them.
 
 The north band holds the 16 SRAMs. A ``fakeregfile_128x64`` is 8.36 by
 33.6 um, with every signal pin on M4 along one long edge. The SRAMs stand
-upright, so the band is 33.6 um plus about 2.7 um above and below, 39 um in
-all. Each slice's pair, 16.72 um wide, stands over the middle of its partition
-above its ``out_data`` pins, with ``u_bank_0`` at the west in R0 and
-``u_bank_1`` at the east in MY. Their pin edges face outward, to rows on both
-sides of the pair that hold the write, address and read registers and the hold
-buffers that the SRAM inputs need. The write registers sit between the SRAM
-pins and the partition's ``out_data`` pins, about 20 um apart.
+upright in the 39.2 um of the band. Each slice's pair, 16.72 um wide, is
+centred over its partition above its ``out_data`` pins, with ``u_bank_0`` at
+the west in R0, pins facing west, and ``u_bank_1`` at the east in MY, pins
+facing east. Their pin edges thus face outward, to rows on both sides of the
+pair that hold the write, address and read registers and the hold buffers that
+the SRAM inputs need. The write registers sit between the SRAM pins and the
+partition's ``out_data`` pins, about 20 um apart.
 
 The pairs of slices 3 and 4 are the exception. They stand at the outer ends of
 their columns, slice 3's at the west end of partition 3 and slice 4's at the
-east end of partition 4. The two partitions span 84 + 4 + 84 = 172 um, so
-172 - 2 x 16.72 = 138 um lie between these pairs, about 120 um after the rows
-of their registers. That space at the centre holds the clock root, the read
-control, the merge and rotate steps and the output registers. The group steps sit at the
-middle of each half (about x = 180 and 540 um), and the dense output registers
-lie along the middle third of the north edge.
+east end of partition 4. The two partitions span 74.7 + 70.4 = 145.1 um, so
+145.1 - 2 x 16.72 = 111.7 um lie free between these pairs. That is short of
+the 120 um of the plan because the partition came out narrower than planned.
+The space holds the clock root, where the middle channel meets the band, the
+read control, the merge and rotate steps and the output registers. The group
+steps sit in strips 9.6 um wide at a quarter and at three quarters of the
+width, and the dense output registers lie along the middle third of the north
+edge.
 
 Routing and pins
 ~~~~~~~~~~~~~~~~
@@ -525,11 +572,11 @@ M7. M8 and M9 carry power. Pins are placed by interface.
        with the ``scan_in`` and ``scan_out`` bits of slice N's chains among
        them. ``core_clk``, ``rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``
        and the top's own chains at the middle.
-     - 1,237 over 720 um
+     - 1,237 over 601.8 um
    * - north
      - ``dense_data``, ``dense_valid``, ``dense_oh`` and ``dense_first`` along
        the middle third, grouped by lane, lane 0 at the west
-     - 1,048 over 240 um
+     - 1,048 over 200.6 um
    * - west
      - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``
      - 20
@@ -547,11 +594,11 @@ M7. M8 and M9 carry power. Pins are placed by interface.
    * - south
      - ``in_data``, ``in_valid``, ``scan_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
-     - 151 over 84 um
+     - 151 over 70.4 um
    * - north
      - ``out_data``, ``out_valid``, ``out_sof``, ``out_locked``, ``rst_n``,
        and ``core_clk``, ``div2_clk`` and ``div4_clk`` at the middle
-     - 135 over 84 um
+     - 135 over 70.4 um
    * - west
      - ``ring_clk``, ``ring_rst_n``, ``ring_in``
      - 11
@@ -560,43 +607,40 @@ M7. M8 and M9 carry power. Pins are placed by interface.
      - 9
 
 Pins are on M5 at the north and south edges and on M4 at the west edge. Each
-pin keeps the tracks on both sides of it free. The densest edge is the top's
-north edge, with a pin every 0.23 um, which is one pin in about five M5 tracks
-(0.048 um pitch), so the pins fit with room to spare. The top's south pins that
-feed one partition pin stand directly below it.
+pin keeps the tracks on both sides of it free. The top's north edge has a pin
+every 0.19 um, which is one pin in about four M5 tracks (0.048 um pitch). The
+top's south pins that feed one partition pin stand directly below it.
 
 Power grid
 ----------
 
 ``frm_slice`` has M1 and M2 followpins on its rows and M5 straps over them, and
-the M5 straps are its supply pins. The top has an M8 and M9 mesh over the whole
-die, with via stacks down to each partition's M5 straps, to M5 straps over the
-SRAMs (whose supply pins are M4), and to the rails of the top's own rows. The
-stacks through M6 and M7 are placed where they leave the compaction buses their
-tracks.
+the M5 straps are its supply pins. The top has M8 and M9 straps 1.6 um wide
+over the whole die, with via stacks down to each partition's M5 straps, to M5
+straps over the SRAMs (whose supply pins are M4), and to M5 straps over the
+rails of the top's own rows. The stacks from M8 to a partition's straps are
+limited to two rows of cuts, which leaves the compaction buses their M6 tracks.
 
-The top is fed on M9 only over pad-sized areas where the chip's bumps land,
-never over every strap. Each rail has feed areas 12 um square on a 40 um pitch,
-in three rows at y = 17.5, 57.5 and 97.5 um. VDD areas are centred at
-x = 10 + 40i um and VSS areas at x = 30 + 40i um, as far as the outline
-reaches, which at a width of 720 um gives 18 of each rail in a row and 54 in
-all. Three rows on 40 um fit the 115 um height, with the outer rows closer to
-the edges than half a pitch.
+The top is fed on M9 only under the chip's bumps, never over every strap. There
+are 48 bumps of 16 um, 24 for each rail, on a 50 um square lattice for each
+rail with every VSS bump at the centre of a square of VDD bumps. The lattice is
+centred on the die, and every M9 strap of the bump's rail under a bump takes
+three feed points along the bump's height. The positions are given in
+*Bartin-FRM integration notes*, section Power.
 
-The pitch follows from the drop in the mesh. At the estimated 1.8 W/mm\ :sup:`2`
-the block draws about 150 mW, which is about 240 mA a rail at 0.63 V or about
-4.4 mA an area. For a uniform load on a sheet fed over areas of radius a on a
-square pitch p, the worst drop grows with b\ :sup:`2` ln(b/a) -
-(b\ :sup:`2` - a\ :sup:`2`)/2, where b = p/sqrt(pi). Point feeds (a via stack,
-a of about 1 um) on 50 um give 2,261 um\ :sup:`2` in this expression, and
-*Bartin-FRM design review* (finding 9) puts their drop at about 3%. Areas
-12 um square (a = 6.8 um) on 40 um give 382 um\ :sup:`2`, about a sixth of
-that, so about 0.5% in the mesh. The via stacks, the straps over the SRAMs and
-the top's own rails share the rest of the top's 2.5%.
+At the estimated 1.8 W/mm\ :sup:`2` the block draws about 150 mW, which is
+about 240 mA a rail at 0.63 V or about 10 mA a bump. For a uniform load on a
+sheet fed over areas of radius a on a square pitch p, the worst drop grows with
+b\ :sup:`2` ln(b/a) - (b\ :sup:`2` - a\ :sup:`2`)/2, where b = p/sqrt(pi).
+Point feeds (a via stack, a of about 1 um) on 50 um give 2,260 um\ :sup:`2` in
+this expression, and *Bartin-FRM design review* (finding 9) puts their drop at
+about 3%. Bumps 16 um square (a = 9.0 um) on 50 um give 550 um\ :sup:`2`,
+about a quarter of that, so about 0.7% in the mesh. The via stacks, the straps
+over the SRAMs and the top's own rails share the rest of the top's 2.5%.
 
 The 3% static drop is split between the levels because their drops add. A
 partition, fed over its whole M5 straps, keeps 0.5%, and the top keeps 2.5%
-from the feed areas to the partition pins and its own cells. Each SRAM counts
+from the bumps to the partition pins and its own cells. Each SRAM counts
 1.5 mW in the top's analysis, 24 mW for the sixteen.
 
 .. list-table:: Measured static IR drop
@@ -609,23 +653,44 @@ from the feed areas to the partition pins and its own cells. Each SRAM counts
      - run
    * - ``frm_slice``
      - 0.5%
-     - to be measured
-     -
+     - 0.17%
+     - sign-off of frm_slice, first whole run
    * - ``bartin_frm``
      - 2.5%
      - to be measured
      -
+
+On the workload's activity a partition draws 6.1 mW (sign-off of frm_slice,
+first whole run). The top's power is to be measured.
 
 Test
 ----
 
 The whole block has full scan with ASAP7 scan flops. The flops are swapped
 after the floorplan and stitched by location after the first global placement.
-Every chain holds at most 500 flops of one partition or of the top. A partition
-has about 3,800 flops in 10 chains (about 380 each, room for 5,000), and the
-top has up to about 7,900 in 20 chains (about 395 each, room for 10,000). The
-reset synchronizers and the divider counter are the only registers outside the
+Every chain holds at most 500 flops of one partition or of the top. The reset
+synchronizers and the divider counter are the only registers outside the
 chains.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 20 20 40 20
+
+   * - level
+     - chains
+     - flops a chain
+     - run
+   * - ``frm_slice``
+     - 10
+     - 377 to 378, with 16 ``DLLx1`` lockup latches
+     - place_frm_slice_1
+   * - ``bartin_frm``
+     - 20
+     - 414 to 415, with lockup latches between clock trees
+     - place_bartin_frm_1
+
+A shift simulation passes a pattern through every chain of the routed
+partition.
 
 .. list-table:: Scan ports of ``bartin_frm``
    :header-rows: 1
@@ -688,7 +753,7 @@ Budgets
    * - ring ports, both levels
      - 5.0 ns in and out
      - the specification's limit at the top, and between partitions, where a
-       hop crosses one 4 um channel, half of the 10 ns period on each side
+       hop crosses one 4.2 um channel, half of the 10 ns period on each side
    * - scan ports and data ports in shift mode, both levels
      - 2.0 ns in and out
      - from the tester, against the 10 ns ``scan_clk`` period
@@ -803,8 +868,10 @@ false-pathed.
 The divided clocks lag ``core_clk`` by 8 to 64 ps at the partition pins. That
 lag adds to the setup budget of a path into a divided clock and takes from a
 path out of one, and it works the other way for hold, so paths into a divided
-clock, such as the gearbox's, carry the largest hold requirement. Crossings
-between ``ring_clk`` and the core family are asynchronous. Each passes a
+clock, such as the gearbox's, carry the largest hold requirement. A partition
+times the lag as the middle of its corner's range, and the half range comes off
+both the setup and the hold margin of every crossing path (25 ps at SS).
+Crossings between ``ring_clk`` and the core family are asynchronous. Each passes a
 two-flop synchronizer or is data held under a four-phase handshake, and the
 constraints bound it to one core period, so that held data settles before its
 synchronized qualifier takes it. They are not part of this table.
@@ -897,28 +964,64 @@ A group with no paths is reported as empty.
      - to be measured
      -
 
+The partition's first whole sign-off run gives the worst slacks over all its
+paths, which are below. The slacks of each group in the table above are still
+to be measured.
+
+.. list-table:: Measured timing of ``frm_slice``
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - setup slack at SS, worst path
+     - 0 ps
+     - +279 ps
+     - sign-off of frm_slice, first whole run
+   * - hold slack, worst path (shift mode at FF)
+     - 0 ps
+     - +8.6 ps
+     - sign-off of frm_slice, first whole run
+
 Size
 ----
 
-All cell counts are estimates until the first synthesis recounts them.
+The slice partition came out at less than half of its planned size. Synthesis
+gives ``frm_slice`` 9,228 instances with FIFO_DEPTH at 6, against the plan's
+22,000. Its 3,776 flops match the planned 3,800, so the gap lies in the
+combinational logic. The plan allowed about 18,000 logic cells, and synthesis
+maps the FAS search, the two-stage byte shift, the BIP-8 trees and the FIFO
+read mux into about 5,300. ASAP7's complex AO and OA cells absorb much of that
+logic, and the shift is a tree of muxes between registered stages. No function
+was cut and none was padded to reach the planned count.
 
-.. list-table:: Estimates
+A deeper FIFO adds instances, so FIFO_DEPTH was set to 6, the largest that the
+requirements allow. The sweep below ran flow synthesis on the RTL of that time,
+which is why its figure at 6 entries differs from the final count.
+
+.. list-table:: ``frm_slice`` instances by FIFO_DEPTH (flow synthesis, depth sweep)
    :header-rows: 1
-   :widths: 30 25 45
+   :widths: 20 16 16 16 16 16
 
-   * - level
-     - instances
-     - basis
-   * - ``frm_slice``
-     - about 22,000
-     - about 3,800 flops, FIFO_DEPTH 4
-   * - ``bartin_frm`` own logic
-     - 19,000 to 30,000
-     - about 7,900 flops, 14,000 mux cells of the compaction, port buffers and
-       SRAM hold buffers
-   * - whole block
-     - about 195,000
-     - eight partitions and the top, with 16 SRAMs
+   * - FIFO_DEPTH
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - instances
+     - 7,539
+     - 7,839
+     - 8,236
+     - 8,707
+     - 9,100
+
+The top's own logic came out larger than planned, though smaller than the
+30,000 instances that *Bartin-FRM design review* (finding 11) allowed for. The
+whole block at synthesis is 8 x 9,228 + 24,762 = 98,586 instances and 16 SRAMs,
+about half the planned 195,000.
 
 .. list-table:: Measured size
    :header-rows: 1
@@ -930,48 +1033,48 @@ All cell counts are estimates until the first synthesis recounts them.
      - run
    * - ``frm_slice`` synthesized instances
      - 22,000
-     - to be measured
-     -
+     - 9,228
+     - place_frm_slice_1
    * - ``frm_slice`` flops
      - 3,800
-     - to be measured
+     - 3,776
+     - place_frm_slice_1
+   * - ``frm_slice`` clock gates
      -
+     - 157
+     - place_frm_slice_1
    * - ``frm_slice`` synthesized area
      - 2,700 um\ :sup:`2`
-     - to be measured
-     -
+     - 1,678.5 um\ :sup:`2`
+     - place_frm_slice_1
    * - FIFO_DEPTH
      - 4
-     - to be measured
-     -
-   * - ``frm_slice`` growth over synthesized area
-     - 1.28
-     - to be measured
-     -
-   * - ``frm_slice`` routed utilization
-     - 58%
-     - to be measured
-     -
+     - 6
+     - place_frm_slice_1
    * - ``bartin_frm`` synthesized instances, own logic
      - 19,000
-     - to be measured
-     -
-   * - ``bartin_frm`` flops, own logic
+     - 24,762
+     - place_bartin_frm_1
+   * - ``bartin_frm`` registers, own logic
      - 7,900
-     - to be measured
-     -
+     - 8,294
+     - place_bartin_frm_1
    * - instances in all
      - 195,000
-     - to be measured
-     -
-   * - SLVT share, each level
+     - 98,586
+     - place_frm_slice_1, place_bartin_frm_1
+   * - SLVT share of the synthesized netlist, ``frm_slice``
      - at most 25%
-     - to be measured
-     -
+     - 0.15%
+     - check-slvt-share
+   * - SLVT share of the synthesized netlist, ``bartin_frm``
+     - at most 25%
+     - 1.19%
+     - check-slvt-share
    * - dense throughput, saturating workload
      - at least 842 Gb/s
-     - to be measured
-     -
+     - 1152 Gb/s
+     - bench, test=workload
 
 Verification
 ------------
@@ -987,10 +1090,14 @@ reference model. Its runs are the following.
      - what it shows
    * - ``test=offsets``
      - every one of the 32 byte offsets, in four rounds of eight slices with a
-       loss of input between rounds, and no BIP error at any offset
+       loss of input between rounds. FAS errors, MFAS errors and one BIP error
+       on every slice. Where the first word has room, a second FAS 9 bytes
+       after the true one, and the lower offset wins.
    * - ``test=omfi``
      - one kept slot in a stream that starts at OMFI 10, read across OMFI 0 and
-       MFAS 0
+       MFAS 0. A wrong OMFI from slice 4 in frame 100 raises MISALIGN, and the
+       slice leaves and rejoins at frame 259. 63 idle cycles on every input are
+       no loss of input, and 64 are.
    * - ``test=slotmaps``
      - a scattered map from the start, then all slots and none applied in
        mid-traffic
@@ -998,8 +1105,10 @@ reference model. Its runs are the following.
      - a skew of 120 words aligns, and 128 and 130 words are refused for the
        late slice with SKEW_ERROR
    * - ``test=relock``
-     - one slice loses frame alignment and another loses its input, the others
-       keep running, and both rejoin at MFAS 0
+     - slice 2 loses frame alignment, slice 5 starves when its input stops,
+       and slice 6 fails the frame-start check on a wrong MFAS. A false FAS
+       takes slice 2 from PRESYNC back to HUNT. The rejoins that follow are
+       described below.
    * - ``test=resets``
      - the ring reset alone and the core reset alone, each in mid-traffic, with
        a transfer in the first cycle after each release
@@ -1008,33 +1117,78 @@ reference model. Its runs are the following.
    * - ``test=workload``
      - the saturating workload, its throughput, and the activity for power
 
+The rejoins in ``test=relock`` show how the fills behave. At the full input
+rate the fills do not drain, because reads and writes both run at one word a
+cycle. After slice 5 starves, the active slices hold fills of up to 125 words.
+At frame 259 slices 5 and 6 join, and slice 2, about 126 words past its MFAS 0
+frame start, is refused with SKEW_ERROR. Every input then gets one idle cycle
+in 16, the fills drain, and slice 2 rejoins at frame 515.
+
+.. list-table:: Bench results
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - measured
+     - run
+   * - runs passing
+     - 8 of 8, 13.4 s together
+     - bench, all eight tests
+   * - mutants caught, all modules
+     - 28 of 30
+     - bench, mutant check
+   * - mutants caught, control logic
+     - 20 of 20
+     - bench, mutant check
+   * - line and branch coverage
+     - 100%
+     - bench, all eight tests
+
+Two mutants survive. One holds the ``primed`` flag of one slice's aligner
+stuck, and no test found a way to reach a state where that matters. The other
+leaves the first flop of a slice ring node's reset synchronizer without reset,
+which only releases that node one ring edge early while its neighbour sends
+nothing.
+
 A separate simulation shows that ``div2_clk`` and ``div4_clk`` start in phase
 with ``core_clk`` after reset as seen at every partition's pins.
+
+The project also checks the targets that sign-off does not measure: insertion
+delay, clock skew, the crossing table, the SLVT share, flat timing across the
+hierarchy, a four-state reset check, the phase test above, scan shift, and the
+floorplan and scan targets. Each check has been seen to fail on a bad input,
+which is kept with the tests.
 
 Risks
 -----
 
-The compaction draws words from all eight slices along the full 720 um of a
-block only 115 um tall. Its only single-cycle loop is the 3-bit lane pointer
-and its adder at the centre, because the counts arrive a cycle ahead. But that
+The compaction draws words from all eight slices along the 601.8 um of a block
+only 104.2 um tall. Its only single-cycle loop is the 3-bit lane pointer and
+its adder at the centre, because the counts arrive a cycle ahead. But that
 pointer selects the rotation of 1024 bits, so its fanout of about 3,000 mux
-selects across the centre is the part to watch. If the first pass shows the
-select tree too slow, the pointer register is duplicated in the RTL for each
-group of lanes.
+selects across the centre is the part to watch. In the first placement of the
+top (place_bartin_frm_1, ideal clocks) the worst ``core_clk`` paths start
+instead at the read control's copies of the lock bits, with +26.1 ps of slack.
+If the routed top shows the select tree too slow, the pointer register is
+duplicated in the RTL for each group of lanes.
 
 The latency from read address to dense output is fixed at 6 cycles, so wire
-transport cannot be pipelined away. The longest stages are the address from the
-centre to the outermost SRAM pairs (about 310 um), the read data from an outer
-pair to its group step (about 130 um) and the group to the merge at the centre
-(about 180 um), each within one 889 ps cycle on M6 with repeaters. The SRAM's
-read takes 218 ps in its typical model, 240 ps with the 10% derate.
+transport cannot be pipelined away. In the floorplan of place_bartin_frm_1 the
+longest stages are the address from the centre to the outermost SRAM pairs
+(about 260 um), the read data from an outer pair to its group step (about
+110 um) and the group to the merge at the centre (about 150 um), each within
+one 889 ps cycle on M6 with repeaters. The SRAM's read takes 218 ps in its
+typical model, 240 ps with the 10% derate.
 
 Every partition crosses between ``div2_clk`` and ``core_clk`` in the gearbox
 and the output FIFO, and into ``div4_clk`` for the overhead. The three clocks
 must stay matched over the block's length while meeting the insertion-delay
 cap. The one-gate lag of the divided clocks is designed in and constrained at
-the partition's pins, and the crossing-skew and insertion-delay figures come
-from the first full pass.
+the partition's pins. The partition's own tree meets its budget, and the
+top's insertion-delay and skew figures wait for the top's clock tree.
+
+Capture-mode timing of the ring-to-core paths remains open, because there are
+no capture-mode constraints yet.
 
 Answers to the second review
 ----------------------------
@@ -1053,16 +1207,19 @@ oldest word, and 125 + 3 = 128. The usable skew is 120 words.
 
 The partitions are no longer timed with the divided clocks in phase with
 ``core_clk`` at their pins. Their constraints give ``div2_clk`` and
-``div4_clk`` a minimum and maximum source latency relative to ``core_clk``
-(8 to 64 ps over the three corners), which covers the divider's gate and the
-mismatch between the spines, and the top's measured pin skew is checked
-against that range.
+``div4_clk`` a source latency after ``core_clk`` at the middle of the lag
+range of each corner, and the half range widens
+the setup and hold uncertainty of the crossing paths among the three clocks.
+The range covers the divider's gate and the mismatch between the spines, and
+the top's measured pin skew is checked against it.
 
 OMFI arrives at word 717, after the slot masks of the frame need it, so the
 masks use the predicted OMFI (the previous frame's plus one, mod 20). It is
 valid before alignment, because alignment needs a valid prediction. The
 received OMFI is checked against it at word 717, and a mismatch raises
-MISALIGN and removes the slice from the active set.
+MISALIGN and removes the slice from the active set. The prediction ends when
+the slice's lock falls, so a slice that dropped frames is not flagged at its
+first OMFI after it locks again.
 
 A slice that locks late can join. A slice that is enabled and locked but not
 active is a candidate. While there is a candidate, the read side stops before
@@ -1075,5 +1232,4 @@ divider's gates take their test enable from ``scan_mode``, so they pass every
 ``scan_clk`` pulse in capture as in shift, and no domain depends on the
 divider counter's state. The ring and core trees both carry ``scan_clk`` in
 capture but are not balanced against each other, so the paths between them
-need a capture-mode timing check. That check is open and is planned with the
-first full pass.
+need a capture-mode timing check. That check is still open.
