@@ -54,6 +54,18 @@ while { $b != 0 } {
 }
 set ::plan(x_step) [um [expr { $site_width / $a * $m5_pitch }]]
 set ::plan(row_height) [um $row_height]
+
+# Partitions and SRAMs stand on a row edge whose height is a multiple of the M4
+# pitch, so that their M4 pins on the west and east edges lie on M4 tracks.
+set m4_pitch [[$tech findLayer M4] getPitch]
+set a $row_height
+set b $m4_pitch
+while { $b != 0 } {
+  set remainder [expr { $a % $b }]
+  set a $b
+  set b $remainder
+}
+set ::plan(y_step) [um [expr { $row_height / $a * $m4_pitch }]]
 set ::plan(site_width) [um $site_width]
 
 # Row of partitions
@@ -69,13 +81,13 @@ set ::plan(slice_pitch) [snap [expr { $::plan(slice_width) + $::plan(channel) }]
 set row_width [expr { ($count - 1) * $::plan(slice_pitch) + $::plan(slice_width) }]
 set ::plan(die_width) [snap [expr { $row_width + 2 * $::plan(channel) }] $::plan(x_step) ceil]
 set ::plan(slice_x) [snap [expr { ($::plan(die_width) - $row_width) / 2.0 }] $::plan(x_step) round]
-set ::plan(slice_y) [snap $::env(TOP_SOUTH_CHANNEL) $::plan(row_height) ceil]
+set ::plan(slice_y) [snap $::env(TOP_SOUTH_CHANNEL) $::plan(y_step) ceil]
 
 # North band
 set ::plan(band_y) [expr { $::plan(slice_y) + $::plan(slice_height) }]
 set ::plan(die_height) [snap [expr { $::plan(band_y) + $::env(TOP_BAND_HEIGHT) }] $::plan(row_height) ceil]
 set ::plan(sram_y) [snap [expr { $::plan(die_height) - $::env(TOP_SRAM_TOP_GAP) - $::plan(sram_height) }] \
-  $::plan(row_height) floor]
+  $::plan(y_step) floor]
 
 proc slice_left { index } {
   return [expr { $::plan(slice_x) + $index * $::plan(slice_pitch) }]
