@@ -63,8 +63,34 @@ set root_top [make_region clock_root "u_clock_root.*" $middle $band_y square 3.0
 make_region read_control "u_skew_read.*" $middle [expr { $root_top + 0.27 }] $die_height \
   $::env(TOP_REGION_MIN_WIDTH)
 
-# Group steps at the middle of each half
-make_region group_west "u_group_west.*" [expr { $die_width / 4.0 }] $band_y $die_height \
-  $::env(TOP_REGION_MIN_WIDTH)
-make_region group_east "u_group_east.*" [expr { 3.0 * $die_width / 4.0 }] $band_y $die_height \
-  $::env(TOP_REGION_MIN_WIDTH)
+# Group steps between the SRAM pairs nearest the centre and their neighbours
+# At the middle of each half, the group outputs crossed two SRAM columns on
+# their way to the centre, where the SRAMs leave only M6 and the strips below
+# and above them for horizontal wires, and global routing overflowed there. One
+# column closer to the centre they cross one, and the read data of the two outer
+# slices crosses the other.
+proc pair_edges { slice } {
+  upvar 1 block block dbu dbu
+  set west 1e9
+  set east -1e9
+  foreach bank {0 1} {
+    set box [[$block findInst u_ram_$slice.u_bank_$bank] getBBox]
+    set west [expr { min($west, [$box xMin] / double($dbu)) }]
+    set east [expr { max($east, [$box xMax] / double($dbu)) }]
+  }
+  return [list $west $east]
+}
+set west_gap [expr { ([lindex [pair_edges 2] 1] + [lindex [pair_edges 3] 0]) / 2.0 }]
+set east_gap [expr { ([lindex [pair_edges 4] 1] + [lindex [pair_edges 5] 0]) / 2.0 }]
+make_region group_west "u_group_west.*" $west_gap $band_y $die_height $::env(TOP_REGION_MIN_WIDTH)
+make_region group_east "u_group_east.*" $east_gap $band_y $die_height $::env(TOP_REGION_MIN_WIDTH)
+
+# Ring node at the west end
+# The ring enters on the west edge and goes on into slice 0, so the top's ring
+# node stands over the channel between slices 0 and 1, between their SRAM pairs.
+# Left free, the placer pulled it into the band west of the centre, where the
+# group outputs already crowd the horizontal tracks between two SRAM pairs.
+set slice_0 [$block findInst u_slice_0]
+set slice_1 [$block findInst u_slice_1]
+set channel_middle [expr { ([[$slice_0 getBBox] xMax] + [[$slice_1 getBBox] xMin]) / 2.0 / $dbu }]
+make_region ring_node "u_ring_node.*" $channel_middle $band_y $die_height $::env(TOP_REGION_MIN_WIDTH)
