@@ -6,8 +6,8 @@ design = "designs/frm_slice.json"
 # with a fixed phase, and the SDC times them together.
 related_clocks = [["core_clk", "div2_clk", "div4_clk"]]
 
-# Flow results. The layout paths follow the flow's WORK_HOME (flow/frm_slice/rules.mk)
-# and are confirmed once the flow reaches a routed database.
+# Flow results: the synthesized netlist, and the final DEF and GDS of make gds-frm_slice
+# (flow/frm_slice/rules.mk)
 [files]
 synth = "build/frm_slice/synth/frm_slice.v"
 def = "build/frm_slice/layout/results/asap7/frm_slice/base/6_final.def"
