@@ -25,9 +25,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/frm_slice/parasitics.tcl
 
 # Floorplan
-# Scan, clock tree and repair grow the synthesized area by 1.32 (routed: 1,678 um2
+# Scan, clock tree and repair grow the synthesized area by 1.316 (routed: 1,678 um2
 # to 2,209 um2 without fill), and the routed core must end at 58%, so the core is
-# sized for 58 / 1.32 = 44.1% after synthesis, in the shape of the plan's 84 x 71 um.
+# sized for 58 / 1.316 = 44.1% after synthesis, in the shape of the plan's 84 x 71 um.
 export CORE_UTILIZATION = 44.1
 export CORE_ASPECT_RATIO = 0.845
 export CORE_MARGIN = 1.08
