@@ -93,3 +93,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL leaves the scan pins open"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock trees on the scan chains, transparent low so that a chain crosses trees without a hold race in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no test-mode logic of its own; the port keeps the test interface of every level alike and is read at the top"
