@@ -11,8 +11,9 @@ ci-function-frm_slice:
 ci-function-bartin_frm:
 	signoff run signoff/bartin_frm.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff-bartin_frm -j $(CI_THREADS)
 
-# The top is not placed in CI, so its early run takes the synthesized netlist.
-ci-early-bartin_frm: synth-bartin_frm
+# The top is not placed in CI, so its early run takes the synthesized netlist, with
+# the partition's views at every corner.
+ci-early-bartin_frm: synth-bartin_frm views-frm_slice
 	signoff run signoff/bartin_frm.toml --early $(TOP_NETLIST) --out $(CI_OUT)/early-bartin_frm -j $(CI_THREADS)
 
 ci-early-frm_slice: place-frm_slice
