@@ -97,3 +97,20 @@ export TOP_SPINE_REPORT = $(TOP_REPORTS)/clock_spines.rpt
 # Timing repair at both corners (ps)
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# M8 and M9 carry the mesh alone.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# The stock repair after global routing ran 30 minutes on the top without
+# finishing its first pass of repair_design, so timing is repaired after the
+# clock trees and checked on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final database and GDS
+# The SRAM has no layout in the platform; the partition comes from its own GDS.
+export ADDITIONAL_GDS = $(FRM_SLICE_GDS)
+export GDS_ALLOW_EMPTY = fakeregfile_128x64
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

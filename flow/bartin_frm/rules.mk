@@ -13,15 +13,17 @@ TOP_PLACE_DEF := $(TOP_BUILD)/bartin_frm.place.def
 FRM_SLICE_LEF ?= $(BUILD)/frm_slice/views/frm_slice.lef
 FRM_SLICE_LIB ?= $(BUILD)/frm_slice/views/frm_slice_SS.lib
 FRM_SLICE_FAST_LIB ?= $(BUILD)/frm_slice/views/frm_slice_FF.lib
+FRM_SLICE_GDS ?= $(BUILD)/frm_slice/layout/results/asap7/frm_slice/base/6_final.gds
 
 # The top's runs keep to four threads, beside the partition's.
 TOP_NUM_CORES := 4
 
 include flow/bartin_frm/synth.mk
 
-.PHONY: synth-bartin_frm floorplan-bartin_frm place-bartin_frm cts-bartin_frm
+.PHONY: synth-bartin_frm floorplan-bartin_frm place-bartin_frm cts-bartin_frm route-bartin_frm gds-bartin_frm
+.PHONY: timing-bartin_frm signoff-bartin_frm
 
-synth-bartin_frm floorplan-bartin_frm place-bartin_frm cts-bartin_frm: NUM_CORES = $(TOP_NUM_CORES)
+synth-bartin_frm floorplan-bartin_frm place-bartin_frm cts-bartin_frm route-bartin_frm gds-bartin_frm: NUM_CORES = $(TOP_NUM_CORES)
 $(TOP_NETLIST) $(TOP_REPORTS)/place_timing.rpt $(TOP_REPORTS)/place_paths.rpt: NUM_CORES = $(TOP_NUM_CORES)
 $(TOP_REPORTS)/bartin_frm_place_placement.png: NUM_CORES = $(TOP_NUM_CORES)
 
@@ -41,6 +43,7 @@ TOP_PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*DC_*
 TOP_FLOW = $(orfs_make) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/bartin_frm/config.mk \
   WORK_HOME=$(TOP_LAYOUT) TOP_SYNTH_NETLIST=$(TOP_NETLIST) \
   FRM_SLICE_LEF=$(FRM_SLICE_LEF) FRM_SLICE_LIB=$(FRM_SLICE_LIB) FRM_SLICE_FAST_LIB=$(FRM_SLICE_FAST_LIB) \
+  FRM_SLICE_GDS=$(FRM_SLICE_GDS) \
   TOP_FEED_POINTS=$(TOP_BUILD)/feed_points.toml TOP_REPORTS=$(TOP_REPORTS) \
   DONT_USE_CELLS='$(TOP_PNR_DONT_USE)' \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -74,8 +77,12 @@ $(TOP_STAMPS)/repair: flow/bartin_frm/repair.tcl
 $(TOP_STAMPS)/cts: flow/bartin_frm/cts.tcl flow/bartin_frm/cts_repair.tcl flow/bartin_frm/clock_latency.tcl \
     flow/bartin_frm/modes.tcl $(TOP_SDC) constraints/bartin_frm.shift.sdc
 	$(call top_stage,4_1_cts.odb)
+$(TOP_STAMPS)/global_route: flow/bartin_frm/global_route.tcl flow/bartin_frm/modes.tcl
+	$(call top_stage,5_1_grt.odb)
+$(TOP_STAMPS)/final: flow/bartin_frm/final_report.tcl $(wildcard $(FRM_SLICE_GDS))
+	$(call top_stage,6_1_merged.gds 6_final.odb)
 
-TOP_STAGE_STAMPS := $(addprefix $(TOP_STAMPS)/,floorplan macros tapcell pdn place repair cts)
+TOP_STAGE_STAMPS := $(addprefix $(TOP_STAMPS)/,floorplan macros tapcell pdn place repair cts global_route final)
 
 floorplan-bartin_frm: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAGE_STAMPS)
 	mkdir -p $(TOP_REPORTS)
@@ -112,7 +119,7 @@ $(TOP_REPORTS)/bartin_frm_place_placement.png: $(TOP_PLACE_DEF) flow/bartin_frm/
 	  PICTURE_LEFS='$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(FRM_SLICE_LEF) $(TOP_SRAM_LEF)' \
 	  $(openroad_run) flow/bartin_frm/picture.tcl > $(TOP_REPORTS)/picture.log 2>&1
 
-# Clock trees
+# Clock trees, routing and the final database
 # Each stage leaves a DEF of its database, for pictures and the sign-off run.
 top_stage_defs = cd $(TOP_RESULTS) && rm -f $(addsuffix .def,$(1)) && $(TOP_FLOW) $(addsuffix .def,$(1))
 
@@ -122,3 +129,52 @@ cts-bartin_frm: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAGE_STAMPS)
 	$(TOP_FLOW) cts
 	$(call top_stage_defs,4_cts.odb)
 	@cat $(TOP_REPORTS)/clock_spines.rpt
+
+route-bartin_frm: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAGE_STAMPS)
+	mkdir -p $(TOP_REPORTS)
+	$(TOP_FLOW) route
+	$(call top_stage_defs,5_1_grt.odb 5_route.odb)
+
+# The final stage writes the DEF, the netlist without physical cells and the GDS,
+# with the partition's own GDS merged.
+TOP_FINAL_DEF := $(TOP_RESULTS)/6_final.def
+gds-bartin_frm: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAGE_STAMPS)
+	mkdir -p $(TOP_REPORTS)
+	$(TOP_FLOW) finish
+	$(MAKE) --no-print-directory $(TOP_REPORTS)/bartin_frm_final_placement.png $(TOP_REPORTS)/final_utilization.rpt \
+	  $(TOP_REPORTS)/final_timing.rpt
+	@cat $(TOP_REPORTS)/final_utilization.rpt $(TOP_REPORTS)/final_timing.rpt
+
+$(TOP_REPORTS)/bartin_frm_final_placement.png: $(TOP_FINAL_DEF) flow/bartin_frm/picture.tcl
+	env PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE_PREFIX=$(TOP_REPORTS)/bartin_frm_final \
+	  PICTURE_LEFS='$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(FRM_SLICE_LEF) $(TOP_SRAM_LEF)' \
+	  $(openroad_run) flow/bartin_frm/picture.tcl > $(TOP_REPORTS)/picture_final.log 2>&1
+
+# Routed utilization of the top's own rows, partitions and SRAMs counted as placed
+$(TOP_REPORTS)/final_utilization.rpt: $(TOP_FINAL_DEF) flow/common/utilization.tcl
+	env DEF=$(TOP_FINAL_DEF) LEFS='$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(FRM_SLICE_LEF) $(TOP_SRAM_LEF)' REPORT=$@ \
+	  $(openroad_run) flow/common/utilization.tcl > $(TOP_REPORTS)/final_utilization.log 2>&1
+
+# Setup and hold of the final database with extracted wires, one corner and mode
+# a session as in sign-off, the partitions and SRAMs by their views
+TOP_TIMING_RUNS := func-SS func-FF shift-SS shift-FF
+top_timing_libs = $(if $(filter SS,$(1)),$(ASAP7_SS_LIBS) $(FRM_SLICE_LIB),$(ASAP7_FF_LIBS) $(FRM_SLICE_FAST_LIB)) $(TOP_SRAM_LIB)
+
+$(TOP_REPORTS)/final_timing.rpt: $(TOP_RESULTS)/6_final.odb $(TOP_SDC) constraints/bartin_frm.shift.sdc \
+  flow/common/route_timing.tcl
+	rm -f $@
+	for run in $(TOP_TIMING_RUNS); do \
+	  mode=$${run%-*}; corner=$${run#*-}; \
+	  env DATABASE=$(TOP_RESULTS)/6_final.odb SDC=$(PROJECT_ROOT)/constraints/bartin_frm.$$mode.sdc \
+	    SIGNOFF_ROLE=$$( [ $$corner = SS ] && echo slow || echo fast ) MODE=$$mode CORNER_NAME=$$corner \
+	    LIBERTY="$$( [ $$corner = SS ] && echo '$(call top_timing_libs,SS)' || echo '$(call top_timing_libs,FF)' )" \
+	    RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORT=$@ \
+	    $(pnr_run) flow/common/route_timing.tcl > $(TOP_REPORTS)/final_timing_$$run.log 2>&1 || exit 1; \
+	done
+
+timing-bartin_frm: $(TOP_REPORTS)/final_timing.rpt
+	@cat $<
+
+# Whole sign-off run of the final layout
+signoff-bartin_frm:
+	signoff run signoff/bartin_frm.toml -j 4
