@@ -22,16 +22,29 @@ ci-early-frm_slice: place-frm_slice
 CI_STEPS := ci-function-bartin_frm ci-function-frm_slice ci-frm_slice equiv-place-frm_slice \
   ci-early-frm_slice ci-early-bartin_frm phase phase-wrong check-xstate-rtl check-xstate-bad
 
-# Each step runs on its own; the log of a failed one is shown, and the count closes the run.
+# $(call run_steps,STEPS): each step runs on its own, the log of a failed one is shown,
+# and a count of passed and failed steps closes the run.
+run_steps = mkdir -p $(CI_OUT); passed=0; failed=0; \
+  for step in $(1); do \
+    start=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+      passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+    else \
+      failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -30 $(CI_OUT)/$$step.log; \
+    fi; \
+  done; \
+  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
 .PHONY: ci
 ci:
-	@mkdir -p $(CI_OUT); passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -30 $(CI_OUT)/$$step.log; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	@$(call run_steps,$(CI_STEPS))
+
+# Sign-off of every level from a clean checkout: each level to GDS and its whole
+# sign-off run, the partition first, then the project's own checks of what sign-off
+# does not measure. Every step runs, and the count closes the run as in ci.
+SIGNOFF_STEPS := gds-frm_slice views-frm_slice signoff-frm_slice gds-bartin_frm signoff-bartin_frm \
+  scan-frm_slice scan-bad-frm_slice check-xstate check-measurements check-measurements-bad
+
+.PHONY: signoff
+signoff:
+	@$(call run_steps,$(SIGNOFF_STEPS))
