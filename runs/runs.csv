@@ -4,3 +4,4 @@ place_bartin_frm_1,bartin_frm,2026-12-20,global placement,26.1,0,,,,24762,71,run
 route_frm_slice_1,frm_slice,2026-12-20,GDS,,,,0,0,11578,61.7,runs/route_frm_slice_1.rst
 route_frm_slice_2,frm_slice,2026-12-20,sign-off,278.6,0,8.6,0,0,11404,57.6,runs/route_frm_slice_2.rst
 route_frm_slice_3,frm_slice,2026-12-20,sign-off,206.9,0,8.3,0,0,11602,58.2,runs/route_frm_slice_3.rst
+signoff_frm_slice_1,frm_slice,2026-12-20,sign-off PASS,206.9,0,8.3,0,0,11602,58.2,runs/signoff_frm_slice_1.rst
