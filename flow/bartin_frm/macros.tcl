@@ -24,7 +24,9 @@ foreach inst [$block getInsts] {
 # Bank 0 stands to the west in R0 with its pins on its west edge, bank 1 to the
 # east in MY with its pins on its east edge, so each pair faces its read and
 # write registers on both sides. The pairs of the two middle slices move to the
-# outer ends of their columns to leave the centre of the band free.
+# outer ends of their columns to leave the centre of the band free. Their
+# neighbours' pairs move to the ends away from the centre, which leaves each
+# group step about 56 um between two pin walls rather than 30.
 set west_middle [expr { $::plan(slice_count) / 2 - 1 }]
 set east_middle [expr { $::plan(slice_count) / 2 }]
 set pair_width [expr { 2 * $::plan(sram_width) }]
@@ -37,14 +39,15 @@ foreach inst [$block getInsts] {
     utl::error FLW 3 "SRAM [$inst getName] belongs to no slice."
   }
   set left [slice_left $index]
-  if { $index == $west_middle } {
+  if { $index == $west_middle || $index == $west_middle - 1 } {
     set pair_x $left
-  } elseif { $index == $east_middle } {
+  } elseif { $index == $east_middle || $index == $east_middle + 1 } {
     set pair_x [expr { $left + $::plan(slice_width) - $pair_width }]
   } else {
     set pair_x [expr { $left + ($::plan(slice_width) - $pair_width) / 2.0 }]
   }
   set pair_x [snap $pair_x $::plan(site_width) round]
+
   if { $bank == 0 } {
     place_fixed $inst $pair_x $::plan(sram_y) R0
   } else {
