@@ -66,9 +66,8 @@ make_region read_control "u_skew_read.*" $middle [expr { $root_top + 0.27 }] $di
 # Group steps between the SRAM pairs nearest the centre and their neighbours
 # At the middle of each half, the group outputs crossed two SRAM columns on
 # their way to the centre, where the SRAMs leave only M6 and the strips below
-# and above them for horizontal wires, and global routing overflowed there. One
-# column closer to the centre they cross one, and the read data of the two outer
-# slices crosses the other.
+# and above them for horizontal wires, and global routing overflowed there.
+# Between those two pairs they cross one.
 proc pair_edges { slice } {
   upvar 1 block block dbu dbu
   set west 1e9
@@ -85,12 +84,3 @@ set east_gap [expr { ([lindex [pair_edges 4] 1] + [lindex [pair_edges 5] 0]) / 2
 make_region group_west "u_group_west.*" $west_gap $band_y $die_height $::env(TOP_REGION_MIN_WIDTH)
 make_region group_east "u_group_east.*" $east_gap $band_y $die_height $::env(TOP_REGION_MIN_WIDTH)
 
-# Ring node at the west end
-# The ring enters on the west edge and goes on into slice 0, so the top's ring
-# node stands over the channel between slices 0 and 1, between their SRAM pairs.
-# Left free, the placer pulled it into the band west of the centre, where the
-# group outputs already crowd the horizontal tracks between two SRAM pairs.
-set slice_0 [$block findInst u_slice_0]
-set slice_1 [$block findInst u_slice_1]
-set channel_middle [expr { ([[$slice_0 getBBox] xMax] + [[$slice_1 getBBox] xMin]) / 2.0 / $dbu }]
-make_region ring_node "u_ring_node.*" $channel_middle $band_y $die_height $::env(TOP_REGION_MIN_WIDTH)
