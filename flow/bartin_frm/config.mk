@@ -106,8 +106,9 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 # The stock repair after global routing ran 30 minutes on the top without
 # finishing its first pass of repair_design, so timing is repaired after the
-# clock trees and checked on the routed database.
+# clock trees and again on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 
 # Final database and GDS
 # The SRAM has no layout in the platform; the partition comes from its own GDS.
