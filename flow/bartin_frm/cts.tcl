@@ -251,25 +251,34 @@ clock_tree_synthesis -buf_list $clock_cells -root_buf BUFx12f_ASAP7_75t_R -no_in
 estimate_parasitics -placement
 
 # SRAM clock pins on the register tree
-# Each SRAM gets a buffer of its own beside its clock pins (25 fF each), fed from the net
-# that feeds the leaf buffer nearest to them, so that it is clocked at the
-# level of the registers round it without loading their leaf.
+# Each SRAM gets a buffer of its own beside its clock pins (25 fF each), fed from
+# the net that feeds the leaf buffer nearest to them, so that it is clocked at
+# the level of the registers round it without loading their leaf. Only leaves
+# reached from the register root through buffers count: a leaf of the ring
+# tree or one behind a functional clock gate would clock the SRAM wrongly.
 set leaves {}
-foreach net [$block getNets] {
-  set driver NULL
+set nets [list [[$register_root findITerm Y] getNet]]
+while { [llength $nets] > 0 } {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
   set registers 0
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
-      set driver $iterm
-    } elseif { [[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if { [string match BUF* $cell] } {
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif { [[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* $cell] } {
       incr registers
     }
   }
-  if { $driver eq "NULL" || $registers == 0 || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-    continue
+  set driver [[$net getFirstOutput] getInst]
+  if { $registers > 0 && [string match BUF* [[$driver getMaster] getName]] } {
+    lassign [centre_of [$driver getBBox]] x y
+    lappend leaves [list [[$driver findITerm A] getNet] $x $y]
   }
-  lassign [centre_of [[$driver getInst] getBBox]] x y
-  lappend leaves [list [[[$driver getInst] findITerm A] getNet] $x $y]
 }
 
 set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
