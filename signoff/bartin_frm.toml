@@ -1,9 +1,8 @@
 # Bartin-FRM top level: sign-off configuration
-include = "signoff/bartin_frm.limits.toml"
+include = ["signoff/bartin_frm.limits.toml", "signoff/bartin_frm.feed_points.toml"]
 design = "designs/bartin_frm.json"
 
-# Flow results. The layout paths follow the flow's WORK_HOME (flow/bartin_frm) and
-# are confirmed once the flow reaches a routed database.
+# Flow results under the flow's WORK_HOME (flow/bartin_frm/rules.mk)
 [files]
 synth = "build/bartin_frm/synth/bartin_frm.v"
 def = "build/bartin_frm/layout/results/asap7/bartin_frm/base/6_final.def"
@@ -30,7 +29,7 @@ output_ns = [0.0, 2.0]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64/fakeregfile_128x64.sv"]
 
-# Partition views as the partition's flow writes them; confirmed when it first writes them.
+# Partition views and GDS as the partition's flow writes them
 [[macro]]
 name = "frm_slice"
 lef = "build/frm_slice/views/frm_slice.lef"
@@ -70,5 +69,6 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL leaves the scan pins open"
 
 # Power
+# The feed points under the bumps come from the include above.
 [power]
 macro_mw.fakeregfile_128x64 = 1.5       # the specification's figure for each SRAM in the drop analysis
