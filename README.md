@@ -1,0 +1,92 @@
+# Bartin-FRM
+
+Bartin-FRM is the OTUCn-M frame recovery block of an 800G coherent DSP. It takes
+up to eight 100G OTUC slices from the FEC decoder, finds frame and multiframe
+alignment in each slice, deskews the slices in SRAM, drops the tributary slots
+that the slot map leaves out and packs the rest, in slice order, into a dense
+output of up to eight 16-byte words a core cycle. It is built in ASAP7 at a
+1.125 GHz core clock (SS, 0.63 V, 100 C) as eight hardened copies of the slice
+partition `frm_slice` under the top level `bartin_frm`, with 16 two-port SRAMs.
+
+![routed frm_slice](runs/route_frm_slice_3.png)
+
+**The block is not signed off.** The partition `frm_slice` passes its whole
+sign-off run (SIGNOFF PASS, run signoff_frm_slice_1). The top level is placed
+with its clock spines built, and its routing and sign-off are in progress, so
+the block as a whole is open. Every open item stands in `signoff/pending`. RTL
+freeze is not declared yet.
+
+## Targets and measured results
+
+Figures come from the runs named in the last column; each has a record in
+`runs/` and a row in `runs/runs.csv`. The partition figures are from the
+commit that recorded `runs/signoff.csv`.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup at SS, 5% OCV, core_clk 888.9 ps | slack >= 0 | frm_slice +206.9 ps (routed, extracted); bartin_frm +26.1 ps at placement, ideal clocks | signoff_frm_slice_1, place_bartin_frm_1 |
+| hold at SS and FF | slack >= 0 | frm_slice +8.3 ps (FF, both modes); bartin_frm not measured | signoff_frm_slice_1 |
+| uncertainty, port delays, drivers, loads, derates | as specified | sdc, constrained and exceptions checks pass at both levels | signoff_frm_slice_1, early runs of `make ci` |
+| insertion delay at every flop | 595 ps core_clk, 714 ps divided clocks | partition registers at about 457 ps (core) and 474 to 485 ps (divided) after the top's tree at placement; flat measurement open | route_bartin_frm_1 |
+| divided clocks behind core_clk at the partition pins | 15 to 64 ps at SS, as the partition SDC assumes | 25 to 37 ps | route_bartin_frm_1 |
+| skew | 80 ps in the top, 100 ps across the hierarchy and at crossing pairs | frm_slice worst crossing pair 48 ps with the 40 ps pin lag included; flat figures open | route_frm_slice_3 |
+| partition utilization | 58% routed | 58.2% | signoff_frm_slice_1 |
+| channels between partitions | at most 10 um | 4.2 um | place_bartin_frm_1 |
+| SLVT share | at most 25% of cells | frm_slice 0.04% (routed), bartin_frm 1.2% (synthesis) | route_frm_slice_3, `make check-slvt-share` |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | frm_slice 0.18%; top open | signoff_frm_slice_1 |
+| scan chains | at most 500 flops, within one level | frm_slice 10 chains of 377 to 378; bartin_frm 20 chains of 414 to 415 | route_frm_slice_3, place_bartin_frm_1 |
+| dense throughput | at least 842 Gb/s | 1152 Gb/s | bench, test=workload |
+| latency read address to dense output | 6 core cycles | exactly 6, asserted in every bench run | bench |
+| size | frm_slice about 22,000, top about 19,000 instances | 9,221 and 24,762 after synthesis | signoff_frm_slice_1, place_bartin_frm_1 |
+
+The slice partition comes out at less than half of its planned size with the
+output FIFO at its largest allowed depth of six entries. Its flop count matches
+the plan, and the gap lies in the combinational logic; the specification gives
+the figures and the cause.
+
+## What is closed and what is open
+
+| item | state |
+|---|---|
+| specification, interface, integration notes, review table | written (`doc/`) |
+| RTL of every unit, both levels at full size | written, bench passes on it |
+| testbench: 8 runs, reference model | pass; mutants 28 of 30 and 20 of 20 in control logic; 100% of lines and branches |
+| constraints by level and mode | written; the partition's pass sign-off |
+| frm_slice layout and views | routed, GDS, LEF and Liberty for SS, TT and FF; SIGNOFF PASS |
+| bartin_frm layout | placed and clock trees built; routing open |
+| bartin_frm sign-off, flat timing, insertion delay, skew and crossing table on the routed top | open |
+| capture-mode timing of ring-to-core paths | open |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `macros/` | the project's simulation model of the SRAM |
+| `model/`, `tb/` | reference model and self-checking top-level testbench |
+| `constraints/` | SDC by level and mode (func, shift) |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations with the locked limits |
+| `flow/` | floorplan, power grid, placement, scan, clock tree and routing hooks by level |
+| `scripts/` | the project's checks of targets that sign-off does not measure |
+| `tests/` | phase, four-state and scan tests, and the failing cases of every check |
+| `tools/` | synthesis script and tool settings; `tools/README.rst` names the tools, their versions and the step each runs |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | table of runs, a record of each run that decided something, `signoff.csv` |
+
+## Building and testing
+
+The project needs the machine's EDA tools for synthesis, place and route,
+simulation and equivalence (see `tools/README.rst`), OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform, Verilator, and the installed
+`signoff` command, which is the project's sign-off. Make `build/` a link to a
+folder with room before a large run.
+
+    make ci          # the checks of every landing, as .ci/run calls them
+    make signoff     # every level to GDS, its whole sign-off run, and the project's checks
+    make help        # the targets by level and stage
+
+`make ci` runs sign-off's lock, design, bench and mutant checks at both levels,
+the partition flow with its constraint, floorplan and scan checks, equivalence
+of the placed partition with the RTL, early sign-off runs of both levels, the
+divided-clock phase test and the four-state reset test, each check with a
+failing case. It ends with a count of passed and failed steps.
