@@ -68,6 +68,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL leaves the scan pins open"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_top_*"]
+reason = "lockup latches where a top scan chain passes from one clock tree to the next, one per change of tree"
+
 # Power
 # The feed points under the bumps come from the include above.
 [power]
