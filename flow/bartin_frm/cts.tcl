@@ -302,7 +302,7 @@ foreach inst [lsort -unique [lmap iterm $sram_pins { $iterm getInst }]] {
     }
   }
   set name [string map {. _} [$inst getName]]_clock
-  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+  set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $best
