@@ -202,3 +202,13 @@ run.
      - scan shift simulation through every chain of the routed partition,
        which passes. The capture-mode timing check is open, with no capture
        constraints yet.
+
+Changes not yet reviewed
+------------------------
+
+The first routed pass of the top moved the group steps from the middle of each
+half to the SRAM pairs nearest the centre, moved the SRAM pairs of slices 2 and
+5 to the outer ends of their columns, and put the macros on a 2.16 um grid,
+which widens the south channel to 6.5 um. The specification's floorplan section
+gives the reasons. These changes have had no review of the kind above, and the
+timing of the longer read-data path of slice 0 is not closed yet.

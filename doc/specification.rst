@@ -475,7 +475,9 @@ Floorplan
 ---------
 
 The outline is 601.8 by 104.2 um (5.8:1) in the floorplan of
-place_bartin_frm_1, and it is fixed at RTL freeze. From south to north it holds
+place_bartin_frm_1, and 591.4 by 104.5 um in gds_bartin_frm_1, on the
+partition of 69.3 by 58.9 um that passed its sign-off. It is fixed at RTL
+freeze. From south to north it holds
 a south channel of 5.1 um, one row of eight partitions 59.9 um tall and a north
 band of 39.2 um, so 5.1 + 59.9 + 39.2 = 104.2 um. Along the row the partitions,
 70.4 um wide, stand at a pitch of 74.7 um with channels of 4.2 um, plus a
@@ -522,6 +524,14 @@ partition of 70.4 by 59.9 um.
      - 58%
      - 57.6%
      - sign-off of frm_slice, first whole run
+   * - partition outline, resized from the growth of 1.32
+     - 84 x 71 um
+     - 69.3 x 58.9 um
+     - route_frm_slice_3
+   * - routed utilization, resized partition
+     - 58%
+     - 58.2%
+     - signoff_frm_slice_1
 
 Channels and the north band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -552,6 +562,15 @@ read control, the merge and rotate steps and the output registers. The group
 steps sit in strips 9.6 um wide at a quarter and at three quarters of the
 width, and the dense output registers lie along the middle third of the north
 edge.
+
+The first routed pass of the top (gds_bartin_frm_1) moved three things, and
+these changes wait for a review of the floorplan. The group steps stand beside
+the SRAM pairs nearest the centre, at x of about 196 and 395 um, because their
+512-bit outputs, crossing two SRAM columns from the middle of each half,
+overflowed global routing by 28,826 tracks. The pairs of slices 2 and 5 stand
+at the outer ends of their columns. The macros stand on a 2.16 um grid so that
+their M4 pins meet M4 tracks, which makes the south channel 6.5 um. The read
+data of slice 0 then travels about 180 um to its group step in one cycle.
 
 Routing and pins
 ~~~~~~~~~~~~~~~~
