@@ -8,13 +8,15 @@ output of up to eight 16-byte words a core cycle. It is built in ASAP7 at a
 1.125 GHz core clock (SS, 0.63 V, 100 C) as eight hardened copies of the slice
 partition `frm_slice` under the top level `bartin_frm`, with 16 two-port SRAMs.
 
-![routed frm_slice](runs/route_frm_slice_3.png)
+![routed bartin_frm](runs/gds_bartin_frm_1.png)
 
 **The block is not signed off.** The partition `frm_slice` passes its whole
-sign-off run (SIGNOFF PASS, run signoff_frm_slice_1). The top level is placed
-with its clock spines built, and its routing and sign-off are in progress, so
-the block as a whole is open. Every open item stands in `signoff/pending`. RTL
-freeze is not declared yet.
+sign-off run (SIGNOFF PASS, run signoff_frm_slice_1). The top level is routed to
+a GDS with the partition merged (run gds_bartin_frm_1), but the router leaves
+1,684 violations along the SRAM pin walls of slices 2 and 3, and setup, hold,
+slew and IR drop still miss there. The top has had a partial sign-off run and
+no whole one. Every open item stands in `signoff/pending`. RTL freeze is not
+declared yet.
 
 ## Targets and measured results
 
@@ -24,20 +26,21 @@ commit that recorded `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, core_clk 888.9 ps | slack >= 0 | frm_slice +206.9 ps (routed, extracted); bartin_frm +26.1 ps at placement, ideal clocks | signoff_frm_slice_1, place_bartin_frm_1 |
-| hold at SS and FF | slack >= 0 | frm_slice +8.3 ps (FF, both modes); bartin_frm not measured | signoff_frm_slice_1 |
-| uncertainty, port delays, drivers, loads, derates | as specified | sdc, constrained and exceptions checks pass at both levels | signoff_frm_slice_1, early runs of `make ci` |
-| insertion delay at every flop | 595 ps core_clk, 714 ps divided clocks | partition registers at about 457 ps (core) and 474 to 485 ps (divided) after the top's tree at placement; flat measurement open | route_bartin_frm_1 |
-| divided clocks behind core_clk at the partition pins | 15 to 64 ps at SS, as the partition SDC assumes | 25 to 37 ps | route_bartin_frm_1 |
-| skew | 80 ps in the top, 100 ps across the hierarchy and at crossing pairs | frm_slice worst crossing pair 48 ps with the 40 ps pin lag included; flat figures open | route_frm_slice_3 |
+| setup at SS, 5% OCV, core_clk 888.9 ps | slack >= 0 | frm_slice +206.9 ps; bartin_frm -243.9 ps (57 endpoints, at router shorts) | signoff_frm_slice_1, gds_bartin_frm_1 |
+| hold at SS and FF | slack >= 0 | frm_slice +8.3 ps; bartin_frm -37.2 ps at FF (slice inputs behind one port buffer) | signoff_frm_slice_1, gds_bartin_frm_1 |
+| uncertainty, port delays, drivers, loads, derates | as specified | sdc, constrained and exceptions pass on frm_slice and in the early runs of both levels | signoff_frm_slice_1, `make ci` |
+| insertion delay at every flop, flat | 595 ps core_clk, 714 ps divided clocks | 554.5 ps core_clk, 547.6 and 566.2 ps divided clocks | gds_bartin_frm_1, `make check-insertion-delay` |
+| divided clocks behind core_clk at the partition pins | 15 to 64 ps at SS, as the partition SDC assumes | 28 to 30 ps (div2_clk) and 38 ps (div4_clk) | gds_bartin_frm_1 |
+| skew, flat | 80 ps in the top, 100 ps across the hierarchy and at crossing pairs | 61.1 ps core_clk in the top, 93.4 ps across the hierarchy, 37.3 ps at the worst crossing pair | gds_bartin_frm_1, `make check-clock-skew` |
 | partition utilization | 58% routed | 58.2% | signoff_frm_slice_1 |
 | channels between partitions | at most 10 um | 4.2 um | place_bartin_frm_1 |
 | SLVT share | at most 25% of cells | frm_slice 0.04% (routed), bartin_frm 1.2% (synthesis) | route_frm_slice_3, `make check-slvt-share` |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | frm_slice 0.18%; top open | signoff_frm_slice_1 |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | frm_slice 0.18%; bartin_frm 4.50% VDD and 2.88% VSS, at the centre SRAMs | signoff_frm_slice_1, gds_bartin_frm_1 |
+| router violations | none | frm_slice 0; bartin_frm 1,684 | signoff_frm_slice_1, gds_bartin_frm_1 |
 | scan chains | at most 500 flops, within one level | frm_slice 10 chains of 377 to 378; bartin_frm 20 chains of 414 to 415 | route_frm_slice_3, place_bartin_frm_1 |
 | dense throughput | at least 842 Gb/s | 1152 Gb/s | bench, test=workload |
 | latency read address to dense output | 6 core cycles | exactly 6, asserted in every bench run | bench |
-| size | frm_slice about 22,000, top about 19,000 instances | 9,221 and 24,762 after synthesis | signoff_frm_slice_1, place_bartin_frm_1 |
+| size | frm_slice about 22,000, top about 19,000 instances | 9,221 and 24,821 after synthesis | signoff_frm_slice_1, gds_bartin_frm_1 |
 
 The slice partition comes out at less than half of its planned size with the
 output FIFO at its largest allowed depth of six entries. Its flop count matches
@@ -53,8 +56,9 @@ the figures and the cause.
 | testbench: 8 runs, reference model | pass; mutants 28 of 30 and 20 of 20 in control logic; 100% of lines and branches |
 | constraints by level and mode | written; the partition's pass sign-off |
 | frm_slice layout and views | routed, GDS, LEF and Liberty for SS, TT and FF; SIGNOFF PASS |
-| bartin_frm layout | placed and clock trees built; routing open |
-| bartin_frm sign-off, flat timing, insertion delay, skew and crossing table on the routed top | open |
+| bartin_frm layout | routed and merged to GDS; 1,684 router violations at the SRAM pin walls |
+| bartin_frm sign-off | partial run: size, equivalence, RTL proof, crossings, placement, macros, grid, parasitics, corners and power pass; routing, IR, slack and electrical miss; drc, lvs and the function group not run |
+| flat timing and the crossing table on the routed top | open (the top is not clean) |
 | capture-mode timing of ring-to-core paths | open |
 
 ## Layout of the repository
