@@ -84,8 +84,22 @@ thin M5 straps of their macro grid.
      -
      - 1,684
 
+After the run, ``make check-insertion-delay`` and ``make check-clock-skew`` read
+its final netlists and extracted parasitics, both levels flat, at SS::
+
+  core_clk   all          14198    554.5    510.7    595  u_slice_4/u_gearbox.buffer[2][11]/CLK
+  PASS core_clk insertion delay 554.5 ps within 595 ps
+  div2_clk   all          22080    547.6    502.8    714
+  core_clk   top            7854    417.3    478.3     61.1     80
+  core_clk   hierarchy     14198    417.3    510.7     93.4    100
+  div2_clk to div4_clk      1880     37.3    100
+  PASS clock skew
+
+The div4_clk insertion delay is 566.2 ps. These rest on the extraction of a
+layout with router shorts, so the figures near the SRAMs of slices 2 and 3 are
+estimates.
+
 Not run: the function group (bench, gatesim, coverage, mutants), drc and lvs,
-the goals and faults, and the measurement scripts (insertion delay, skew,
-crossing table, flat timing), which read this run's layout and parasitics.
+the goals and faults, and the crossing table and flat timing scripts.
 The figures above rest on the partition's Liberty views and the SRAM's typical
 view, so they are estimates.
