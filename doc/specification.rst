@@ -391,36 +391,36 @@ the top each domain is held to 80 ps of skew, and across the hierarchy to
      - run
    * - insertion delay, ``core_clk``, worst flop
      - 595 ps
-     - to be measured
-     -
+     - 554.5 ps
+     - gds_bartin_frm_1
    * - insertion delay, ``div2_clk``, worst flop
      - 714 ps
-     - to be measured
-     -
+     - 547.6 ps
+     - gds_bartin_frm_1
    * - insertion delay, ``div4_clk``, worst flop
      - 714 ps
-     - to be measured
-     -
+     - 566.2 ps
+     - gds_bartin_frm_1
    * - clock latency of the tree inside ``frm_slice``
      - 200 ps budget
      - 196 ps
      - sign-off of frm_slice, first whole run
-   * - divided clocks after ``core_clk`` at partition pins
-     - 8 to 64 ps
-     - to be measured
-     -
+   * - divided clocks after ``core_clk`` at partition pins, SS
+     - 15 to 64 ps
+     - 28 to 30 ps (``div2_clk``), 38 ps (``div4_clk``)
+     - gds_bartin_frm_1
    * - skew between ``core_clk`` and a divided clock, worst crossing pair
      - 100 ps
-     - to be measured
-     -
+     - 37.3 ps
+     - gds_bartin_frm_1
    * - skew within the top, worst domain
      - 80 ps
-     - to be measured
-     -
+     - 61.1 ps (``core_clk``)
+     - gds_bartin_frm_1
    * - skew across the hierarchy
      - 100 ps
-     - to be measured
-     -
+     - 93.4 ps (``core_clk``)
+     - gds_bartin_frm_1
 
 Resets
 ~~~~~~
