@@ -422,6 +422,11 @@ the top each domain is held to 80 ps of skew, and across the hierarchy to
      - 93.4 ps (``core_clk``)
      - gds_bartin_frm_1
 
+The figures of gds_bartin_frm_1 were measured flat on both levels' final
+netlists, but its extraction is of a layout that still has router shorts near
+the SRAMs of slices 2 and 3, and the SRAM has a typical view only, so they are
+estimates.
+
 Resets
 ~~~~~~
 
