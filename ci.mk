@@ -3,13 +3,13 @@
 CI_OUT := $(BUILD)/ci
 CI_THREADS := 8
 
-# sign-off's function and lock groups at both levels
+# sign-off's lock check and function group at both levels
 .PHONY: ci-function-frm_slice ci-function-bartin_frm ci-early-bartin_frm
 ci-function-frm_slice:
-	signoff run signoff/frm_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff-frm_slice -j $(CI_THREADS)
+	signoff run signoff/frm_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-frm_slice -j $(CI_THREADS)
 
 ci-function-bartin_frm:
-	signoff run signoff/bartin_frm.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff-bartin_frm -j $(CI_THREADS)
+	signoff run signoff/bartin_frm.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-bartin_frm -j $(CI_THREADS)
 
 # The top is not placed in CI, so its early run takes the synthesized netlist, with
 # the partition's views at every corner.

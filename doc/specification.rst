@@ -1158,12 +1158,18 @@ in 16, the fills drain, and slice 2 rejoins at frame 515.
    * - runs passing
      - 8 of 8, 13.4 s together
      - bench, all eight tests
-   * - mutants caught, all modules
+   * - mutants caught, all modules, ``bartin_frm``
      - 28 of 30
-     - bench, mutant check
-   * - mutants caught, control logic
+     - bench, mutant check of the top
+   * - mutants caught, control logic, ``bartin_frm``
      - 20 of 20
-     - bench, mutant check
+     - bench, mutant check of the top
+   * - mutants caught, all modules, ``frm_slice``
+     - 27 of 30
+     - bench, mutant check of the partition
+   * - mutants caught, control logic, ``frm_slice``
+     - 19 of 20
+     - bench, mutant check of the partition
    * - line and branch coverage
      - 100%
      - bench, all eight tests
@@ -1173,6 +1179,12 @@ stuck, and no test found a way to reach a state where that matters. The other
 leaves the first flop of a slice ring node's reset synchronizer without reset,
 which only releases that node one ring edge early while its neighbour sends
 nothing.
+
+The partition's own draw leaves four survivors, which still want better tests:
+bit 3 of the framer's idle counter inverted, the ring node's ready synchronizer
+stuck at 1 in the snapshot launch, bit 7 of the overhead unit's parity tail
+inverted, and the checker's ``snap_take`` inverted as the condition of the
+snapshot capture of BIP errors. Both draws pass the specification's bars.
 
 A separate simulation shows that ``div2_clk`` and ``div4_clk`` start in phase
 with ``core_clk`` after reset as seen at every partition's pins.

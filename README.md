@@ -89,7 +89,7 @@ folder with room before a large run.
     make signoff     # every level to GDS, its whole sign-off run, and the project's checks
     make help        # the targets by level and stage
 
-`make ci` runs sign-off's lock, design, bench and mutant checks at both levels,
+`make ci` runs sign-off's lock, design, bench, coverage and mutant checks at both levels,
 the partition flow with its constraint, floorplan and scan checks, equivalence
 of the placed partition with the RTL, early sign-off runs of both levels, the
 divided-clock phase test and the four-state reset test, each check with a
