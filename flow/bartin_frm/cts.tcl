@@ -3,6 +3,8 @@
 # The flow sources this inside a procedure, and the procedures below share these.
 global block dbu row_height site_width row_orient fixed_boxes band_y
 
+source $::env(PROJECT_ROOT)/tools/layout_procs.tcl
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set row_height 0.27
@@ -145,7 +147,7 @@ proc spine_buffer { clock level cell loads x y } {
   set inst [put_on_row $buffer $x $y FIRM]
   set net [[$inst findITerm Y] getNet]
   assign_ndr -ndr clock_spine -net [$net getName]
-  set_net_routing -layers M6-M7 [get_nets [$net getName]]
+  keep_net_on_layers [$net getName] M6-M7
   return [list $x $inst]
 }
 
