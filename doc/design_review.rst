@@ -198,10 +198,12 @@ run.
      - serious
      - Capture is ``scan_mode`` = 1 and ``scan_en`` = 0. The divider's gates
        take their test enable from ``scan_mode`` and pass every ``scan_clk``
-       pulse. The capture-mode timing of ring-to-core paths is still open.
+       pulse. Each level has capture-mode constraints, which time the
+       ring-to-core paths on ``scan_clk`` with no exception.
      - scan shift simulation through every chain of the routed partition,
-       which passes. The capture-mode timing check is open, with no capture
-       constraints yet.
+       which passes. Sign-off's timing checks of the routed partition in
+       capture mode pass at SS, TT and FF. The top's capture timing waits for
+       its routed sign-off run.
 
 Changes not yet reviewed
 ------------------------

@@ -216,7 +216,8 @@ Constraints
    * - capture
      - 1, 0
      - ``scan_clk`` on every tree
-     - none yet, the capture-mode timing check is open
+     - ``constraints/bartin_frm.capture.sdc``,
+       ``constraints/frm_slice.capture.sdc``
 
 .. list-table:: Port budgets at the block's boundary
    :header-rows: 1
@@ -234,7 +235,7 @@ Constraints
      - driven by a ``BUFx2_ASAP7_75t_R``
    * - every output
      - 10 fF load, about 50 um of wire and one input of the neighbouring block
-   * - ``scan_in``, ``scan_out`` and the data ports, shift mode
+   * - ``scan_in``, ``scan_out`` and the data ports, shift and capture modes
      - 2.0 ns input and output delay against ``scan_clk``
 
 Crossing table
@@ -261,6 +262,8 @@ Until the block signs off, the following are known to be open.
 * The top's clock tree, routing and whole sign-off run, which measure insertion
   delay, skew across the hierarchy, the top's IR drop and the crossing table's
   slacks.
-* The capture-mode timing check of the paths between the ring and core trees,
-  for which there are no capture constraints yet.
+* The top's capture-mode timing. Inside each partition, capture hold between
+  ``ring_clk`` and ``div4_clk`` registers also depends on the top's skew
+  between those two pins, which the partition's timing views do not carry, so
+  only flat timing in capture mode sees it.
 * The SRAM figures, which rest on a typical-only model and stay estimates.

@@ -715,3 +715,7 @@ Test modes
 Each chain runs from ``scan_in[i]`` to ``scan_out[i]`` and holds at most 500
 flops of one partition or of the top. The divider's counter and the reset
 synchronizers are not in any chain.
+
+Capture mode is timed at sign-off like the other two, with ``scan_clk`` at
+10 ns. The paths between ``ring_clk`` and the core family, asynchronous in
+functional mode, are then synchronous and get full setup and hold checks.

@@ -108,10 +108,10 @@ check-slvt-share-bad:
 	@$(call measure_must_fail,$(call measure_run,slvt_share.tcl,$(SLVT)_bad,slvt_share.rpt,env $(call \
 	  slvt_env,$(SLVT)_bad,frm_slice $(SLVT)_bad/frm_slice.v)),$(SLVT)_bad,slvt_share.rpt,^FAIL frm_slice SLVT share)
 
-# Flat timing in both modes at the slow and fast corners
+# Flat timing in every mode at the slow and fast corners
 .PHONY: check-flat-timing check-flat-timing-bad
 FLAT := $(MEASURE)/flat
-FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF capture-SS capture-FF
 flat_mode = $(word 1,$(subst -, ,$(1)))
 flat_corner = $(word 2,$(subst -, ,$(1)))
 

@@ -17,10 +17,27 @@ sdc = ["constraints/bartin_frm.func.sdc"]
 name = "shift"
 sdc = ["constraints/bartin_frm.shift.sdc"]
 
-# Tester pins in shift mode
+[[mode]]
+name = "capture"
+sdc = ["constraints/bartin_frm.capture.sdc"]
+
+# Capture clock, as scan_clk in shift
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.200]
+
+# Tester pins in shift and capture modes
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 

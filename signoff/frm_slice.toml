@@ -22,6 +22,17 @@ sdc = ["constraints/frm_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/frm_slice.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/frm_slice.capture.sdc"]
+
+# Capture clock, as scan_clk in shift
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.200]
+
 # Port budgets, derived from the top's in the functional SDC
 [[timing.port]]
 name = ["in_data", "in_valid"]
@@ -51,6 +62,12 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
+input_ns = [0.0, 2.0]                   # tester pins on scan_clk
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
 input_ns = [0.0, 2.0]                   # tester pins on scan_clk
 output_ns = [0.0, 2.0]
 
