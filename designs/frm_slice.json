@@ -81,7 +81,8 @@
       "+test=skew",
       "+test=relock",
       "+test=resets",
-      "+test=ring"
+      "+test=ring",
+      "+test=snapshots"
     ]
   },
   "spec": "doc/specification.rst",

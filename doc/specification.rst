@@ -1135,9 +1135,21 @@ reference model. Its runs are the following.
        described below.
    * - ``test=resets``
      - the ring reset alone and the core reset alone, each in mid-traffic, with
-       a transfer in the first cycle after each release
+       a transfer in the first cycle after each release. The input words up to
+       the release of the core reset carry a FAS and are dropped, so every
+       slice finds frame 0 of the new stream and has passed 8 frames at
+       frame 8. Then both resets together, the ring release moved one ring
+       cycle at a time across the end of the core reset, and every slice node
+       reads the same CORE_RESET_SEEN.
    * - ``test=ring``
      - every node, hop addressing, protocol errors and requests that meet
+   * - ``test=snapshots``
+     - snapshots of slice 0, whose SM BIP-8 is wrong in every frame from
+       frame 4, moved one ring cycle at a time across a frame start. In each
+       snapshot BIP_ERRORS and FRAME_COUNT have grown by the same amount, and
+       BIP error seen is set exactly when BIP_ERRORS has grown. Then snapshots
+       requested across the end of a core reset, each either refused with the
+       earlier snapshot kept, or taken with the cleared counters.
    * - ``test=workload``
      - the saturating workload, its throughput, and the activity for power
 
@@ -1156,35 +1168,38 @@ in 16, the fills drain, and slice 2 rejoins at frame 515.
      - measured
      - run
    * - runs passing
-     - 8 of 8, 13.4 s together
-     - bench, all eight tests
+     - 9 of 9, 14.1 s together
+     - bench, all nine tests
    * - mutants caught, all modules, ``bartin_frm``
-     - 28 of 30
+     - 30 of 30
      - bench, mutant check of the top
    * - mutants caught, control logic, ``bartin_frm``
      - 20 of 20
      - bench, mutant check of the top
    * - mutants caught, all modules, ``frm_slice``
-     - 27 of 30
+     - 28 of 30
      - bench, mutant check of the partition
    * - mutants caught, control logic, ``frm_slice``
-     - 19 of 20
+     - 20 of 20
      - bench, mutant check of the partition
    * - line and branch coverage
      - 100%
-     - bench, all eight tests
+     - bench, all nine tests
 
-Two mutants survive. One holds the ``primed`` flag of one slice's aligner
-stuck, and no test found a way to reach a state where that matters. The other
-leaves the first flop of a slice ring node's reset synchronizer without reset,
-which only releases that node one ring edge early while its neighbour sends
-nothing.
+Both draws pass their bars. The partition's draw leaves two survivors. We
+found no test that can catch them, and by the reasoning below neither changes
+anything at the ports or in the registers. The mutant check's own proof stops at its frame limit on both, so
+they count as survivors and stay listed as open items of sign-off.
 
-The partition's own draw leaves four survivors, which still want better tests:
-bit 3 of the framer's idle counter inverted, the ring node's ready synchronizer
-stuck at 1 in the snapshot launch, bit 7 of the overhead unit's parity tail
-inverted, and the checker's ``snap_take`` inverted as the condition of the
-snapshot capture of BIP errors. Both draws pass the specification's bars.
+- Bit 3 of the framer's idle counter inverted. The counter starts from 0 or 1
+  after a word and counts two samples a ``div2_clk`` cycle. The mutated counter
+  visits each block of 16 values in another order, but leaves every block in
+  the same cycle as the true one, so loss of input is declared in the same
+  cycle from any start.
+- Bit 7 of the parity of bytes 30 and 31 of each 32-byte word inverted. This
+  flips bit 7 of the running BIP-8 once for each word. A BIP-8 is compared
+  only when its frame was passed whole, which is 478 words, so the flips
+  cancel in every compared value.
 
 A separate simulation shows that ``div2_clk`` and ``div4_clk`` start in phase
 with ``core_clk`` after reset as seen at every partition's pins.

@@ -56,6 +56,7 @@ package frm_model_pkg;
     int omfi0;
     bit fas_bad[longint];
     bit mfas_bad[longint];
+    bit bip_bad[longint];
     int bip_bad_frame[SLICES];
     int omfi_bad_frame[SLICES];
     logic [7:0] bip_cache[longint];
@@ -106,6 +107,11 @@ package frm_model_pkg;
 
     function void error_mfas(int slice, int first, int last);
       for (int f = first; f <= last; f++) mfas_bad[longint'(slice) * 65536 + f] = 1;
+    endfunction
+
+    // wrong SM BIP-8 in frames first to last of a slice
+    function void error_bip(int slice, int first, int last);
+      for (int f = first; f <= last; f++) bip_bad[longint'(slice) * 65536 + f] = 1;
     endfunction
 
     // a false FAS must sit within one 16-byte word and off the frame alignment overhead
@@ -165,7 +171,7 @@ package frm_model_pkg;
         value[55:48] = 8'(mfas(frame));
         if (mfas_bad.exists(longint'(slice) * 65536 + frame)) value[55:48] ^= 8'h80;
         value[71:64] = bip(slice, frame - 2);
-        if (frame == bip_bad_frame[slice]) value[71:64] ^= 8'h5A;
+        if (frame == bip_bad_frame[slice] || bip_bad.exists(longint'(slice) * 65536 + frame)) value[71:64] ^= 8'h5A;
       end
       return value;
     endfunction

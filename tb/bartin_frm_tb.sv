@@ -47,6 +47,15 @@ module bartin_frm_tb;
   localparam logic [8:0] ALL_NODES = 9'h1FF;
   localparam logic [8:0] SLICE_NODES = 9'h1FE;
 
+  // Ring-cycle sweeps of test=snapshots and test=resets. Each step moves a request or
+  // a release one ring cycle later, and each sweep checks that it met both outcomes.
+  localparam int SNAPSHOT_STEPS = 8;
+  localparam int SNAPSHOT_LEAD = 130;
+  localparam int RESET_STEPS = 10;
+  localparam int RESET_FIRST_EDGE = 4;
+  localparam int JOINT_STEPS = 10;
+  localparam int JOINT_FIRST_EDGE = 8;
+
   // clocks and resets
   real period_ns;
   logic core_clk = 1'b0;
@@ -144,6 +153,7 @@ module bartin_frm_tb;
   longint drive_index [SLICES];
   longint drive_start [SLICES];
   longint junk_until [SLICES];
+  bit junk_fas = 0;
   bit drive_on [SLICES];
   bit drive_stopped [SLICES];
   longint drive_taken [SLICES];
@@ -201,6 +211,7 @@ module bartin_frm_tb;
       fec_data[s] = random_word();
       if (cycle < junk_until[s]) begin
         fec_valid[s] = 1'b1;
+        if (junk_fas) fec_data[s][47:0] = FAS;
       end
       else if (drive_on[s] && cycle >= drive_start[s] && !(cycle >= pause_from && cycle < pause_until)) begin
         if (gap_common ? common_take : gap_take(s)) begin
@@ -1197,7 +1208,7 @@ module bartin_frm_tb;
     expect_top(REG_MISALIGN, 16'h0000, "MISALIGN while the inputs were sub-rated");
   endtask
 
-  // ring reset alone, then core reset alone, each in mid-traffic
+  // ring reset alone, then core reset alone, each in mid-traffic, then both together
   task automatic test_resets();
     frm_stream stream;
     frm_stream second;
@@ -1242,10 +1253,12 @@ module bartin_frm_tb;
     if (sb.count("align") != 1 || sb.count("leave") != 0 || sb.count("map") != 0)
       sb.error("the ring reset changed the datapath");
 
-    // core reset alone: configuration reloaded from the ring registers
+    // Core reset alone: configuration reloaded from the ring registers. The words
+    // around the reset carry a FAS at byte 0, and no slice may align to them.
     second_map = random_map(60);
     write_config(8'hBF, second_map);
     second = new_stream($urandom_range(19, 0));
+    junk_fas = 1;
     fork
       core_reset(400, 8'hFF, second);
       begin
@@ -1254,6 +1267,7 @@ module bartin_frm_tb;
         if ((value & 16'h00D0) !== 16'h0050) sb.error($sformatf("STATUS %h while the core family is in reset", value));
       end
     join
+    junk_fas = 0;
     sb.next_stream = second;
     sb.apply(8'hBF, second_map);
     flow_expected = 1;
@@ -1271,6 +1285,56 @@ module bartin_frm_tb;
       if (values[h] !== (STATUS_CORE_RESET_SEEN | STATUS_RING_RESET_SEEN))
         sb.error($sformatf("slice node %0d STATUS %h after both resets", h, values[h]));
     check_word_counter();
+
+    // every slice found frame 0 and passed frames 1 to 8
+    wait_input(8, 100);
+    snapshot(SLICE_NODES);
+    reg_read_nodes(SLICE_NODES, REG_FRAME_COUNT, values);
+    for (int s = 0; s < SLICES; s++)
+      if (values[s + 1] !== 16'd8) sb.error($sformatf("slice %0d FRAME_COUNT %0d in frame 8 after the core reset, expected 8", s, values[s + 1]));
+
+    resets_together();
+  endtask
+
+  // Both resets together, the ring reset released from 8 to 17 ring cycles after the
+  // core reset, so that in some steps the slice nodes leave the ring reset before they
+  // see the core family leave its own, and in others after. The slice nodes must agree
+  // on CORE_RESET_SEEN in every step.
+  task automatic resets_together();
+    logic [15:0] values [9];
+    int seen;
+    int unseen;
+    seen = 0;
+    unseen = 0;
+    for (int step = 0; step < JOINT_STEPS; step++) begin
+      fork
+        core_reset(40);
+        begin
+          longint release_edge;
+          @(negedge ring_clk);
+          ring_rst_n = 1'b0;
+          wait (rst_n === 1'b0);
+          wait (rst_n === 1'b1);
+          release_edge = ring_edge;
+          while (ring_edge < release_edge + JOINT_FIRST_EDGE + step) @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+        end
+      join
+      repeat (40) @(negedge ring_clk);
+      reg_read_nodes(SLICE_NODES, REG_STATUS, values);
+      for (int h = 2; h < 9; h++)
+        if (values[h] !== values[1])
+          sb.error($sformatf("slice node %0d STATUS %h and node 1 STATUS %h, ring reset released %0d ring cycles after the core reset",
+                             h, values[h], values[1], JOINT_FIRST_EDGE + step));
+      if ((values[1] & ~STATUS_CORE_RESET_SEEN) !== STATUS_RING_RESET_SEEN)
+        sb.error($sformatf("slice node 1 STATUS %h after both resets", values[1]));
+      if (values[1] & STATUS_CORE_RESET_SEEN) seen++;
+      else unseen++;
+    end
+    $display("BENCH NOTE joint resets with and without CORE_RESET_SEEN: %0d and %0d", seen, unseen);
+    if (seen == 0 || unseen == 0)
+      sb.error($sformatf("CORE_RESET_SEEN set after %0d of %0d joint resets; the releases do not straddle the end of the core reset",
+                         seen, JOINT_STEPS));
   endtask
 
   // register ring: every node, hop addressing, errors of the protocol, contention cases
@@ -1522,6 +1586,162 @@ module bartin_frm_tb;
     reg_expect(0, REG_SLICE_ENABLE, {8'h00, enable_pattern}, 16'h00FF, "SLICE_ENABLE kept through the core reset");
   endtask
 
+  // wait until the input of one slice has sent word 'position' of frame 'frame'
+  task automatic wait_slice_input(int slice, int frame, int position);
+    longint target;
+    target = longint'(frame) * FRAME_WORDS + position;
+    if (drive_index[slice] > target)
+      sb.error($sformatf("test sequence late: input of slice %0d already past frame %0d word %0d", slice, frame, position));
+    while (drive_index[slice] <= target) @(negedge core_clk);
+  endtask
+
+  // ALARMS, BIP_ERRORS and FRAME_COUNT of slice 0 after a snapshot started at 'at_edge'
+  task automatic snapshot_slice_0(input longint at_edge, output logic [15:0] alarms, output logic [15:0] errors,
+                                  output logic [15:0] frames);
+    ring_request_t requests[$];
+    logic [15:0] data[$];
+    requests.push_back(request(1, 1, REG_CONTROL, CONTROL_SNAPSHOT));
+    ring_access(requests, data, at_edge);
+    wait_status_clear(9'h002, STATUS_SNAP_BUSY, "snapshot");
+    requests.delete();
+    requests.push_back(request(0, 1, REG_ALARMS));
+    requests.push_back(request(0, 1, REG_BIP_ERRORS));
+    requests.push_back(request(0, 1, REG_FRAME_COUNT));
+    ring_access(requests, data);
+    alarms = data[0];
+    errors = data[1];
+    frames = data[2];
+  endtask
+
+  // Snapshots against the frame reports. Slice 0 has a wrong SM BIP-8 in every frame
+  // from frame 4, so BIP_ERRORS and FRAME_COUNT grow together, and BIP error seen is
+  // set exactly when BIP_ERRORS has moved since the snapshot before. Each snapshot
+  // starts one ring cycle later against the start of frame 7 + 2 * step than the one
+  // before, so some of them meet its frame report between the sample and the ring
+  // copy. Then snapshots that meet the end of a core reset.
+  task automatic test_snapshots();
+    frm_stream stream;
+    int offsets [SLICES];
+    int delays [SLICES];
+    logic [15:0] alarms;
+    logic [15:0] errors;
+    logic [15:0] frames;
+    logic [15:0] errors_before;
+    logic [15:0] frames_before;
+    logic [15:0] values [9];
+    int early;
+    int late;
+    stream = new_stream($urandom_range(19, 0));
+    stream.error_bip(0, 4, 100);
+    for (int s = 0; s < SLICES; s++) begin
+      offsets[s] = $urandom_range(31, 0);
+      delays[s] = $urandom_range(40, 0);
+    end
+    start_all(stream, offsets, delays);
+    wait_read(stream, 3, 0, 6000);
+    expect_event("align", 3, 8'hFF, "alignment");
+
+    // slice 0 found frame 0 and passes every frame after it, so FRAME_COUNT is F from the start of frame F
+    wait_slice_input(0, 5, 300);
+    snapshot_slice_0(0, alarms, errors_before, frames_before);
+    early = 0;
+    late = 0;
+    for (int step = 0; step < SNAPSHOT_STEPS; step++) begin
+      int frame;
+      frame = 7 + 2 * step;
+      wait_slice_input(0, frame - 1, FRAME_WORDS - SNAPSHOT_LEAD);
+      snapshot_slice_0(ring_edge + 2 + step, alarms, errors, frames);
+      if (frames === 16'(frame - 1)) early++;
+      else if (frames === 16'(frame)) late++;
+      else sb.error($sformatf("snapshot %0d of slice 0: FRAME_COUNT %0d at the start of frame %0d", step, frames, frame));
+      if (16'(errors - errors_before) !== 16'(frames - frames_before))
+        sb.error($sformatf("snapshot %0d of slice 0: BIP_ERRORS %0d to %0d while FRAME_COUNT %0d to %0d, every frame errored",
+                           step, errors_before, errors, frames_before, frames));
+      if (alarms[4] !== (errors != errors_before))
+        sb.error($sformatf("snapshot %0d of slice 0: ALARMS %h with BIP_ERRORS %0d to %0d", step, alarms, errors_before, errors));
+      errors_before = errors;
+      frames_before = frames;
+    end
+    $display("BENCH NOTE snapshots of slice 0 before and after the frame start: %0d and %0d", early, late);
+    if (early == 0 || late == 0)
+      sb.error($sformatf("%0d of %0d snapshots sampled before the frame start; the sweep does not straddle it", early, SNAPSHOT_STEPS));
+
+    // the other slices count no BIP error
+    snapshot(SLICE_NODES);
+    reg_read_nodes(SLICE_NODES, REG_BIP_ERRORS, values);
+    for (int s = 1; s < SLICES; s++)
+      if (values[s + 1] !== 16'd0) sb.error($sformatf("slice %0d BIP_ERRORS %0d without an errored SM BIP-8", s, values[s + 1]));
+
+    snapshots_at_reset_end();
+  endtask
+
+  // A snapshot that meets the end of a core reset is either refused, and the registers
+  // keep the snapshot from before the reset, or it runs and shows the counters that
+  // the reset cleared. OFFSET tells the two apart. The request moves one ring cycle
+  // later with each reset.
+  task automatic snapshots_at_reset_end();
+    ring_request_t requests[$];
+    logic [15:0] data[$];
+    int refused;
+    int taken;
+    refused = 0;
+    taken = 0;
+    core_reset(40);
+    for (int step = 0; step < RESET_STEPS; step++) begin
+      frm_stream stream;
+      int offsets [SLICES];
+      int delays [SLICES];
+      logic [15:0] offset;
+      stream = new_stream(0);
+      for (int s = 0; s < SLICES; s++) begin
+        offsets[s] = 1 + (step + s) % 31;
+        delays[s] = 0;
+      end
+      start_all(stream, offsets, delays);
+      wait_cycles(200);
+      snapshot(9'h002);
+      reg_read(1, REG_OFFSET, offset);
+      if (offset !== 16'(offsets[0])) sb.error($sformatf("slice 0 OFFSET %h, expected %0d", offset, offsets[0]));
+      stop_all_inputs();
+      flow_expected = 0;
+
+      fork
+        core_reset(40);
+        begin
+          longint release_edge;
+          wait (rst_n === 1'b0);
+          wait (rst_n === 1'b1);
+          release_edge = ring_edge;
+          requests.delete();
+          requests.push_back(request(1, 1, REG_CONTROL, CONTROL_SNAPSHOT));
+          ring_access(requests, data, release_edge + RESET_FIRST_EDGE + step);
+        end
+      join
+      wait_status_clear(9'h002, STATUS_SNAP_BUSY, "snapshot");
+      requests.delete();
+      requests.push_back(request(0, 1, REG_STATUS));
+      requests.push_back(request(0, 1, REG_OFFSET));
+      requests.push_back(request(0, 1, REG_FRAME_COUNT));
+      requests.push_back(request(1, 1, REG_STATUS, STATUS_SNAP_REFUSED | STATUS_CORE_RESET_SEEN));
+      ring_access(requests, data);
+      if (data[0] & STATUS_SNAP_REFUSED) begin
+        refused++;
+        if (data[1] !== 16'(offsets[0]))
+          sb.error($sformatf("OFFSET %h after a refused snapshot, %0d before it (request %0d ring cycles after the release)",
+                             data[1], offsets[0], RESET_FIRST_EDGE + step));
+      end
+      else begin
+        taken++;
+        if (data[1] !== 16'h0000 || data[2] !== 16'h0000)
+          sb.error($sformatf("OFFSET %h and FRAME_COUNT %h from a snapshot after the core reset (request %0d ring cycles after the release)",
+                             data[1], data[2], RESET_FIRST_EDGE + step));
+      end
+    end
+    $display("BENCH NOTE snapshots refused and taken at the end of a core reset: %0d and %0d", refused, taken);
+    if (refused == 0 || taken == 0)
+      sb.error($sformatf("%0d of %0d snapshots refused; the requests do not straddle the end of the core reset", refused, RESET_STEPS));
+  endtask
+
   // saturating workload: every input valid every cycle, every slot kept
   task automatic test_workload();
     frm_stream stream;
@@ -1594,6 +1814,7 @@ module bartin_frm_tb;
       "resets": test_resets();
       "ring": test_ring();
       "workload": test_workload();
+      "snapshots": test_snapshots();
       default: sb.error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -53,13 +53,13 @@ the figures and the cause.
 |---|---|
 | specification, interface, integration notes, review table | written (`doc/`) |
 | RTL of every unit, both levels at full size | written, bench passes on it |
-| testbench: 8 runs, reference model | pass; mutants 28 of 30 and 20 of 20 in control logic; 100% of lines and branches |
+| testbench: 9 runs, reference model | pass; mutants 30 of 30 at the top and 28 of 30 in the partition, 20 of 20 in control logic at both; 100% of lines and branches |
 | constraints by level and mode | written; the partition's pass sign-off |
 | frm_slice layout and views | routed, GDS, LEF and Liberty for SS, TT and FF; SIGNOFF PASS |
 | bartin_frm layout | routed and merged to GDS; 1,684 router violations at the SRAM pin walls |
 | bartin_frm sign-off | partial run: size, equivalence, RTL proof, crossings, placement, macros, grid, parasitics, corners and power pass; routing, IR, slack and electrical miss; drc, lvs and the function group not run |
 | flat timing and the crossing table on the routed top | open (the top is not clean) |
-| capture-mode timing of ring-to-core paths | open |
+| capture-mode timing of ring-to-core paths | constraints at both levels; passes in the partition; the top and flat timing open |
 
 ## Layout of the repository
 
