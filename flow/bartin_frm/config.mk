@@ -39,6 +39,7 @@ export TOP_SOUTH_CHANNEL = 5.0
 export TOP_BAND_HEIGHT = 39.0
 export TOP_SRAM_TOP_GAP = 1.35
 export TOP_MACRO_HALO = 0.5
+export TOP_SRAM_PIN_VIA_KEEPOUT = 0.1
 # The macro step draws soft blockages of this halo round every macro even when all
 # are placed already; the platform's 10 um would close the channels and the south
 # channel to placement.

@@ -138,8 +138,10 @@ for { set index [expr { $repeaters - 1 }] } { $index >= 0 } { incr index -1 } {
 # cell, and the three trees differ only by their pins' offset, so the pins of all
 # partitions are reached together. The divided spines start at their clock
 # gates, one gate after core_clk. The branches keep to M6 and M7 at twice the
-# width and spacing.
-create_ndr -name clock_spine -width *2 -spacing *2
+# spacing. They keep the least width, because the width table of those layers
+# has nothing between 32 nm and 160 nm, and the router drew a wider rule at
+# 32 nm while the estimates priced it at 64 nm.
+create_ndr -name clock_spine -spacing *2
 
 proc spine_buffer { clock level cell loads x y } {
   set buffer [insert_buffer -buffer_cell $cell -load_pins [pin_names $loads] \

@@ -57,3 +57,42 @@ foreach inst [$block getInsts] {
 
 puts [format "Partitions at x %.3f step %.3f, y %.3f; band from %.3f; SRAMs at y %.3f" \
   $::plan(slice_x) $::plan(slice_pitch) $::plan(slice_y) $::plan(band_y) $::plan(sram_y)]
+
+# Via keep-out on the SRAM pin walls
+# The SRAM's M4 supply rails end 24 nm inside its pin column. A via from M4 up
+# to M5 dropped on a pin, which the router takes when the other end of the net
+# lies across the SRAM, has a landing that reaches those rail ends. A V4
+# obstruction over each pin column and a short way out makes every pin leave
+# on M4 first.
+set via_layer [[ord::get_db_tech] findLayer V4]
+set keepout [expr { round($::env(TOP_SRAM_PIN_VIA_KEEPOUT) * $::plan(dbu)) }]
+foreach inst [$block getInsts] {
+  if { [$inst getMaster] ne $::plan(sram_master) } {
+    continue
+  }
+  set x_min {}
+  set x_max {}
+  set y_min {}
+  set y_max {}
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach shape [$iterm getGeometries] {
+      set box [lindex $shape 1]
+      lappend x_min [$box xMin]
+      lappend x_max [$box xMax]
+      lappend y_min [$box yMin]
+      lappend y_max [$box yMax]
+    }
+  }
+  set x_min [tcl::mathfunc::min {*}$x_min]
+  set x_max [tcl::mathfunc::max {*}$x_max]
+  set box [$inst getBBox]
+  if { $x_min == [$box xMin] } {
+    set x_min [expr { $x_min - $keepout }]
+  } else {
+    set x_max [expr { $x_max + $keepout }]
+  }
+  odb::dbObstruction_create $block $via_layer $x_min [tcl::mathfunc::min {*}$y_min] $x_max [tcl::mathfunc::max {*}$y_max]
+}

@@ -35,7 +35,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
 # Their M5 straps are their supply pins; the mesh reaches them by stacks alone.
-define_pdn_grid -name partitions -macro -cells frm_slice -grid_over_pg_pins -voltage_domains CORE
+# The top's M5 straps stop a halo short of each partition. Ended 96 nm from the
+# edge, a strap took the M5 track of the data pin above it, and the router
+# then came down onto that pin from M6 with a landing that reached into the
+# partition.
+define_pdn_grid -name partitions -macro -cells frm_slice -grid_over_pg_pins -voltage_domains CORE \
+  -halo $::env(TOP_MACRO_HALO)
 add_pdn_connect -grid partitions -layers {M5 M8} -max_rows 2 -cut_pitch 0.08
 
 # SRAMs

@@ -4,4 +4,10 @@
 # here on extracted wires, with the routes made again after each round.
 source $::env(TOP_FLOW_DIR)/modes.tcl
 source $::env(PROJECT_ROOT)/tools/layout_procs.tcl
-repair_routed_database 2 0 5 $::env(RCX_RULES)
+repair_routed_database 4 0 5 $::env(RCX_RULES)
+
+# Last violations
+# The router's rounds end with a few dozen violations where pins crowd; they are
+# mended on the routed database, and what is left goes to sign-off's checks.
+set left [mend_routes]
+puts "Routing violations left after mending: $left"
