@@ -58,13 +58,13 @@ lib = { slow = "build/frm_slice/views/frm_slice_SS.lib", typical = "build/frm_sl
 scheme = "other"
 from = ["ring_rst_n"]
 to = ["u_slice_*"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "each partition releases ring_rst_n through its own ring node's reset synchronizer, checked at the partition's level"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "asynchronous resets, released by the clock root's and the ring node's reset synchronizers"
 
 [[crossing]]

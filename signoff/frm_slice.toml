@@ -90,7 +90,7 @@ model = ["macros/fakeregfile_128x64/fakeregfile_128x64.sv"]
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "asynchronous ring reset, released by the ring node's own reset synchronizer"
 
 [[crossing]]
