@@ -110,6 +110,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 # clock trees and again on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
+# Hold ECO behind the routed repair (ps): one such buffer for each endpoint below
+# the margin whose setup slack keeps more than SETUP_KEEP
+export TOP_HOLD_ECO_CELL = HB3xp67_ASAP7_75t_R
+export TOP_HOLD_ECO_MARGIN = 5
+export TOP_HOLD_ECO_SETUP_KEEP = 100
 
 # Final database and GDS
 # The SRAM has no layout in the platform; the partition comes from its own GDS.

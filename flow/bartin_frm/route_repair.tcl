@@ -5,6 +5,7 @@
 source $::env(TOP_FLOW_DIR)/modes.tcl
 source $::env(PROJECT_ROOT)/tools/layout_procs.tcl
 repair_routed_database 4 0 5 $::env(RCX_RULES)
+source $::env(TOP_FLOW_DIR)/hold_eco.tcl
 
 # Last violations
 # The router's rounds end with a few dozen violations where pins crowd; they are
