@@ -51,12 +51,12 @@ export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 
 # Power grid and feed points
 export TOP_FEED_POINTS ?= $(PROJECT_ROOT)/build/bartin_frm/feed_points.toml
-export TOP_MESH_WIDTH = 1.6
+export TOP_MESH_WIDTH = 2.0
 export TOP_M8_PITCH = 10.0
 export TOP_M8_OFFSET = 1.0
 export TOP_M9_PITCH = 8.0
 export TOP_M9_OFFSET = 1.0
-export TOP_BUMP_PITCH = 50.0
+export TOP_BUMP_PITCH = 40.0
 export TOP_BUMP_SIZE = 16.0
 export TOP_M5_PAIRS_PER_SLICE = 16
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
@@ -110,6 +110,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 # clock trees and again on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
+# Slew ECO ahead of the routed repair (ps): drivers of pins over the target get
+# a stronger cell of the same function
+export TOP_SLEW_ECO_TARGET = 280
 # Hold ECO behind the routed repair (ps): one such buffer for each endpoint below
 # the margin whose setup slack keeps more than SETUP_KEEP
 export TOP_HOLD_ECO_CELL = HB3xp67_ASAP7_75t_R

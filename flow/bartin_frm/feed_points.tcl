@@ -53,8 +53,11 @@ for { set column 0 } { $column < $columns } { incr column } {
       if { abs($middle - $x) > $pad / 2.0 || $y < $y_min || $y > $y_max } {
         continue
       }
-      foreach offset [list [expr { -$pad / 3.0 }] 0.0 [expr { $pad / 3.0 }]] {
-        lappend points($net_name) [format {["M9", %.3f, %.3f]} $middle [expr { $y + $offset }]]
+      # A strap can end under the pad, so the points keep to the strap.
+      set low [expr { max($y - $pad / 3.0, $y_min) }]
+      set high [expr { min($y + $pad / 3.0, $y_max) }]
+      foreach point_y [list $low [expr { ($low + $high) / 2.0 }] $high] {
+        lappend points($net_name) [format {["M9", %.3f, %.3f]} $middle $point_y]
       }
       incr found
     }

@@ -45,7 +45,9 @@ add_pdn_connect -grid partitions -layers {M5 M8} -max_rows 2 -cut_pitch 0.08
 
 # SRAMs
 # Their supply pins are M4 rails across the macro, so M5 straps cross them.
+# Each SRAM draws about 11 mA a rail through some 15 stacks from M8, so the
+# stacks get four rows of cuts where two left 1.5% of drop in them alone.
 define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CORE
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.6
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -max_rows 2 -cut_pitch 0.08
+add_pdn_connect -grid srams -layers {M5 M8} -max_rows 4 -cut_pitch 0.08

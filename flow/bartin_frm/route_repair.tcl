@@ -4,7 +4,12 @@
 # here on extracted wires, with the routes made again after each round.
 source $::env(TOP_FLOW_DIR)/modes.tcl
 source $::env(PROJECT_ROOT)/tools/layout_procs.tcl
-repair_routed_database 4 0 5 $::env(RCX_RULES)
+
+# Slew first, in two passes, since a swap loads the net before it, then setup
+# with a few ps in hand, then hold
+source $::env(TOP_FLOW_DIR)/slew_eco.tcl
+source $::env(TOP_FLOW_DIR)/slew_eco.tcl
+repair_routed_database 4 5 5 $::env(RCX_RULES)
 source $::env(TOP_FLOW_DIR)/hold_eco.tcl
 
 # Last violations

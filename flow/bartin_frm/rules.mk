@@ -79,8 +79,8 @@ $(TOP_STAMPS)/cts: flow/bartin_frm/cts.tcl flow/bartin_frm/cts_repair.tcl flow/b
 	$(call top_stage,4_1_cts.odb)
 $(TOP_STAMPS)/global_route: flow/bartin_frm/global_route.tcl flow/bartin_frm/modes.tcl
 	$(call top_stage,5_1_grt.odb)
-$(TOP_STAMPS)/detail_route: flow/bartin_frm/route_repair.tcl flow/bartin_frm/hold_eco.tcl flow/bartin_frm/modes.tcl \
-    tools/layout_procs.tcl
+$(TOP_STAMPS)/detail_route: flow/bartin_frm/route_repair.tcl flow/bartin_frm/slew_eco.tcl flow/bartin_frm/hold_eco.tcl \
+    flow/bartin_frm/modes.tcl tools/layout_procs.tcl
 	$(call top_stage,5_2_route.odb)
 $(TOP_STAMPS)/final: flow/bartin_frm/final_report.tcl $(wildcard $(FRM_SLICE_GDS))
 	$(call top_stage,6_1_merged.gds 6_final.odb)
