@@ -77,29 +77,32 @@ run.
      - The divided clocks are ``core_clk`` through clock gates, so ``core_clk``
        needs no matching delay. The budget is about 550 ps for ``core_clk``
        and 595 ps for the divided clocks.
-     - insertion-delay and clock-skew checks. The partition's tree takes
-       196 ps (sign-off of frm_slice, first whole run), and the top's figures
-       wait for its clock tree.
+     - insertion-delay and clock-skew checks on the routed top
+       (gds_bartin_frm_3, flat at SS): ``core_clk`` 535.1 ps, ``div2_clk``
+       527.0 ps and ``div4_clk`` 538.7 ps at the latest flop; skew 50.7 ps for
+       ``core_clk`` in the top and across the hierarchy, and at most 30.0 ps
+       between ``core_clk`` and a divided clock at a crossing pair.
    * - 8
      - The partitions were sized from the area before scan. Scan flops and
        tree, repair and hold buffers would have taken a 74 by 63 um partition
        to 69% to 79%.
      - serious
      - Each partition is sized at its synthesized area times the growth
-       measured after routing (1.35, first routed pass of frm_slice), over
-       0.58. The partition is 70.4 by 59.9 um in an outline of 601.8 by
-       104.2 um (place_bartin_frm_1).
-     - routed utilization 57.6% (sign-off of frm_slice, first whole run)
+       measured after routing (1.32, route_frm_slice_3), over 0.58. The
+       partition is 69.27 by 58.87 um in an outline of 591.4 by 104.5 um
+       (gds_bartin_frm_3).
+     - routed utilization 58.2% (signoff_frm_slice_2)
    * - 9
      - The IR split gave a partition budget it cannot use. A partition drops
        about 0.2%, while the top fed at points 50 um apart drops about 3%.
      - serious
      - 0.5% in a partition and 2.5% at the top. The top is fed under 16 um
-       bumps on a 50 um lattice for each rail, with three feed points on
+       bumps on a 40 um lattice for each rail, with three feed points on
        every M9 strap under a bump.
-     - ir check of each level's sign-off run. The partition drops 0.17%
-       (sign-off of frm_slice, first whole run), and the top is still to be
-       measured.
+     - ir check of each level's sign-off run. The partition drops 0.18%
+       (signoff_frm_slice_2), the top 2.13% on VDD and 1.84% on VSS at the
+       SRAMs (gds_bartin_frm_3). On the 50 um lattice the top dropped 4.51%
+       (gds_bartin_frm_2).
    * - 10
      - Read advance was a second single-cycle loop across the band, about
        875 ps of 889.
@@ -214,3 +217,9 @@ half to the SRAM pairs nearest the centre, moved the SRAM pairs of slices 2 and
 which widens the south channel to 6.5 um. The specification's floorplan section
 gives the reasons. These changes have had no review of the kind above, and the
 timing of the longer read-data path of slice 0 is not closed yet.
+
+The second routed pass of the top added a V4 obstruction over every SRAM pin
+column, stopped the top's M5 straps 0.5 um short of the partitions, and drew
+the clock spines at the least width with twice the spacing. The run records
+route_bartin_frm_3 and route_bartin_frm_4 give the reasons. These changes have
+not been reviewed either.

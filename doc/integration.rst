@@ -139,11 +139,11 @@ whole area, so the chip cannot route signals across it.
 Power
 -----
 
-The block is fed on M9 only under 48 bumps of 16 um, 24 for each rail. Each
-rail's bumps stand on a 50 um square lattice, and every VSS bump sits at the
-centre of a square of VDD bumps. The flow centres the lattice on the die, so
-the positions below, measured from the block's south-west corner in the
-floorplan of place_bartin_frm_1, move if the outline changes.
+The block is fed on M9 only under 73 bumps of 16 um, 45 for VDD and 28 for
+VSS. Each rail's bumps stand on a 40 um square lattice, and every VSS bump sits
+at the centre of a square of VDD bumps. The flow centres the lattice on the
+die, so the positions below, measured from the block's south-west corner in
+the floorplan of gds_bartin_frm_3, move if the outline changes.
 
 .. list-table:: Bump positions
    :header-rows: 1
@@ -154,19 +154,19 @@ floorplan of place_bartin_frm_1, move if the outline changes.
      - y
      - bumps
    * - VDD
-     - 13.4 + 50i um, i = 0 to 11
-     - 14.6 and 64.6 um
-     - 24
+     - 15.7 + 40i um, i = 0 to 14
+     - 12.2, 52.2 and 92.2 um
+     - 45
    * - VSS
-     - 38.4 + 50i um, i = 0 to 11
-     - 39.6 and 89.6 um
-     - 24
+     - 35.7 + 40i um, i = 0 to 13
+     - 32.2 and 72.2 um
+     - 28
 
 The chip's bumps must land on these sites. The block's static IR drop is held
 to 3% from the bumps inward (2.5% in the top and 0.5% in a partition), and the
-chip's own drop to the bumps comes on top of that. At the estimated
-1.8 W/mm\ :sup:`2` the block draws about 150 mW, and each SRAM is counted at
-1.5 mW.
+chip's own drop to the bumps comes on top of that. On the workload the block
+draws 200 mW at TT (gds_bartin_frm_3), of which each SRAM takes 6.2 mW in its
+Liberty, and the drop analysis adds 1.5 mW to each SRAM.
 
 .. list-table:: Measured power figures
    :header-rows: 1
@@ -178,20 +178,20 @@ chip's own drop to the bumps comes on top of that. At the estimated
      - run
    * - static IR drop, ``frm_slice``
      - 0.5%
-     - 0.17%
-     - sign-off of frm_slice, first whole run
+     - 0.18%
+     - signoff_frm_slice_2
    * - power of one ``frm_slice`` on the workload
      -
-     - 6.1 mW
-     - sign-off of frm_slice, first whole run
+     - 5.6 mW
+     - signoff_frm_slice_2
    * - static IR drop, ``bartin_frm``
      - 2.5%
-     - to be measured
-     -
+     - 2.13% (VDD), 1.84% (VSS)
+     - gds_bartin_frm_3
    * - power of the block on the workload
      -
-     - to be measured
-     -
+     - 200.1 mW
+     - gds_bartin_frm_3
 
 Constraints
 -----------
@@ -242,9 +242,10 @@ Crossing table
 --------------
 
 The crossing table of ``core_clk``, ``div2_clk`` and ``div4_clk`` is in
-*Bartin-FRM specification*, section Clock crossings. It gives every path group
+*Bartin-FRM specification*, section Clock crossings, and the generated
+*Crossing table* repeats it with endpoint counts. It gives every path group
 with its launch and capture edges and its worst setup and hold slack at each
-corner, filled from the sign-off runs. No path among these clocks has a
+corner, timed flat on the routed top of gds_bartin_frm_3. No path among these clocks has a
 multicycle exception or is false-pathed. The crossings between ``ring_clk`` and
 the core family are asynchronous and are bounded by a maximum delay in the
 functional constraints.
@@ -254,16 +255,10 @@ Open items
 
 Until the block signs off, the following are known to be open.
 
-* The partition's first whole sign-off run passed its timing, IR drop and
-  utilization limits. Its gate-level simulation is to be repeated (an RTL
-  assertion at the top fired on random start states and has been fixed since),
-  its structure check must list the 16 scan lockup latches and the unread
-  ``scan_mode`` input, and its figures are to be recorded.
-* The top's clock tree, routing and whole sign-off run, which measure insertion
-  delay, skew across the hierarchy, the top's IR drop and the crossing table's
-  slacks.
-* The top's capture-mode timing. Inside each partition, capture hold between
-  ``ring_clk`` and ``div4_clk`` registers also depends on the top's skew
-  between those two pins, which the partition's timing views do not carry, so
-  only flat timing in capture mode sees it.
+* The top's electrical limits. Its second whole sign-off run (gds_bartin_frm_3)
+  leaves 112 pins over the 320 ps slew limit at SS, on nets that the router
+  takes round the crowded M6 over the SRAM pairs of slices 3 and 4, and 82
+  ``scan_in`` ports that reach a partition pin or the first flop of a chain
+  without a port buffer.
+* The top's sign-off figures, which are recorded once a run signs off.
 * The SRAM figures, which rest on a typical-only model and stay estimates.

@@ -391,41 +391,43 @@ the top each domain is held to 80 ps of skew, and across the hierarchy to
      - run
    * - insertion delay, ``core_clk``, worst flop
      - 595 ps
-     - 554.5 ps
-     - gds_bartin_frm_1
+     - 535.1 ps
+     - gds_bartin_frm_3
    * - insertion delay, ``div2_clk``, worst flop
      - 714 ps
-     - 547.6 ps
-     - gds_bartin_frm_1
+     - 527.0 ps
+     - gds_bartin_frm_3
    * - insertion delay, ``div4_clk``, worst flop
      - 714 ps
-     - 566.2 ps
-     - gds_bartin_frm_1
+     - 538.7 ps
+     - gds_bartin_frm_3
    * - clock latency of the tree inside ``frm_slice``
      - 200 ps budget
      - 196 ps
      - sign-off of frm_slice, first whole run
    * - divided clocks after ``core_clk`` at partition pins, SS
      - 15 to 64 ps
-     - 28 to 30 ps (``div2_clk``), 38 ps (``div4_clk``)
-     - gds_bartin_frm_1
+     - 30.5 to 32.2 ps (``div2_clk``), 39.0 to 39.4 ps (``div4_clk``),
+       placement parasitics
+     - gds_bartin_frm_3
    * - skew between ``core_clk`` and a divided clock, worst crossing pair
      - 100 ps
-     - 37.3 ps
-     - gds_bartin_frm_1
+     - 27.6 ps
+     - gds_bartin_frm_3
    * - skew within the top, worst domain
      - 80 ps
-     - 61.1 ps (``core_clk``)
-     - gds_bartin_frm_1
+     - 50.7 ps (``core_clk``)
+     - gds_bartin_frm_3
    * - skew across the hierarchy
      - 100 ps
-     - 93.4 ps (``core_clk``)
-     - gds_bartin_frm_1
+     - 51.4 ps (``ring_clk``)
+     - gds_bartin_frm_3
 
-The figures of gds_bartin_frm_1 were measured flat on both levels' final
-netlists, but its extraction is of a layout that still has router shorts near
-the SRAMs of slices 2 and 3, and the SRAM has a typical view only, so they are
-estimates.
+The figures of gds_bartin_frm_3 come from ``make check-insertion-delay`` and
+``make check-clock-skew``, flat at SS on both levels' final netlists and the
+parasitics of their sign-off runs, except the lag of the divided clocks, which
+the clock-tree step reports on placement parasitics. The SRAM has a typical
+view only, so its clock pins' figures are estimates.
 
 Resets
 ~~~~~~
@@ -479,15 +481,25 @@ and ``ring_out`` on its east edge), and returns over the band to ``ring_out``.
 Floorplan
 ---------
 
-The outline is 601.8 by 104.2 um (5.8:1) in the floorplan of
-place_bartin_frm_1, and 591.4 by 104.5 um in gds_bartin_frm_1, on the
-partition of 69.3 by 58.9 um that passed its sign-off. It is fixed at RTL
-freeze. From south to north it holds
-a south channel of 5.1 um, one row of eight partitions 59.9 um tall and a north
-band of 39.2 um, so 5.1 + 59.9 + 39.2 = 104.2 um. Along the row the partitions,
-70.4 um wide, stand at a pitch of 74.7 um with channels of 4.2 um, plus a
-margin at each end. The floorplan script derives the exact outline from the
-partition's abstract.
+The outline is 591.4 by 104.5 um (5.7:1), on the partition of 69.27 by
+58.87 um that passes its sign-off. From south to north it holds a south
+channel of 6.48 um, one row of eight partitions and a north band of 39.15 um,
+so 6.48 + 58.87 + 39.15 = 104.5 um. Along the row the partitions stand at a
+pitch of 73.44 um with channels of 4.17 um, plus a margin of about 4 um at each
+end. The floorplan script derives the exact outline from the partition's
+abstract.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen, as the README states, with this outline. The partition's
+routed cells without fill (registers, logic, clock gates, clock tree, hold
+buffers and taps) take 2,213.8 um\ :sup:`2` of its 67.1 by 56.7 um core
+(3,802.8 um\ :sup:`2`), which is 58.2%, in the partition built by
+``make gds-frm_slice`` for signoff_frm_slice_2. The core margin brings the
+partition to 69.27 by 58.87 um, and the die of 591.4 by 104.5 um follows from
+eight of them and the SRAM band. A later RTL change needs a reason from a
+report, a review row or a failing test, and its commit names it.
 
 Partition size
 ~~~~~~~~~~~~~~
@@ -639,33 +651,44 @@ Power grid
 ----------
 
 ``frm_slice`` has M1 and M2 followpins on its rows and M5 straps over them, and
-the M5 straps are its supply pins. The top has M8 and M9 straps 1.6 um wide
-over the whole die, with via stacks down to each partition's M5 straps, to M5
-straps over the SRAMs (whose supply pins are M4), and to M5 straps over the
-rails of the top's own rows. The stacks from M8 to a partition's straps are
-limited to two rows of cuts, which leaves the compaction buses their M6 tracks.
+the M5 straps are its supply pins. The top has M8 and M9 straps 2.0 um wide
+(the widest that the two layers allow) over the whole die, with via stacks down
+to each partition's M5 straps, to M5 straps over the SRAMs (whose supply pins
+are M4), and to M5 straps over the rails of the top's own rows. The stacks
+from M8 to a partition's straps and to the top's own straps are limited to two
+rows of cuts, which leaves the compaction buses their M6 tracks. The stacks
+over the SRAMs have four rows, because each SRAM draws about 11 mA a rail
+through some fifteen of them, and with two rows the stacks alone dropped 1.5%.
+The top's M5 straps stop 0.5 um short of each partition, so that the data
+pins on its north and south edges keep their M5 tracks.
 
 The top is fed on M9 only under the chip's bumps, never over every strap. There
-are 48 bumps of 16 um, 24 for each rail, on a 50 um square lattice for each
-rail with every VSS bump at the centre of a square of VDD bumps. The lattice is
-centred on the die, and every M9 strap of the bump's rail under a bump takes
-three feed points along the bump's height. The positions are given in
-*Bartin-FRM integration notes*, section Power.
+are 73 bumps of 16 um on a 40 um square lattice for each rail, with every VSS
+bump at the centre of a square of VDD bumps. The lattice is centred on the die,
+which puts VDD bumps in three rows (y = 12.2, 52.2 and 92.2 um) and VSS bumps
+in two (32.2 and 72.2 um), so each rail has a row in the north band. Every M9
+strap of the bump's rail under a bump takes three feed points along the bump's
+height, kept to the strap where it ends under the pad. The positions are given
+in *Bartin-FRM integration notes*, section Power.
 
 At the estimated 1.8 W/mm\ :sup:`2` the block draws about 150 mW, which is
-about 240 mA a rail at 0.63 V or about 10 mA a bump. For a uniform load on a
-sheet fed over areas of radius a on a square pitch p, the worst drop grows with
+about 240 mA a rail at 0.63 V. For a uniform load on a sheet fed over areas of
+radius a on a square pitch p, the worst drop grows with
 b\ :sup:`2` ln(b/a) - (b\ :sup:`2` - a\ :sup:`2`)/2, where b = p/sqrt(pi).
 Point feeds (a via stack, a of about 1 um) on 50 um give 2,260 um\ :sup:`2` in
 this expression, and *Bartin-FRM design review* (finding 9) puts their drop at
-about 3%. Bumps 16 um square (a = 9.0 um) on 50 um give 550 um\ :sup:`2`,
-about a quarter of that, so about 0.7% in the mesh. The via stacks, the straps
-over the SRAMs and the top's own rails share the rest of the top's 2.5%.
+about 3%. Bumps 16 um square (a = 9.0 um) on 50 um give 550 um\ :sup:`2`, and
+on 40 um 254 um\ :sup:`2`, about a ninth of the point feeds. The first routed
+tops were fed on 50 um with no VDD row in the north band, and their SRAMs
+dropped 4.5% on VDD (gds_bartin_frm_2), so the lattice was tightened to the
+40 um that the plan allows at most 50.
 
 The 3% static drop is split between the levels because their drops add. A
 partition, fed over its whole M5 straps, keeps 0.5%, and the top keeps 2.5%
-from the bumps to the partition pins and its own cells. Each SRAM counts
-1.5 mW in the top's analysis, 24 mW for the sixteen.
+from the bumps to the partition pins and its own cells. Each SRAM counts at
+least 1.5 mW in the top's analysis. Its Liberty gives 6.2 mW at the workload,
+and the analysis draws about 11 mA a rail from each SRAM, which matches that
+and the 1.5 mW added for it at 0.7 V.
 
 .. list-table:: Measured static IR drop
    :header-rows: 1
@@ -677,15 +700,20 @@ from the bumps to the partition pins and its own cells. Each SRAM counts
      - run
    * - ``frm_slice``
      - 0.5%
-     - 0.17%
-     - sign-off of frm_slice, first whole run
-   * - ``bartin_frm``
+     - 0.18%
+     - signoff_frm_slice_2
+   * - ``bartin_frm``, VDD
      - 2.5%
-     - to be measured
-     -
+     - 2.13%, at ``u_ram_4.u_bank_0``
+     - gds_bartin_frm_3
+   * - ``bartin_frm``, VSS
+     - 2.5%
+     - 1.84%, at ``u_ram_3``'s clock buffer
+     - gds_bartin_frm_3
 
 On the workload's activity a partition draws 6.1 mW (sign-off of frm_slice,
-first whole run). The top's power is to be measured.
+first whole run). The whole block draws 200.1 mW at TT on the workload
+(gds_bartin_frm_3).
 
 Test
 ----
@@ -900,8 +928,10 @@ two-flop synchronizer or is data held under a four-phase handshake, and the
 constraints bound it to one core period, so that held data settles before its
 synchronized qualifier takes it. They are not part of this table.
 
-The slacks are filled for every corner from the sign-off runs of both levels.
-A group with no paths is reported as empty.
+The slacks, in ns, come from ``make check-crossing-table``, flat on both
+levels' final netlists with the parasitics of their sign-off runs, and the
+generated *Crossing table* gives them with their endpoint counts. A group with
+no paths is reported as empty.
 
 .. list-table:: Crossing table, worst slack by corner
    :header-rows: 1
@@ -916,81 +946,80 @@ A group with no paths is reported as empty.
      - FF hold
      - run
    * - ``core_clk`` to ``core_clk``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     -
+     - 0.006
+     - 0.018
+     - 0.201
+     - 0.011
+     - 0.280
+     - 0.003
+     - gds_bartin_frm_3
    * - ``core_clk`` to ``div2_clk``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     -
+     - 0.152
+     - 0.137
+     - 0.290
+     - 0.088
+     - 0.308
+     - 0.063
+     - gds_bartin_frm_3
    * - ``core_clk`` to ``div4_clk``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     -
+     - 0.345
+     - 0.116
+     - 0.495
+     - 0.081
+     - 0.579
+     - 0.063
+     - gds_bartin_frm_3
    * - ``div2_clk`` to ``core_clk``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     -
+     - 0.345
+     - 0.068
+     - 0.527
+     - 0.035
+     - 0.622
+     - 0.014
+     - gds_bartin_frm_3
    * - ``div2_clk`` to ``div2_clk``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     -
+     - 0.351
+     - 0.023
+     - 0.367
+     - 0.014
+     - 0.377
+     - 0.008
+     - gds_bartin_frm_3
    * - ``div2_clk`` to ``div4_clk``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     -
+     - 1.089
+     - 0.057
+     - 1.139
+     - 0.030
+     - 1.165
+     - 0.018
+     - gds_bartin_frm_3
    * - ``div4_clk`` to ``core_clk``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     -
+     - empty
+     - empty
+     - empty
+     - empty
+     - empty
+     - empty
+     - gds_bartin_frm_3
    * - ``div4_clk`` to ``div2_clk``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     -
+     - empty
+     - empty
+     - empty
+     - empty
+     - empty
+     - empty
+     - gds_bartin_frm_3
    * - ``div4_clk`` to ``div4_clk``
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     - to be measured
-     -
+     - 0.299
+     - 0.032
+     - 0.320
+     - 0.019
+     - 0.332
+     - 0.011
+     - gds_bartin_frm_3
 
 The partition's first whole sign-off run gives the worst slacks over all its
-paths, which are below. The slacks of each group in the table above are still
-to be measured.
+paths, which are below.
 
 .. list-table:: Measured timing of ``frm_slice``
    :header-rows: 1

@@ -12,3 +12,4 @@ signoff_frm_slice_2,frm_slice,2026-12-20,sign-off PASS,206.9,0,8.3,0,0,11602,58.
 route_bartin_frm_3,bartin_frm,2026-12-20,detailed route,-244.6,-5697.2,-32.2,12,106,,,runs/route_bartin_frm_3.rst
 route_bartin_frm_4,bartin_frm,2026-12-20,detailed route,3.4,0,-14.3,7,0,48181,70.2,runs/route_bartin_frm_4.rst
 gds_bartin_frm_2,bartin_frm,2026-12-20,GDS and whole sign-off,8.9,0,-25.0,7,0,48181,70.2,runs/gds_bartin_frm_2.rst
+gds_bartin_frm_3,bartin_frm,2026-12-20,GDS and whole sign-off OPEN,1.2,0,0.7,13,0,49010,70.2,runs/gds_bartin_frm_3.rst
