@@ -40,6 +40,7 @@ help:
 	@echo "  timing-frm_slice           setup and hold of the final database, by mode and corner"
 	@echo "  views-frm_slice            its abstract LEF, timing models and SPEF, from the final database"
 	@echo "  scan-frm_slice             scan shift through every chain of the routed netlist"
+	@echo "  scan-bartin_frm            scan shift through all 100 chains of the routed top"
 	@echo "  signoff-frm_slice          the whole sign-off run of the routed partition"
 	@echo "  ci-frm_slice               placement and every check of the flow"
 	@echo "  check-flow-frm_slice       constraints, endpoints, macros and supplies"

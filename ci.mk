@@ -43,7 +43,8 @@ ci:
 # sign-off run, the partition first, then the project's own checks of what sign-off
 # does not measure. Every step runs, and the count closes the run as in ci.
 SIGNOFF_STEPS := gds-frm_slice views-frm_slice signoff-frm_slice gds-bartin_frm signoff-bartin_frm \
-  scan-frm_slice scan-bad-frm_slice check-xstate check-measurements check-measurements-bad
+  scan-frm_slice scan-bad-frm_slice scan-bartin_frm scan-bad-bartin_frm check-xstate check-measurements \
+  check-measurements-bad
 
 .PHONY: signoff
 signoff:

@@ -742,7 +742,10 @@ chains.
      - place_bartin_frm_1
 
 A shift simulation passes a pattern through every chain of the routed
-partition.
+partition. A second one shifts all 100 chains of the routed top at once, with
+the routed partition netlist in each of the eight instances and each level's
+own typical delays, and checks the length and data of every chain at
+``scan_out``.
 
 .. list-table:: Scan ports of ``bartin_frm``
    :header-rows: 1

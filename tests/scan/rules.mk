@@ -49,3 +49,64 @@ scan-frm_slice: $(SCAN_MODELS) $(SCAN)/frm_slice.sdf $(SCAN)/lengths.txt
 scan-bad-frm_slice: $(SCAN_MODELS) $(SCAN)/frm_slice.sdf
 	@if $(call scan_check,scan_shift_bad,tests/cases/frm_slice_scan_bad_lengths.txt); then \
 	  echo "The check passed a bad chain length"; exit 1; fi; echo "Bad chain length rejected, as it must be"
+
+# Scan shift through every chain of the routed bartin_frm netlist, with the partition's
+# routed netlist in each of its eight instances
+
+TOP_SCAN := $(BUILD)/bartin_frm/scan
+TOP_SCAN_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_SCAN_DATABASE ?= $(TOP_RESULTS)/6_final.odb
+TOP_SCAN_CHAIN_REPORT ?= $(TOP_REPORTS)/scan_chains.rpt
+TOP_SCAN_SLICE_LIB ?= $(BUILD)/frm_slice/views/frm_slice_TT.lib
+TOP_SCAN_MACRO_MODELS := macros/fakeregfile_128x64/fakeregfile_128x64.sv
+TOP_SCAN_BENCH := tests/scan/bartin_frm_scan_shift_tb.sv
+
+# Typical delays of the top, in shift mode
+# The partition instances are left out, because the simulator would otherwise time them
+# at their pins on top of the partition's own delays. The wires into their pins go too:
+# any delay on a partition's input port makes the run about seven times slower, and
+# those wires take at most 9 ps, apart from the constant scan_en and scan_mode. The SRAM
+# model keeps the delays of its Liberty view at its pins.
+$(TOP_SCAN)/bartin_frm.sdf: $(TOP_SCAN_DATABASE) $(TOP_SCAN_SLICE_LIB) constraints/bartin_frm.shift.sdc \
+  tests/scan/write_sdf.tcl tests/scan/strip_sdf.awk
+	mkdir -p $(dir $@)
+	env DATABASE=$(TOP_SCAN_DATABASE) SDC=$(PROJECT_ROOT)/constraints/bartin_frm.shift.sdc \
+	  LIBERTY='$(ASAP7_TT_LIBS) $(TOP_SCAN_SLICE_LIB) $(TOP_SRAM_LIB)' \
+	  RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SDF=$(TOP_SCAN)/bartin_frm.all.sdf \
+	  $(pnr_run) tests/scan/write_sdf.tcl > $(TOP_SCAN)/write_sdf.log 2>&1
+	awk -v CELLTYPES=frm_slice -f tests/scan/strip_sdf.awk \
+	  $(TOP_SCAN)/bartin_frm.all.sdf $(TOP_SCAN)/bartin_frm.all.sdf > $@.part
+	mv $@.part $@
+
+# Partition chains first, ten an instance, then the top's own chains as stitched
+$(TOP_SCAN)/lengths.txt: $(SCAN)/lengths.txt $(TOP_SCAN_CHAIN_REPORT) $(TOP_SCAN_NETLIST)
+	mkdir -p $(dir $@)
+	for slice in 0 1 2 3 4 5 6 7; do cat $(SCAN)/lengths.txt; done > $@
+	awk 'NR > 1 && $$1 ~ /^[0-9]+$$/ { print $$2 }' $(TOP_SCAN_CHAIN_REPORT) >> $@
+	@flops=$$(grep -c '^ *SDF[A-Za-z0-9_]* ' $(TOP_SCAN_NETLIST)); \
+	  chained=$$(tail -n +81 $@ | awk '{ n += $$1 } END { print n }'); chains=$$(wc -l < $@); \
+	  echo "Top scan flops: $$flops in the netlist, $$chained in its own chains; $$chains chains in all"; \
+	  test $$flops -eq $$chained && test $$chains -eq 100
+
+# $(call top_scan_check,NAME,LENGTHS): the run passes and says so, every SDF row found
+# its cell, and no timing check failed. The X that a failed check leaves need not reach
+# scan_out before the run ends, so the log is read for it.
+top_scan_log = $(TOP_SCAN)/$(1).log
+top_scan_check = $(call scan_sim,bartin_frm_scan_shift_tb, \
+  $(TOP_SCAN_BENCH) $(TOP_SCAN_NETLIST) $(SCAN_NETLIST) $(TOP_SCAN_MACRO_MODELS) $(SCAN_MODELS), \
+  +slice_sdf=$(SCAN)/frm_slice.sdf +top_sdf=$(TOP_SCAN)/bartin_frm.sdf +lengths=$(2),$(top_scan_log)); \
+  status=$$?; grep -h 'SCAN [PF]\|^chain\|rror\|RROR\|$(scan_sdf_missed)\|$(scan_timing_failed)' $(top_scan_log) | head -24; \
+  echo "Every chain: $(top_scan_log)"; test $$status -eq 0 && grep -q '^SCAN PASS' $(top_scan_log) && \
+  ! grep -q '$(scan_sdf_missed)\|$(scan_timing_failed)' $(top_scan_log)
+
+.PHONY: scan-bartin_frm scan-bad-bartin_frm
+
+scan-bartin_frm: $(SCAN_MODELS) $(SCAN)/frm_slice.sdf $(TOP_SCAN)/bartin_frm.sdf $(TOP_SCAN)/lengths.txt
+	@$(call top_scan_check,scan_shift,$(TOP_SCAN)/lengths.txt)
+
+# A wrong chain length must fail the check, in a run that reaches its verdict.
+scan-bad-bartin_frm: $(SCAN_MODELS) $(SCAN)/frm_slice.sdf $(TOP_SCAN)/bartin_frm.sdf
+	@if $(call top_scan_check,scan_shift_bad,tests/cases/bartin_frm_scan_bad_lengths.txt); then \
+	  echo "The check passed a bad chain length"; exit 1; fi; \
+	  grep -q 'SCAN FAIL' $(call top_scan_log,scan_shift_bad) || { echo "The run stopped before its verdict"; exit 1; }; \
+	  echo "Bad chain length rejected, as it must be"
