@@ -109,5 +109,10 @@ The project's checks on this run's final netlists and parasitics
   miss), because the chains are stitched after the ports are buffered. A port
   buffer and a hold buffer on each is the next change.
 
-Not run on this layout: the scan shift simulation of the top (see the
-README).
+The scan shift simulation of this layout (``make scan-bartin_frm``) passes
+through all 100 chains at once::
+
+  SCAN PASS: 100 chains
+
+Its bench drives ``scan_in`` half a period before the clock edge, so it does
+not exercise the hold misses from ``scan_in`` that flat timing finds.
