@@ -109,6 +109,15 @@ The project's checks on this run's final netlists and parasitics
   miss), because the chains are stitched after the ports are buffered. A port
   buffer and a hold buffer on each is the next change.
 
+``make check-measurements-bad`` then gave each of these checks its bad input,
+and each rejected it::
+
+  Bad input rejected, as it must be: FAIL core_clk insertion delay 835.1 ps over its limit of 595 ps
+  Bad input rejected, as it must be: FAIL core_clk to div2_clk crossing skew 286.0 ps over 100 ps
+  Bad input rejected, as it must be: FAIL tests/cases/crossing_unexplained_multicycle.sdc:3: multicycle path without a reason
+  Bad input rejected, as it must be: FAIL frm_slice SLVT share 99.80% over 25%
+  Bad input rejected, as it must be: FAIL setup WNS -969.1 ps, TNS -12523681.2 ps, 30757 endpoints
+
 The scan shift simulation of this layout (``make scan-bartin_frm``) passes
 through all 100 chains at once::
 
