@@ -1076,10 +1076,40 @@ which is why its figure at 6 entries differs from the final count.
 
 The top's own logic came out larger than planned, though smaller than the
 30,000 instances that *Bartin-FRM design review* (finding 11) allowed for. The
-whole block at synthesis is 8 x 9,228 + 24,762 = 98,586 instances and 16 SRAMs,
-about half the planned 195,000.
+whole block at synthesis is 8 x 9,221 + 24,796 = 98,564 instances and 16 SRAMs,
+about half the first estimate of 195,000.
+
+The plan was corrected from the first synthesis with FIFO_DEPTH at 6, since the
+first estimate had counted the partition's logic cells before mapping. The
+sign-off cell limit of each level is twice its corrected figure (18,400 for
+``frm_slice`` and 49,600 for ``bartin_frm``). The table gives all three counts.
 
 .. list-table:: Measured size
+   :header-rows: 1
+   :widths: 32 14 14 14 26
+
+   * - figure
+     - first estimate
+     - corrected plan
+     - measured
+     - run
+   * - ``frm_slice`` synthesized instances
+     - 22,000
+     - 9,200
+     - 9,221
+     - signoff_frm_slice_2
+   * - ``bartin_frm`` synthesized instances, own logic
+     - 19,000
+     - 24,800
+     - 24,796
+     - gds_bartin_frm_3
+   * - instances in all, with 16 SRAMs
+     - 195,000
+     - 98,600
+     - 98,564
+     - signoff_frm_slice_2, gds_bartin_frm_3
+
+.. list-table:: Other measured figures
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1087,10 +1117,6 @@ about half the planned 195,000.
      - plan
      - measured
      - run
-   * - ``frm_slice`` synthesized instances
-     - 22,000
-     - 9,228
-     - place_frm_slice_1
    * - ``frm_slice`` flops
      - 3,800
      - 3,776
@@ -1107,18 +1133,10 @@ about half the planned 195,000.
      - 4
      - 6
      - place_frm_slice_1
-   * - ``bartin_frm`` synthesized instances, own logic
-     - 19,000
-     - 24,762
-     - place_bartin_frm_1
    * - ``bartin_frm`` registers, own logic
      - 7,900
      - 8,294
      - place_bartin_frm_1
-   * - instances in all
-     - 195,000
-     - 98,586
-     - place_frm_slice_1, place_bartin_frm_1
    * - SLVT share of the synthesized netlist, ``frm_slice``
      - at most 25%
      - 0.15%

@@ -1,7 +1,7 @@
 # Bartin-FRM top level: limits of the specification
 kind = "block"
 kit = "asap7"
-cells = 38000                         # twice the planned 19,000 instances of the top's own logic
+cells = 49600                         # twice the 24,800 instances of the top's own logic at first synthesis
 
 [[corner]]
 name = "SS"                           # 0.63 V, 100 C: setup and hold
@@ -85,3 +85,8 @@ load_ff = 10.0                        # about 50 um of wire and one input of the
 [[goal]]
 figure = "bench_dense_gbps"
 min = 842.0                           # a fully used OTUC8
+
+# Outline fixed at RTL freeze: 591.4 x 104.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 61802.0

@@ -1,7 +1,7 @@
 # Slice partition: limits of the Bartin-FRM specification
 kind = "block"
 kit = "asap7"
-cells = 44000                         # twice the planned 22,000 instances
+cells = 18400                         # twice the 9,200 instances of the first synthesis, FIFO_DEPTH 6
 
 [[corner]]
 name = "SS"                           # 0.63 V, 100 C: setup and hold
@@ -48,3 +48,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.200]       # an outside 100 MHz clock, held like ring_clk
+
+# Outline fixed at RTL freeze: 69.27 x 58.87 um, 58% routed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4078.0

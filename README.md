@@ -47,10 +47,11 @@ Figures come from the runs named in the last column; each has a record in
 | scan chains | at most 500 flops, within one level | frm_slice 10 chains of 377 to 378; bartin_frm 20 chains of 414 to 415 | route_frm_slice_3, gds_bartin_frm_3 |
 | dense throughput | at least 842 Gb/s | 1152 Gb/s | bench, test=workload |
 | latency read address to dense output | 6 core cycles | exactly 6, asserted in every bench run | bench |
-| size | frm_slice about 22,000, top about 19,000 instances | 9,221 and 24,796 after synthesis | signoff_frm_slice_2, gds_bartin_frm_3 |
+| size | first estimate frm_slice 22,000 and top 19,000 instances; corrected plan 9,200 and 24,800 (at most 18,400 and 49,600 cells) | 9,221 and 24,796 after synthesis | signoff_frm_slice_2, gds_bartin_frm_3 |
 
-The slice partition comes out at less than half of its planned size with the
-output FIFO at its largest allowed depth of six entries. Its flop count matches
+The slice partition came out at less than half of its first estimate with the
+output FIFO at its largest allowed depth of six entries, and the plan was
+corrected from that first synthesis. Its flop count matches
 the plan, and the gap lies in the combinational logic; the specification gives
 the figures and the cause.
 
