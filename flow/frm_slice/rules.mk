@@ -172,7 +172,10 @@ signoff-frm_slice:
 # Views for the top level: abstract LEF, a timing model and parasitics for each corner
 # They come from the final database, and each corner is written in a session of its
 # own, since a session with several gives every view the slow clock-to-output. The
-# SDC loses its driving cells, which the model would count into every arc.
+# SDC loses its driving cells, which the model would count into every arc, and its
+# case analysis on the test pins, which left the scan inputs with no arc at all,
+# so that the top's shift and capture timing never saw hold into the first flop
+# of each chain. One view serves all three modes at the top.
 SLICE_VIEWS := $(SLICE_BUILD)/views
 SLICE_VIEW_SOURCE := $(SLICE_RESULTS)/6_final.odb
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/frm_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/frm_slice_$(corner).lib)
@@ -187,7 +190,7 @@ $(SLICE_RESULTS)/6_final.odb:
 
 $(SLICE_VIEWS)/frm_slice.views.sdc: $(SLICE_SDC)
 	mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell\|^set_case_analysis' $< > $@
 
 slice_view = echo "Views of frm_slice at $(1)" && env DATABASE=$(SLICE_VIEW_SOURCE) SDC=$(SLICE_VIEWS)/frm_slice.views.sdc \
   SIGNOFF_ROLE=$(2) CORNER_NAME=$(1) LIBERTY='$(ASAP7_$(1)_LIBS)' RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
