@@ -75,8 +75,15 @@ reason = "request, acknowledge, ready and valid levels of the four-phase handsha
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_*"]
-reason = "slot map, settings and counter snapshots held under a four-phase handshake and taken only on its synchronized request or acknowledge"
+from = ["u_ring_node.held_*"]
+to = ["u_ring_node.cfg_*"]
+reason = "slot map and settings held on ring_clk under a four-phase handshake and taken into the core family only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.capture_*"]
+to = ["u_ring_node.snapshot_*"]
+reason = "counter and status snapshots held on core_clk under a four-phase handshake and taken on ring_clk only on its synchronized acknowledge"
 
 # Scan
 [[inserted]]
