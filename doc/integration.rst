@@ -2,263 +2,539 @@ Bartin-FRM integration notes
 ============================
 
 Bartin-FRM is the OTUCn-M frame recovery block of the 800G coherent DSP, one
-for each optical carrier. It sits between the FEC decoder on its south edge and
-the client demapper on its north edge. It is delivered as one hard block,
-``bartin_frm``, which contains eight hardened copies of the slice partition
-``frm_slice`` and 16 SRAMs. Its behaviour at the ports is specified in
-*Bartin-FRM interface*, and its design in *Bartin-FRM specification*.
+for each optical carrier. It takes up to eight OTUC slices from the FEC decoder
+on its south edge and gives the dense stream to the client demapper on its
+north edge. The chip receives it as one hard block, ``bartin_frm``, which holds
+eight hardened copies of the slice partition ``frm_slice`` and 16 SRAMs. Its
+behaviour at the ports and in the registers is given in *Bartin-FRM
+interface*, and its design in *Bartin-FRM specification*.
 
-The block is not signed off yet. The table of targets and measured results in
-the README gives its state, and ``signoff/pending`` lists every open miss with
-its figure. The views below are built from the best routed database at the
-time, and each is valid only as far as that table says.
+The block is not signed off yet. The README's table of targets lists what is
+met, and ``signoff/pending`` lists every open miss with its figure. Every
+figure below names the run that produced it. The figures will be replaced by
+those of the release run, so they are kept in tables with a run column.
 
-Views
------
+Hand-off views
+--------------
 
-The Makefile builds every view from a clean checkout, into ``build/bartin_frm``
-and ``build/frm_slice``. The chip needs only the top's views. Those of the
-partition serve flat timing across the hierarchy.
+``make handoff`` builds the views of each level from the routed databases into
+``build/handoff/bartin_frm/`` and ``build/handoff/frm_slice/``. The chip needs
+only those of ``bartin_frm``. The partition's views are there for flat timing
+across the hierarchy.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 22 78
 
    * - view
-     - ``bartin_frm``
-     - ``frm_slice``
+     - contents
    * - GDS
-     - the routed block with the partitions merged in
-     - the routed partition
+     - the routed level, merged with the partition's layout at the top, with
+       no layout for the SRAMs
    * - LEF
-     - abstract with pins, supply pins and obstructions
-     - abstract used by the top
+     - abstract with signal pins, supply pins and obstructions
    * - Liberty
-     - timing model at SS, TT and FF
-     - timing model at SS, TT and FF, used by the top
+     - timing and power models at SS, TT and FF
    * - netlist
-     - routed Verilog, scan chains stitched
-     - routed Verilog, scan chains stitched
+     - routed Verilog with the scan chains stitched
    * - SPEF
-     - extracted parasitics (ASAP7 has one RC set)
-     - extracted parasitics
+     - extracted parasitics, one file for each of SS, TT and FF
    * - SDC
-     - functional and shift modes
-     - functional and shift modes
+     - one file for each mode (functional, shift, capture)
+   * - crossing table
+     - the path groups among ``core_clk``, ``div2_clk`` and ``div4_clk``, with
+       their edges and worst slack at each corner
 
-The kit gives ``fakeregfile_128x64`` as an abstract and a typical-corner
-Liberty only. The top's GDS places the 16 SRAMs by name but holds no layout for
-them, so the chip's memory layout must be merged in. Every timing figure
-through an SRAM is an estimate.
-
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 14 16 56
-
-   * - port
-     - frequency
-     - edge
-     - how to drive it
-   * - ``core_clk``
-     - 1.125 GHz
-     - south, middle
-     - from the chip PLL over the clock spine, whose last buffer is taken as
-       ``BUFx8_ASAP7_75t_R``
-   * - ``ring_clk``
-     - 100 MHz
-     - west
-     - from the register ring, asynchronous to ``core_clk``
-   * - ``scan_clk``
-     - 100 MHz
-     - south, middle
-     - from the tester in shift and capture, held low in functional mode
-
-``div2_clk`` and ``div4_clk`` are made inside the block from ``core_clk`` and
-are not ports. The block's insertion delay at SS is budgeted at about 550 ps
-for ``core_clk`` (595 ps at most) and about 595 ps for the divided clocks
-(714 ps at most). The Liberty model carries the measured figure. The port
-budgets count from the mean arrival of ``core_clk`` at the block's port
-registers, so the chip's clock tree should balance that arrival against the
-registers of the FEC decoder and the client demapper.
-
-``scan_mode`` and ``scan_en`` are static and must both be 0 in functional mode.
-
-Resets
-------
-
-``rst_n`` resets the core family and ``ring_rst_n`` the ring domain. Both are
-active low and asynchronous, and either can be used alone. Every register but
-the reset synchronizers and the divider counter has a synchronous reset, so a
-reset takes effect only while its clock runs. ``rst_n`` should be held low for at least 16 ``core_clk`` cycles, which
-covers the at most ten edges that the reset takes from the port to the
-farthest register, with margin. ``ring_rst_n`` should be held low for at least
-four ``ring_clk`` cycles.
-
-Count the first ``core_clk`` rising edge after ``rst_n`` rises as edge 1. Every
-core-family register is in reset up to edge 10, and the first ``fec_data_N``
-word accepted is the one sampled at edge 11. The FEC decoder can send earlier
-words, which are dropped. ``dense_valid`` stays low until words have passed the
-alignment. After ``ring_rst_n`` rises, ``ring_in`` is first taken at the third
-``ring_clk`` edge. After every ``rst_n`` the block reloads its configuration
-from the ring registers by itself. What each reset does alone is given in
-*Bartin-FRM interface*, section Resets.
+The kit gives ``fakeregfile_128x64`` as an abstract and a typical Liberty only.
+The top's GDS places the 16 SRAMs by name but holds no layout for them, so the
+chip must merge its own memory layout there before DRC and LVS.
 
 Outline and pins
 ----------------
 
-The outline is 601.8 by 104.2 um in the current floorplan (place_bartin_frm_1),
-and it is fixed at RTL freeze. The LEF gives the exact outline and pin
-positions. Pins are on M5 at the north and south edges and on M4 at the west
-edge.
+The outline is 591.408 by 104.490 um (gds_bartin_frm_3), fixed at RTL freeze.
+Pins stand on M5 at the north and south edges and on M4 at the west edge, each
+with a free track on both sides. The east edge has no pin. The block routes
+signals up to M7 and its power mesh on M8 and M9 over the whole area, so the
+chip cannot route across it.
 
-.. list-table::
+Positions are x from the south-west corner for the south and north edges and y
+for the west edge, in um, from the final DEF of gds_bartin_frm_3. The LEF gives
+every pin exactly.
+
+.. list-table:: Pins of ``bartin_frm`` (gds_bartin_frm_3)
    :header-rows: 1
-   :widths: 14 86
+   :widths: 8 24 8 14 46
 
    * - edge
      - ports
+     - count
+     - position
+     - inside the block
    * - south
-     - ``fec_data_N`` and ``fec_valid_N`` in slice order, slice 0 at the west,
-       with the scan bits of each slice's chains among them. ``core_clk``,
-       ``rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en`` and the top's own
-       scan bits at the middle.
+     - ``fec_data_N``, ``fec_valid_N``
+     - 1,032
+     - below partition N, N = 0 from 5.3 to 72.3, then every 73.44
+     - port buffer, then the input register at the south edge of
+       partition N
+   * - south
+     - ``scan_in`` and ``scan_out`` bits 10N to 10N+9
+     - 160
+     - among the ``fec_data_N`` pins
+     - the first and last flop of the chains of partition N
+   * - south
+     - ``core_clk``, ``rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``
+     - 5
+     - 295.4 to 296.0
+     - the clock root at the centre of the north band, except ``scan_en``,
+       which drives the scan enable tree
+   * - south
+     - ``scan_in`` and ``scan_out`` bits 80 to 99
+     - 40
+     - 293.3 to 298.0
+     - the top's own chains
    * - north
-     - ``dense_data``, ``dense_valid``, ``dense_oh`` and ``dense_first`` along
-       the middle third, grouped by lane, lane 0 at the west
+     - ``dense_data``, ``dense_valid``, ``dense_oh``, ``dense_first``
+     - 1,048
+     - 197.2 to 394.2, lane 0 at the west
+     - output registers beside the pins. Each lane's 128 data bits come
+       first, then its valid, overhead and first bits.
    * - west
-     - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``
-   * - east
-     - none
+     - ``ring_clk``, ``ring_rst_n``
+     - 2
+     - 67.2, 69.1
+     - the ring tree and each ring node's reset synchronizer
+   * - west
+     - ``ring_in``, ``ring_out``
+     - 18
+     - 71.0 to 85.8, 87.7 to 102.6
+     - the top's ring node (``ring_in``), slice 7's ring node (``ring_out``)
 
-The block routes signals on M1 to M7 and its power mesh on M8 and M9 over its
-whole area, so the chip cannot route signals across it.
+The budgets below are those of the constraints and the sign-off limits. Input
+and output delays count from the mean arrival of the clock at the block's
+registers (see Clocks), so the chip's clock tree must balance the block's pins
+against the registers of the FEC decoder and the client demapper with that
+latency.
+
+.. list-table:: Port budgets, drivers and loads
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - ports
+     - functional mode
+     - shift and capture modes
+   * - ``fec_data_N``, ``fec_valid_N``
+     - input delay 355 ps max, 0 min, on ``core_clk``
+     - input delay 2.0 ns max, 0 min, on ``scan_clk``
+   * - ``dense_*``
+     - output delay 400 ps max, 0 min, on ``core_clk``
+     - output delay 2.0 ns on ``scan_clk``
+   * - ``ring_in``, ``ring_out``
+     - input and output delay 5.0 ns on ``ring_clk``
+     - 2.0 ns on ``scan_clk``
+   * - ``scan_in``
+     - held at 0 by the chip
+     - input delay 2.0 ns on ``scan_clk``
+   * - ``scan_out``
+     - 888.9 ps maximum delay, read by nothing
+     - output delay 2.0 ns on ``scan_clk``
+   * - ``rst_n``
+     - 888.9 ps maximum delay to the synchronizer, removal not timed
+     - 5.0 ns maximum delay, held high
+   * - ``ring_rst_n``
+     - 5.0 ns maximum delay to every ring node, removal not timed
+     - 5.0 ns maximum delay, held high
+   * - every input but the clocks
+     - driven by a ``BUFx2_ASAP7_75t_R``
+     - as functional
+   * - ``core_clk``, ``ring_clk``, ``scan_clk``
+     - driven by a ``BUFx8_ASAP7_75t_R``, the last buffer of the chip's
+       clock spine
+     - as functional
+   * - every output
+     - 10 fF, about 50 um of wire and one input of the neighbouring block
+     - as functional
+
+Clocks
+------
+
+``core_clk`` enters at x = 295.7 um on the south edge. A port buffer at the pin
+drives it north in the channel between partitions 3 and 4 to the clock root at
+the centre of the north band, where a scan mux and the divider's two clock
+gates make ``div2_clk`` and ``div4_clk``. Three matched spines carry the three
+clocks along the band to every partition. ``scan_clk`` enters beside
+``core_clk`` and reaches the same root, where the muxes put it on every tree in
+the test modes. ``ring_clk`` enters on the west edge and runs along the band,
+with a repeater every 60 um, to the ring mux at the root.
+
+.. list-table:: Clock ports
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - port
+     - frequency
+     - use
+   * - ``core_clk``
+     - 1.125 GHz
+     - core family in functional mode, from the chip PLL
+   * - ``ring_clk``
+     - 100 MHz
+     - register ring in functional mode, asynchronous to ``core_clk``
+   * - ``scan_clk``
+     - 100 MHz at most
+     - every tree in shift and capture, held low in functional mode
+
+The insertion delay is the latency from the block's clock pin to its
+registers. The sign-off run gives the mean arrival, from which the port budgets
+count. The earliest and latest sinks come from ``make check-insertion-delay``
+and ``make check-clock-skew``, timed flat over both levels at SS.
+
+.. list-table:: Insertion delay of ``bartin_frm``
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - run
+   * - ``core_clk`` mean arrival at the registers
+     - 458.2 ps
+     - 325.1 ps
+     - 250.7 ps
+     - gds_bartin_frm_3
+   * - ``ring_clk`` mean arrival at the registers
+     - 536.5 ps
+     - 385.3 ps
+     - 299.6 ps
+     - gds_bartin_frm_3
+   * - ``scan_clk`` mean arrival at the registers, shift and capture
+     - 499.9 ps
+     - 348.8 ps
+     - 264.3 ps
+     - gds_bartin_frm_3
+   * - ``core_clk`` earliest and latest sink, nominal
+     - 443.5, 494.2 ps
+     -
+     -
+     - gds_bartin_frm_3
+   * - ``core_clk`` latest sink with 5% derate (limit 595 ps)
+     - 535.1 ps
+     -
+     -
+     - gds_bartin_frm_3
+   * - ``ring_clk`` earliest and latest sink, nominal
+     - 504.1, 555.5 ps
+     -
+     -
+     - gds_bartin_frm_3
+
+The latest ``core_clk`` sink is an SRAM clock pin (``u_ram_1.u_bank_1``), so
+that figure rests on the SRAM's typical view. The latest partition flop, in
+``u_slice_3``, comes 1.1 ps earlier. For flat timing, the partition's own
+latency from its clock pins is below.
+
+.. list-table:: Mean arrival at the registers of ``frm_slice`` from its pins
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - clock
+     - SS
+     - TT
+     - FF
+     - run
+   * - ``core_clk``
+     - 174.2 ps
+     - 122.9 ps
+     - 94.3 ps
+     - signoff_frm_slice_2
+   * - ``ring_clk``
+     - 68.1 ps
+     - 48.2 ps
+     - 37.1 ps
+     - signoff_frm_slice_2
+   * - ``scan_clk``, shift and capture
+     - 169.6 ps
+     - 117.8 ps
+     - 89.0 ps
+     - signoff_frm_slice_2
+
+Resets
+------
+
+``rst_n`` resets the core family and ``ring_rst_n`` the register ring. Both are
+active low and asynchronous at the ports, the block synchronizes their release,
+and either can be used alone. Every register but the reset synchronizers and
+the divider counter resets synchronously, so a reset takes effect only while
+its clock runs.
+
+At power-up the chip starts ``core_clk`` and ``ring_clk`` with both resets
+low, ``scan_mode`` and ``scan_en`` at 0 and ``scan_clk`` low. It holds
+``rst_n`` low for at least 16 ``core_clk`` cycles and ``ring_rst_n`` low for at
+least 4 ``ring_clk`` cycles, and may release them in either order.
+
+After ``rst_n`` rises the block reloads its configuration from the ring
+registers by itself, and STATUS.CONFIG_VALID of the top node rises when the
+load is done. The edge at which the first input word is taken, the first ring
+cycle that takes a symbol, and what each reset keeps are given in *Bartin-FRM
+interface*, section Resets. The FEC decoder may send words earlier, and they are
+dropped.
+
+``ring_rst_n`` returns SLICE_ENABLE and the slot map to their reset values
+(every slice and every slot), while the datapath goes on with the configuration
+it last loaded. The ring master must therefore write the configuration again
+after a ring reset, before the next APPLY or the next ``rst_n``.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - mode
+     - ``scan_mode``, ``scan_en``
+     - the chip holds
+     - constraints
+   * - functional
+     - 0, 0
+     - ``core_clk`` and ``ring_clk`` running, ``scan_clk`` low, every
+       ``scan_in`` bit at 0
+     - ``constraints/bartin_frm.func.sdc``
+   * - shift
+     - 1, 1
+     - ``scan_clk`` from the tester, ``core_clk`` and ``ring_clk`` low, both
+       resets high
+     - ``constraints/bartin_frm.shift.sdc``
+   * - capture
+     - 1, 0
+     - as in shift
+     - ``constraints/bartin_frm.capture.sdc``
+
+``scan_mode`` and ``scan_en`` are static within a mode. The root muxes that
+choose between the functional clocks and ``scan_clk`` have no glitch
+protection, so ``scan_mode`` may change only while ``core_clk``, ``ring_clk``
+and ``scan_clk`` are all stopped low. After a test, both resets must be applied
+before functional traffic, because the flops hold scan data.
+
+In the test modes the divider's clock gates pass every ``scan_clk`` pulse, so
+every domain shifts and captures on each pulse. The paths between the ring tree
+and the core trees are then synchronous and fully timed, while in functional
+mode they are asynchronous and bounded by a maximum delay. The partition has
+SDC of the same three modes (``constraints/frm_slice.*.sdc``), which the
+hand-off copies beside its views.
+
+Crossing table
+--------------
+
+The crossings among ``core_clk``, ``div2_clk`` and ``div4_clk`` are inside the
+block and need nothing from the chip. *Crossing table* gives every path group
+with its launch and capture edges, endpoint count and worst setup and hold
+slack at SS, TT and FF, timed flat on gds_bartin_frm_3, and the hand-off
+carries it. No path among these clocks has a multicycle exception or a false
+path.
 
 Power
 -----
 
-The block is fed on M9 only under 73 bumps of 16 um, 45 for VDD and 28 for
-VSS. Each rail's bumps stand on a 40 um square lattice, and every VSS bump sits
-at the centre of a square of VDD bumps. The flow centres the lattice on the
-die, so the positions below, measured from the block's south-west corner in
-the floorplan of gds_bartin_frm_3, move if the outline changes.
+The block has one supply domain, VDD and VSS. Its mesh is M8 and M9 straps
+2.0 um wide over the whole die, with via stacks down to the partitions' M5
+straps, to M5 straps over the SRAMs and to the top's own rows. The timing
+corners are SS at 0.63 V and 100 C, TT and FF, and the drop analysis runs at
+TT at 0.7 V.
 
-.. list-table:: Bump positions
+The block is fed on M9 only, under 73 bumps of 16 um. Each rail's bumps stand on
+a 40 um square lattice, and every VSS bump sits at the centre of a square of
+VDD bumps. The flow centres the lattice on the die, so the positions move if
+the outline changes. The chip's bumps must land on these sites.
+
+.. list-table:: Bump sites, centres from the south-west corner (gds_bartin_frm_3)
    :header-rows: 1
-   :widths: 16 42 26 16
+   :widths: 12 40 32 16
 
    * - rail
      - x
      - y
      - bumps
    * - VDD
-     - 15.7 + 40i um, i = 0 to 14
-     - 12.2, 52.2 and 92.2 um
+     - 15.704 + 40i um, i = 0 to 14
+     - 12.245, 52.245 and 92.245 um
      - 45
    * - VSS
-     - 35.7 + 40i um, i = 0 to 13
-     - 32.2 and 72.2 um
+     - 35.704 + 40i um, i = 0 to 13
+     - 32.245 and 72.245 um
      - 28
 
-The chip's bumps must land on these sites. The block's static IR drop is held
-to 3% from the bumps inward (2.5% in the top and 0.5% in a partition), and the
-chip's own drop to the bumps comes on top of that. On the workload the block
-draws 200 mW at TT (gds_bartin_frm_3), of which each SRAM takes 6.2 mW in its
-Liberty, and the drop analysis adds 1.5 mW to each SRAM.
+Each bump feeds the two M9 straps of its rail under its pad, at three points
+along the pad's height. After every new floorplan, ``make
+feed-points-bartin_frm`` writes these 270 VDD and 168 VSS feed points into
+``signoff/bartin_frm.feed_points.toml``, and the bump list into
+``build/bartin_frm/feed_points.bumps.csv``.
 
-.. list-table:: Measured power figures
+The static drop from the bumps inward is held to 3% of the rail. The chip's
+own drop to the bumps comes on top of that.
+
+.. list-table:: Static IR drop
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - figure
-     - limit
+   * - level
+     - share
      - measured
      - run
-   * - static IR drop, ``frm_slice``
+   * - ``frm_slice``, from its M5 straps
      - 0.5%
      - 0.18%
      - signoff_frm_slice_2
-   * - power of one ``frm_slice`` on the workload
-     -
-     - 5.6 mW
-     - signoff_frm_slice_2
-   * - static IR drop, ``bartin_frm``
+   * - ``bartin_frm``, from the bumps to the partition pins and its own cells
      - 2.5%
-     - 2.13% (VDD), 1.84% (VSS)
-     - gds_bartin_frm_3
-   * - power of the block on the workload
-     -
-     - 200.1 mW
+     - 2.13% VDD, 1.84% VSS
      - gds_bartin_frm_3
 
-Constraints
------------
+.. list-table:: Power at TT on the saturating workload
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - value
+     - run
+   * - ``bartin_frm``, whole block
+     - 200.1 mW
+     - gds_bartin_frm_3
+   * - the 16 SRAMs in that figure, from their typical Liberty
+     - 99.6 mW (6.2 to 6.3 mW each)
+     - gds_bartin_frm_3
+   * - SRAM power added in the drop analysis
+     - 1.5 mW each
+     - gds_bartin_frm_3
+   * - ``frm_slice`` alone
+     - 5.6 mW
+     - signoff_frm_slice_2
+
+The drop analysis thus draws about 11 mA a rail from each SRAM.
+
+Scan
+----
+
+The whole block has full scan, and each chain holds the flops of one level
+only. ``scan_in[i]`` feeds chain i and ``scan_out[i]`` shows its last flop.
+The reset synchronizers and the divider counter are on no chain. A chain passes
+from one clock tree to another only through a lockup latch, which adds no shift
+cycle, so a chain's length in ``scan_clk`` cycles is its flop count. The
+longest chain has 415 flops, so a full load takes 415 cycles, 4.15 us at
+100 MHz.
+
+.. list-table:: Chains (``scan_chains.rpt`` of each level)
+   :header-rows: 1
+   :widths: 26 30 14 30
+
+   * - ``scan_in``, ``scan_out`` bits
+     - chain
+     - flops
+     - run
+   * - 10s + k, s = 0 to 7, k = 0, 1, 3, 5, 6, 8
+     - chain k of ``u_slice_s``
+     - 377
+     - signoff_frm_slice_2
+   * - 10s + k, s = 0 to 7, k = 2, 4, 7, 9
+     - chain k of ``u_slice_s``
+     - 378
+     - signoff_frm_slice_2
+   * - 80 + k, k = 0 to 18 even
+     - chain k of the top
+     - 414
+     - gds_bartin_frm_3
+   * - 80 + k, k = 1 to 19 odd
+     - chain k of the top
+     - 415
+     - gds_bartin_frm_3
+
+.. list-table:: Chains by level
+   :header-rows: 1
+   :widths: 20 16 20 24 20
+
+   * - level
+     - chains
+     - flops
+     - lockup latches
+     - run
+   * - ``frm_slice``, each copy
+     - 10
+     - 3,774
+     - 16 (3 on chains 0 and 1, 2 on chains 2 and 3, 1 on each other)
+     - signoff_frm_slice_2
+   * - ``bartin_frm``, own logic
+     - 20
+     - 8,290
+     - 9
+     - gds_bartin_frm_3
+   * - whole block
+     - 100
+     - 38,482
+     - 137
+     -
+
+Register ring
+-------------
+
+The ring enters at ``ring_in`` on the west edge, passes the top's node in the
+north band, then each partition from its west pin to its east pin in slice
+order, and returns along the band to ``ring_out`` on the west edge. Each node
+delays a symbol by one ``ring_clk`` cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 30 36
+   :widths: 12 30 28 30
 
-   * - mode
-     - ``scan_mode``, ``scan_en``
-     - clocks
-     - constraints, each level
-   * - functional
-     - 0, 0
-     - ``core_clk``, ``div2_clk``, ``div4_clk``, ``ring_clk``
-     - ``constraints/bartin_frm.func.sdc``, ``constraints/frm_slice.func.sdc``
-   * - shift
-     - 1, 1
-     - ``scan_clk`` on every tree
-     - ``constraints/bartin_frm.shift.sdc``,
-       ``constraints/frm_slice.shift.sdc``
-   * - capture
-     - 1, 0
-     - ``scan_clk`` on every tree
-     - ``constraints/bartin_frm.capture.sdc``,
-       ``constraints/frm_slice.capture.sdc``
+   * - hop
+     - node
+     - ID register
+     - ring cycles from ``ring_in`` to its output
+   * - 0
+     - ``u_ring_node``, the top
+     - 0xBF01
+     - 1
+   * - 1 to 8
+     - ``u_slice_0`` to ``u_slice_7``
+     - 0x5C01
+     - 2 to 9
+   * -
+     - ``ring_out``
+     -
+     - 9
 
-.. list-table:: Port budgets at the block's boundary
+Estimates
+---------
+
+.. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 66
 
-   * - ports
-     - budget
-   * - ``fec_data_N``, ``fec_valid_N``
-     - 355 ps input delay
-   * - ``dense_*``
-     - 400 ps output delay
-   * - ``ring_in``, ``ring_out``
-     - 5.0 ns input and output delay
-   * - every input but the clocks
-     - driven by a ``BUFx2_ASAP7_75t_R``
-   * - every output
-     - 10 fF load, about 50 um of wire and one input of the neighbouring block
-   * - ``scan_in``, ``scan_out`` and the data ports, shift and capture modes
-     - 2.0 ns input and output delay against ``scan_clk``
-
-Crossing table
---------------
-
-The crossing table of ``core_clk``, ``div2_clk`` and ``div4_clk`` is in
-*Bartin-FRM specification*, section Clock crossings, and the generated
-*Crossing table* repeats it with endpoint counts. It gives every path group
-with its launch and capture edges and its worst setup and hold slack at each
-corner, timed flat on the routed top of gds_bartin_frm_3. No path among these clocks has a
-multicycle exception or is false-pathed. The crossings between ``ring_clk`` and
-the core family are asynchronous and are bounded by a maximum delay in the
-functional constraints.
+   * - figure
+     - why it is an estimate
+   * - every timing figure through an SRAM, and the insertion delay at its
+       clock pins
+     - the kit gives ``fakeregfile_128x64`` a typical Liberty only. Sign-off
+       times it at SS, TT and FF with twice the cells' derate (10% early and
+       late).
+   * - SRAM power and the block's power
+     - 6.2 mW an SRAM from the typical Liberty on the workload's activity, and
+       1.5 mW an SRAM added in the drop analysis, neither measured on a real
+       memory
+   * - IR drop at the SRAMs
+     - rests on the SRAM power above. The worst VDD drop is at
+       ``u_ram_4.u_bank_0``.
+   * - DRC and LVS of the SRAM sites
+     - the block's GDS has no layout for the SRAMs
 
 Open items
 ----------
 
-Until the block signs off, the following are known to be open.
+These stand in ``signoff/pending`` and are open in gds_bartin_frm_3.
 
-* The top's electrical limits. Its second whole sign-off run (gds_bartin_frm_3)
-  leaves 112 pins over the 320 ps slew limit at SS, on nets that the router
-  takes round the crowded M6 over the SRAM pairs of slices 3 and 4, and 82
-  ``scan_in`` ports that reach a partition pin or the first flop of a chain
-  without a port buffer.
-* The top's sign-off figures, which are recorded once a run signs off.
-* The SRAM figures, which rest on a typical-only model and stay estimates.
+* 112 pins over the 320 ps slew limit at SS, on nets that the router takes
+  round the crowded M6 over the SRAM pairs of slices 3 and 4.
+* 82 ``scan_in`` ports that reach a partition pin or a chain's first flop with
+  no port buffer. Flat timing of both levels misses hold from these ports in
+  shift and capture, by up to 25.7 ps at FF.
+* No run of the top has signed off, so no sign-off figures are recorded.

@@ -236,8 +236,8 @@ The framer has three states.
      - to
    * - HUNT
      - the FAS pattern is found at some byte offset o of a 32-byte word (the
-       pattern may run into the next word); with several matches in one word the
-       lowest offset wins
+       pattern may run into the next word). With several matches in one word
+       the lowest offset wins.
      - PRESYNC, with alignment offset o
    * - PRESYNC
      - the 32-byte word 478 words later holds the full pattern at offset o
@@ -452,7 +452,7 @@ Top node registers (hop 0)
      - CONTROL
      - W
      - 0
-     - bit 0 APPLY, bit 1 REALIGN, bit 2 SNAPSHOT; reads 0
+     - bit 0 APPLY, bit 1 REALIGN, bit 2 SNAPSHOT, reads 0
    * - 0x03
      - STATUS
      - RO, W1C
@@ -482,7 +482,7 @@ Top node registers (hop 0)
      - EVENTS
      - RO, snapshot
      - 0
-     - bit 0 an alignment or join happened, bit 1 a slot map took effect, bit 2 a slice starved; since the previous snapshot
+     - bit 0 an alignment or join happened, bit 1 a slot map took effect, bit 2 a slice starved, each since the previous snapshot
    * - 0x09
      - ALIGN_COUNT
      - RO, snapshot
@@ -530,7 +530,7 @@ Top node registers (hop 0)
      - sticky: set by the ring reset itself
    * - 6
      - CORE_IN_RESET
-     - live: the core family is in reset
+     - live: the ring side sees the core family in reset (see Resets)
    * - 7
      - CONFIG_VALID
      - live: the core copy of the configuration is loaded (top only)
@@ -557,7 +557,7 @@ Slice node registers (hops 1 to 8)
      - CONTROL
      - W
      - 0
-     - bit 2 SNAPSHOT; reads 0
+     - bit 2 SNAPSHOT, reads 0
    * - 0x03
      - STATUS
      - RO, W1C
@@ -567,7 +567,7 @@ Slice node registers (hops 1 to 8)
      - ALARMS
      - RO, snapshot
      - 0
-     - bit 0 in SYNC, bit 1 multiframe aligned, bit 2 out of frame seen, bit 3 multiframe loss seen, bit 4 BIP error seen, bit 5 loss of input seen; bits 2 to 5 since the previous snapshot
+     - bit 0 in SYNC, bit 1 multiframe aligned, bit 2 out of frame seen, bit 3 multiframe loss seen, bit 4 BIP error seen, bit 5 loss of input seen. Bits 2 to 5 count since the previous snapshot.
    * - 0x05
      - BIP_ERRORS
      - RO, snapshot
@@ -597,7 +597,8 @@ copies SLICE_ENABLE and the slot map into a held copy, and the core side loads
 that copy by a four-phase request and acknowledge. Writes to the registers
 during the apply change only the ring registers, which take effect at the next
 apply. With REALIGN set, the load also empties the active set. A new enable
-pattern takes effect when the load completes; a slot map as described above.
+pattern takes effect when the load completes, and a slot map as described in
+Keep rule and slot map.
 
 A write of CONTROL with SNAPSHOT set starts a snapshot. The core side copies its
 counters and flags into the snapshot registers, clears the flags that count
@@ -606,7 +607,7 @@ never cleared by a snapshot. Until the snapshot completes the registers hold the
 previous one.
 
 The top node starts an apply by itself whenever the core copy is not valid and
-the core family is out of reset, so the configuration is reloaded after every
+CORE_IN_RESET is clear, so the configuration is reloaded after every
 ``rst_n``.
 
 Where requests meet
@@ -619,48 +620,131 @@ Where requests meet
      - outcome
    * - APPLY or REALIGN written while an apply is busy (the automatic reload included)
      - ignored
+   * - APPLY written in the ring cycle in which the automatic reload starts
+     - one apply runs, and it carries the REALIGN bit of the write
    * - SNAPSHOT written while a snapshot is busy
      - ignored
    * - APPLY and SNAPSHOT in one write
      - both start and run independently
-   * - APPLY or SNAPSHOT while the core family is in reset, or the core family entering reset during one
-     - refused: the request ends, APPLY_REFUSED or SNAP_REFUSED is set
+   * - APPLY or SNAPSHOT written while CORE_IN_RESET is set (see Resets)
+     - refused. The request ends, APPLY_REFUSED or SNAP_REFUSED is set, and
+       the snapshot registers keep the previous snapshot.
+   * - the core family entering reset during an apply or snapshot, before
+       its acknowledge reaches the ring side
+     - refused, as above
+   * - ``ring_rst_n`` during an apply
+     - the ring side drops the apply and sets no refused bit. The core copy
+       either keeps its configuration or loads the one held at the apply's
+       start, whichever the core side had reached. APPLY_BUSY reads 0 after
+       the release.
+   * - ``ring_rst_n`` during a snapshot
+     - the snapshot registers read 0 after the release. If the core side had
+       already taken its sample, the flags that count since the previous
+       snapshot were cleared with it and are lost. The counters are not
+       touched. SNAP_BUSY reads 0 after the release.
+   * - ``ring_rst_n`` during a packet
+     - the packet is lost, and nothing returns for it
    * - write of a configuration register during an apply
-     - the ring register changes; the apply carries the value held at its start
+     - the ring register changes, and the apply carries the value held at its start
    * - header in the middle of a packet
-     - the earlier packet is abandoned at this node, the new one starts
+     - the earlier packet is abandoned at this node, and the new one starts
    * - a slice loses lock in the cycle in which it would join
      - it does not join
    * - a slice fails a check in the cycle in which the window closes
-     - it leaves; the others are unaffected
+     - it leaves, and the others are unaffected
    * - a second apply before a pending slot map has taken effect
      - the newer map replaces the pending one
    * - SRAM read and write of one address in one cycle
-     - cannot happen: the read address never equals the write address of the same cycle
+     - cannot happen, because the read address never equals the write address of the same cycle
 
 Resets
 ------
 
-``rst_n`` is synchronized at the top and its release is aligned so that every
-core-family register of both levels leaves reset together. Count the first
-rising edge of ``core_clk`` after ``rst_n`` rises as edge 1.
+Both resets are active low and asynchronous at the ports, and each can be used
+alone. ``rst_n`` resets the core family (``core_clk``, ``div2_clk`` and
+``div4_clk``) and ``ring_rst_n`` the ring domain. Every register but the reset
+synchronizers and the divider counter resets synchronously, so a reset acts
+only on edges of its clock.
+
+Core family reset
+~~~~~~~~~~~~~~~~~
+
+``rst_n`` passes a synchronizer and retiming registers at the top, so that the
+core-family registers of both levels enter and leave reset together. Count the
+first rising edge of ``core_clk`` after ``rst_n`` falls, or after it rises, as
+edge 1.
 
 .. list-table::
    :header-rows: 1
 
    * - event
      - edge
-   * - last edge at which the core family is in reset
+   * - after the fall, last edge at which the core family works as before
+     - 8
+   * - after the fall, first edge in reset (``dense_valid``, ``dense_oh`` and
+       ``dense_first`` are 0 after it)
+     - 9
+   * - after the rise, last edge in reset
      - 10
-   * - first word accepted on ``fec_data_N``
+   * - after the rise, first word accepted on ``fec_data_N``
      - the word sampled at edge 11
-   * - ``div2_clk`` and ``div4_clk`` rise together with ``core_clk``
+   * - after the rise, ``div2_clk`` and ``div4_clk`` rise together with ``core_clk``
      - 11, then ``div2_clk`` at every second and ``div4_clk`` at every fourth edge
 
-While the core family is in reset both divided clocks pass every ``core_clk``
-pulse, so that every synchronous reset sees edges.
+Up to edge 8 after the fall the dense output carries the stream as if no reset
+had come. Every input word sampled from edge 1 after the fall to edge 10 after
+the rise is lost. While the core family is in reset both divided clocks pass
+every ``core_clk`` pulse, so that every synchronous reset sees edges. The
+partition's own ``rst_n`` port carries this reset from the top's retiming
+registers. Two more retiming registers inside follow, so the partition's
+registers act on a change of that port at the third ``core_clk`` edge after it.
 
-.. list-table:: What each reset does alone
+The ring nodes see the core family in reset from edge 9 after the fall until
+edge 138 after the rise, 128 edges after the last edge in reset, through two
+``ring_clk`` synchronizer stages, and STATUS.CORE_IN_RESET shows what they see.
+At 1.125 GHz edge 138 comes 123 ns after the rise, so CORE_IN_RESET clears
+about 14 to 16 ring cycles after ``rst_n`` rises. The stretch lets the ring
+side see even the shortest reset and drop every request that was pending
+across it. An APPLY or
+SNAPSHOT is refused when CORE_IN_RESET is set in the ring cycle after its D0
+passes the node, and runs otherwise. As soon as CORE_IN_RESET clears, the top
+node starts the automatic reload, and CONFIG_VALID rises when it completes.
+Until then no slice is enabled, so the slices frame their inputs while the
+active set stays empty.
+
+Ring reset
+~~~~~~~~~~
+
+Each ring node has its own two-flop synchronizer for ``ring_rst_n`` on
+``ring_clk``, which asserts at once and releases on the second edge. Count the
+first rising edge of ``ring_clk`` after ``ring_rst_n`` falls, or after it rises,
+as edge 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edge
+   * - after the fall, first edge in reset (``ring_out`` is 0 after it)
+     - 1
+   * - after the rise, last edge in reset
+     - 2
+   * - after the rise, first symbol taken from ``ring_in``
+     - 3
+   * - after the rise, that symbol leaves on ``ring_out``
+     - 11
+
+Symbols presented at edges 1 and 2 after the rise are lost. If one of them was
+a header, the rest of its packet has no header and passes the ring unchanged.
+
+Each node sets CORE_RESET_SEEN when it sees CORE_IN_RESET at any edge from
+edge 3 after its own ring reset. With both resets together the bit therefore
+reads 1 only if the ring reset ended while CORE_IN_RESET was still set.
+
+What each reset does alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
    :header-rows: 1
 
    * - reset
@@ -668,25 +752,27 @@ pulse, so that every synchronous reset sees edges.
      - keeps
    * - ``rst_n``
      - every control register of the core family (valid flags, pointers,
-       records, states, counters, flags and core copies): input, framing, skew
-       buffers' pointers and records, active set, dense output (valid low),
-       counters and flags of the core family, core copies of the
-       configuration (invalid, nothing enabled). Data registers (write data,
+       records, states, counters, flags and core copies). This covers the
+       input, framing, the skew buffers' pointers and records, the active set,
+       the dense output (valid low), the counters and flags of the core family
+       and the core copies of the configuration (invalid, nothing enabled).
+       Words held in the slices, the skew buffers and the read pipeline are
+       lost, and the slices must align again. Data registers (write data,
        read data, lane data, ``dense_data``, ``out_data`` and the held
        configuration and snapshot copies) take no reset and are qualified by
        their valids or handshakes.
-     - every ring register, which reloads the core copy after the release;
-       CORE_RESET_SEEN is set
+     - every ring register and the last snapshot. The ring registers reload
+       the core copy after the release. CORE_RESET_SEEN is set.
    * - ``ring_rst_n``
-     - every ring register, to the reset values above, and symbols in flight;
-       ``ring_out`` is 0 during the reset
-     - the datapath, which goes on with the configuration that it last loaded;
-       RING_RESET_SEEN is set
+     - every ring register to the reset values above, the snapshot registers
+       to 0, and every symbol in flight
+     - the datapath, which goes on with the configuration that it last loaded.
+       RING_RESET_SEEN is set.
 
-No port accepts a transfer while the logic behind it is in reset: input words
-before edge 11 are dropped, and ``ring_in`` is first taken at the third rising
-edge of ``ring_clk`` after ``ring_rst_n`` rises. A snapshot or apply request
-that meets a core family in reset is refused as above.
+After a ring reset alone the ring registers hold their reset values while the
+core copy holds the configuration loaded before. The next apply, or the
+automatic reload after the next ``rst_n``, loads the reset values unless the
+registers are written first.
 
 Test modes
 ----------
@@ -705,7 +791,7 @@ Test modes
    * - shift
      - 1
      - 1
-     - ``scan_clk`` on every tree; the divider's gates pass every pulse
+     - ``scan_clk`` on every tree, and the divider's gates pass every pulse
    * - capture
      - 1
      - 0
