@@ -140,6 +140,8 @@ module bartin_frm_scan_shift_tb;
       pattern[cycle] = bits[CHAINS-1:0];
     end
 
+    $display("SCAN START: %0d chains, %0d cycles", CHAINS, cycles);
+
     // Drive each bit half a period before the edge that takes it in.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge scan_clk);

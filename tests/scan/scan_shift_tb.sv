@@ -86,6 +86,8 @@ module scan_shift_tb;
       pattern[cycle] = CHAINS'($urandom(seed + cycle));
     end
 
+    $display("SCAN START: %0d chains, %0d cycles", CHAINS, cycles);
+
     // Drive each bit half a period before the edge that takes it in.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge scan_clk);
