@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Crossing table of the core family, as reStructuredText, from the timing runs of each corner."""
 import argparse
+import os
 import re
 import sys
 
@@ -40,10 +41,14 @@ def read_rows(path, corner):
 
 
 def commands(path):
-    """Each SDC command with its line number and the comment right above it (or right after it)."""
+    """Each SDC command with its line number and the comment lines right above it (or right after it).
+
+    A command that follows another with no blank line between shares that command's comment, as
+    the setup and hold halves of a multicycle path do."""
     lines = open(path).read().splitlines()
     found = []
     index = 0
+    previous = None
     while index < len(lines):
         start = index
         text = lines[index]
@@ -52,19 +57,64 @@ def commands(path):
             text = text.rstrip()[:-1] + " " + lines[index].strip()
         index += 1
         if not text.strip() or text.lstrip().startswith("#"):
+            previous = None
             continue
         above = []
         back = start - 1
         while back >= 0 and lines[back].lstrip().startswith("#"):
             above.insert(0, lines[back].lstrip("# ").strip())
             back -= 1
+        if not above and previous is not None and start > 0 and lines[start - 1].strip():
+            above = previous
         after = []
         ahead = index
         while not above and ahead < len(lines) and lines[ahead].lstrip().startswith("#"):
             after.append(lines[ahead].lstrip("# ").strip())
             ahead += 1
-        found.append((start + 1, text.strip(), " ".join(above or after)))
+        previous = above or after
+        found.append((start + 1, text.strip(), previous))
     return found
+
+
+# A multicycle path's comment names what shows it safe on a line of its own, as
+# "Assertion: FILE LABEL" or "Proof: FILE LABEL", and FILE must hold LABEL.
+EVIDENCE = re.compile(r"(Proof|Assertion):\s*(\S+)\s+(\S+)\s*\.?$")
+
+
+def evidence(place, comment, root):
+    """The reason and the proof or testbench assertion in a multicycle path's comment."""
+    reason = " ".join(line for line in comment if not EVIDENCE.match(line)).strip()
+    if not reason:
+        fail(f"{place}: multicycle path without a reason")
+    named = [EVIDENCE.match(line) for line in comment if EVIDENCE.match(line)]
+    if not named:
+        fail(f"{place}: multicycle path without a proof or testbench assertion")
+    found = []
+    for match in named:
+        kind, path, label = match.groups()
+        try:
+            source = open(os.path.join(root, path)).read()
+        except OSError:
+            fail(f"{place}: the {kind.lower()} {label} is in {path}, which cannot be read")
+        if not re.search(rf"(?<![\w$]){re.escape(label)}(?![\w$])", source):
+            fail(f"{place}: {path} holds no {kind.lower()} {label}")
+        found.append(f"{kind.lower()} ``{label}`` in ``{path}``")
+    return reason, ", ".join(found)
+
+
+def read_record(path, corner):
+    """The commit, date and inputs of a corner's timing run, as crossing_table.tcl records them beside its table."""
+    record_path = re.sub(r"\.tsv$", ".run", path)
+    try:
+        lines = open(record_path).read().splitlines()
+    except OSError as error:
+        fail(f"{corner}: no record of the timing run: {error}")
+    record = dict(line.split("\t", 1) for line in lines if "\t" in line)
+    missing = [key for key in ("commit", "date", "top_netlist", "top_spef", "partition_netlist", "partition_spef")
+               if not record.get(key)]
+    if missing:
+        fail(f"{record_path} lacks {', '.join(missing)}")
+    return record
 
 
 def clocks_in(text, option):
@@ -78,6 +128,8 @@ def main():
     parser.add_argument("--tables", nargs="+", required=True)
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--source", required=True, help="what was timed, for the table's caption")
+    parser.add_argument("--run", help="the run that made the timed netlists and parasitics")
+    parser.add_argument("--root", default=".", help="the project's root, for the proofs and assertions")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
     if len(options.corners) != len(options.tables):
@@ -89,9 +141,7 @@ def main():
         for line, text, reason in commands(path):
             command = text.split()[0]
             if command == "set_multicycle_path":
-                if not reason:
-                    fail(f"{path}:{line}: multicycle path without a reason")
-                multicycles.append((f"{path}:{line}", text, reason))
+                multicycles.append((f"{path}:{line}", text, *evidence(f"{path}:{line}", reason, options.root)))
             if command in ("set_false_path", "set_clock_groups"):
                 if command == "set_false_path" and re.search(r"-(setup|hold)\b", text):
                     continue
@@ -102,6 +152,27 @@ def main():
                         fail(f"{path}:{line}: the core family is split into clock groups")
                 elif clocks_in(text, "-from") and clocks_in(text, "-to"):
                     fail(f"{path}:{line}: a false path between clocks of the core family")
+
+    # Provenance: every corner must time the same netlists, and a commit made between
+    # the corners' runs is named with the corners that saw it.
+    records = [read_record(path, corner) for corner, path in zip(options.corners, options.tables)]
+    for key in ("top_netlist", "partition_netlist"):
+        if len({record[key] for record in records}) > 1:
+            fail(f"the corners differ in {key}: {', '.join(record[key] for record in records)}")
+    commits = {}
+    for corner, record in zip(options.corners, records):
+        commits.setdefault(record["commit"], []).append(corner)
+    if len(commits) == 1:
+        revision = f"at commit {records[0]['commit']}"
+    else:
+        revision = "at commits " + " and ".join(f"{commit} ({', '.join(corners)})" for commit, corners in commits.items())
+    dates = sorted({record["date"].split()[0] for record in records})
+    def named(keys, convert=lambda path: path):
+        paths = dict.fromkeys(convert(os.path.relpath(records[0][key], options.root)) for key in keys)
+        return " and ".join(f"``{path}``" for path in paths)
+    inputs = named(("top_netlist", "partition_netlist"))
+    parasitics = named(("top_spef", "partition_spef"), os.path.dirname)
+    run = f" from {options.run}" if options.run else ""
 
     rows = {corner: read_rows(path, corner) for corner, path in zip(options.corners, options.tables)}
 
@@ -124,6 +195,9 @@ def main():
             f"Functional mode, timed flat ({options.source}) with propagated clocks and extracted parasitics. "
             f"T is the ``core_clk`` period of {period / 1000:.4f} ns. Slacks are in ns, and a group without "
             "paths is marked as empty.", "",
+            f"The table was made by ``scripts/crossing_table.py`` from one run of ``scripts/crossing_table.tcl`` "
+            f"at each corner on {' and '.join(dates)}, {revision}. The runs timed {inputs}{run}, "
+            f"with the parasitics of each corner from {parasitics}.", "",
             ".. list-table:: Relationships and worst slack by corner", "   :header-rows: 1", ""]
     header = ["launch to capture", "launch edge", "capture edge", "setup relation", "hold relation", "endpoints"]
     for corner in options.corners:
@@ -148,9 +222,10 @@ def main():
             text.append("   * - " + "\n     - ".join(cells))
     text += ["", "Multicycle exceptions", "---------------------", ""]
     if multicycles:
-        text += [".. list-table::", "   :header-rows: 1", "", "   * - constraint", "     - command", "     - reason"]
-        for place, command, reason in multicycles:
-            text += [f"   * - {place}", f"     - ``{command}``", f"     - {reason}"]
+        text += [".. list-table::", "   :header-rows: 1", "", "   * - constraint", "     - command", "     - reason",
+                 "     - proof or assertion"]
+        for place, command, reason, proof in multicycles:
+            text += [f"   * - {place}", f"     - ``{command}``", f"     - {reason}", f"     - {proof}"]
     else:
         text.append("The functional constraints hold no multicycle exception, and none of these paths is false-pathed.")
     with open(options.out, "w") as output:

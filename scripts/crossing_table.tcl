@@ -1,4 +1,12 @@
 # Worst setup and hold slack of every path group among the core family, one corner
+
+# The commit and start of the run, for the table's caption
+set commit [exec -ignorestderr git -C $::env(PROJECT_ROOT) rev-parse --short=12 HEAD]
+if {[exec -ignorestderr git -C $::env(PROJECT_ROOT) status --porcelain --untracked-files=no] ne ""} {
+  append commit " with uncommitted changes"
+}
+set started [clock format [clock seconds] -format "%Y-%m-%d %H:%M"]
+
 source [file join [file dirname [info script]] load_flat.tcl]
 
 # Setup and hold relationships from the clock waveforms
@@ -72,6 +80,15 @@ foreach launch $clocks {
   }
 }
 close $table
+
+# Record of the run, for the table's caption
+set record [open $flat(out)/crossing_$flat(mode)_$flat(corner).run w]
+foreach {key value} [list commit $commit date $started \
+    top_netlist $flat(top_netlist) top_spef $flat(top_spef) partition_netlist $flat(partition_netlist) \
+    partition_spef $flat(partition_spef) sdc [setting SDC]] {
+  puts $record "$key\t$value"
+}
+close $record
 
 set file [open $flat(out)/crossing_$flat(mode)_$flat(corner).tsv r]
 puts -nonewline [read $file]

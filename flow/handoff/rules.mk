@@ -1,0 +1,209 @@
+# Hand-off views of both levels, from the final databases of the flow
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_SLICE := $(HANDOFF)/frm_slice
+HANDOFF_TOP := $(HANDOFF)/bartin_frm
+HANDOFF_LEVELS := frm_slice bartin_frm
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift capture
+
+handoff_role = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+handoff_sta = $(STA_BIN) -exit -no_init -threads $(NUM_CORES)
+handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v crossing_table.rst \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc))
+
+.PHONY: handoff handoff-views check-handoff check-handoff-bad
+
+handoff: check-handoff
+
+handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/SHA256SUMS)
+
+$(HANDOFF_SLICE)/SHA256SUMS: $(call handoff_files,frm_slice)
+	cd $(dir $@) && sha256sum $(notdir $^) > $(notdir $@)
+$(HANDOFF_TOP)/SHA256SUMS: $(call handoff_files,bartin_frm)
+	cd $(dir $@) && sha256sum $(notdir $^) > $(notdir $@)
+
+# Final databases
+# A missing database is made by the level's flow. One that exists is taken as it
+# stands, so that a hand-off never starts a layout run of its own.
+$(TOP_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory gds-bartin_frm
+$(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v: | $(SLICE_RESULTS)/6_final.odb
+$(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v: | $(TOP_RESULTS)/6_final.odb
+
+# Partition: layout and netlist of its flow, and the views that it writes for the top
+$(HANDOFF_SLICE)/frm_slice.gds: $(SLICE_RESULTS)/6_final.gds
+	mkdir -p $(dir $@) && cp $< $@
+$(HANDOFF_SLICE)/frm_slice.v: $(SLICE_RESULTS)/6_final.v
+	mkdir -p $(dir $@) && cp $< $@
+$(HANDOFF_SLICE)/frm_slice.lef: $(SLICE_VIEWS)/frm_slice.lef
+	mkdir -p $(dir $@) && cp $< $@
+$(HANDOFF_SLICE)/frm_slice_%.lib: $(SLICE_VIEWS)/frm_slice_%.lib
+	mkdir -p $(dir $@) && cp $< $@
+$(HANDOFF_SLICE)/frm_slice_%.spef: $(SLICE_VIEWS)/frm_slice_%.lib
+	mkdir -p $(dir $@) && cp $(SLICE_VIEWS)/frm_slice_$*.spef $@
+
+# Top: layout and netlist of its flow
+$(HANDOFF_TOP)/bartin_frm.gds: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(dir $@) && cp $< $@
+$(HANDOFF_TOP)/bartin_frm.v: $(TOP_RESULTS)/6_final.v
+	mkdir -p $(dir $@) && cp $< $@
+
+# Top: abstract, timing models and parasitics
+# As for the partition, each corner is written in a session of its own, from an
+# SDC without the clock ports' driving cell and without case analysis on the test
+# pins. The partitions are timed by their own model of the same corner, the SRAMs
+# by the kit's typical view. Note that the functional SDC makes no clock on
+# scan_clk, so these models have no arc of it and cannot time shift or capture.
+$(HANDOFF_WORK)/bartin_frm.views.sdc: $(TOP_SDC)
+	mkdir -p $(dir $@)
+	test $$(grep -c -e '^set_case_analysis' -e '^set_driving_cell .*_clk' $<) -gt 0
+	grep -v -e '^set_case_analysis' -e '^set_driving_cell .*_clk' $< > $@
+
+top_view = echo "Views of bartin_frm at $(1)" && mkdir -p $(HANDOFF_TOP) && env DATABASE=$(TOP_RESULTS)/6_final.odb \
+  SDC=$(HANDOFF_WORK)/bartin_frm.views.sdc SIGNOFF_ROLE=$(call handoff_role,$(1)) CORNER_NAME=$(1) \
+  LIBERTY='$(ASAP7_$(1)_LIBS) $(HANDOFF_SLICE)/frm_slice_$(1).lib $(TOP_SRAM_LIB)' \
+  RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  TIMING_VIEW=$(HANDOFF_TOP)/bartin_frm_$(1).lib SPEF_VIEW=$(HANDOFF_TOP)/bartin_frm_$(1).spef $(2) \
+  $(pnr_run) flow/common/write_views.tcl > $(HANDOFF_WORK)/bartin_frm_$(1).log 2>&1 \
+  || { rm -f $(HANDOFF_TOP)/bartin_frm_$(1).lib $(HANDOFF_TOP)/bartin_frm_$(1).spef $(3); \
+       tail -20 $(HANDOFF_WORK)/bartin_frm_$(1).log; exit 1; }
+
+$(HANDOFF_TOP)/bartin_frm_SS.lib $(HANDOFF_TOP)/bartin_frm_SS.spef $(HANDOFF_TOP)/bartin_frm.lef &: $(TOP_RESULTS)/6_final.odb \
+    $(HANDOFF_SLICE)/frm_slice_SS.lib $(HANDOFF_WORK)/bartin_frm.views.sdc flow/common/write_views.tcl
+	@$(call top_view,SS,LEF_VIEW=$(HANDOFF_TOP)/bartin_frm.lef,$(HANDOFF_TOP)/bartin_frm.lef)
+$(HANDOFF_TOP)/bartin_frm_%.lib $(HANDOFF_TOP)/bartin_frm_%.spef: $(TOP_RESULTS)/6_final.odb \
+    $(HANDOFF_SLICE)/frm_slice_%.lib $(HANDOFF_WORK)/bartin_frm.views.sdc flow/common/write_views.tcl
+	@$(call top_view,$*)
+
+# Constraints of each mode
+# They are written from the final database, so that the port budgets on the mean
+# clock arrival become reference pins and the file reads in any timer. The
+# partition's divided clocks keep the lag that the SDC gives a session of several
+# corners.
+handoff_sdc = echo "Constraints of $(notdir $(4))" && mkdir -p $(dir $(4)) $(HANDOFF_WORK) && env DATABASE=$(1) \
+  LIBERTY='$(2)' SDC=$(PROJECT_ROOT)/$(3) RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SDC_VIEW=$(4) \
+  $(pnr_run) flow/handoff/write_sdc.tcl > $(HANDOFF_WORK)/$(notdir $(4)).log 2>&1 \
+  || { rm -f $(4); tail -20 $(HANDOFF_WORK)/$(notdir $(4)).log; exit 1; }
+
+$(HANDOFF_SLICE)/frm_slice.%.sdc: $(SLICE_RESULTS)/6_final.odb constraints/frm_slice.%.sdc flow/handoff/write_sdc.tcl
+	@$(call handoff_sdc,$<,$(ASAP7_SS_LIBS),constraints/frm_slice.$*.sdc,$@)
+$(HANDOFF_TOP)/bartin_frm.%.sdc: $(TOP_RESULTS)/6_final.odb constraints/bartin_frm.%.sdc $(HANDOFF_SLICE)/frm_slice_SS.lib \
+    flow/handoff/write_sdc.tcl
+	@$(call handoff_sdc,$<,$(ASAP7_SS_LIBS) $(HANDOFF_SLICE)/frm_slice_SS.lib $(TOP_SRAM_LIB),constraints/bartin_frm.$*.sdc,$@)
+
+# Crossing table
+# The block is timed flat in functional mode from the hand-off's own netlists and
+# parasitics, one session for each corner, and both levels carry the same table.
+HANDOFF_CROSSING := $(HANDOFF_WORK)/crossing
+handoff_crossing_tables = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CROSSING)/crossing_func_$(corner).tsv)
+
+$(HANDOFF_CROSSING)/crossing_func_%.tsv: $(HANDOFF_TOP)/bartin_frm.v $(HANDOFF_TOP)/bartin_frm_%.spef \
+    $(HANDOFF_SLICE)/frm_slice.v $(HANDOFF_SLICE)/frm_slice_%.spef $(TOP_SDC) scripts/crossing_table.tcl scripts/load_flat.tcl
+	@echo "Crossing table of the hand-off at $*"
+	@mkdir -p $(dir $@)
+	@env PROJECT_ROOT=$(PROJECT_ROOT) OUT=$(HANDOFF_CROSSING) MODE=func CORNER=$* \
+	  TOP=bartin_frm TOP_NETLIST=$(HANDOFF_TOP)/bartin_frm.v TOP_SPEF=$(HANDOFF_TOP)/bartin_frm_$*.spef \
+	  PARTITION=frm_slice PARTITION_NETLIST=$(HANDOFF_SLICE)/frm_slice.v PARTITION_SPEF=$(HANDOFF_SLICE)/frm_slice_$*.spef \
+	  PARTITIONS='$(MEASURE_PARTITIONS)' SDC='$(TOP_SDC)' LIBERTY='$(call measure_libs,$*)' \
+	  CROSSING_CLOCKS='$(CORE_FAMILY)' $(handoff_sta) scripts/crossing_table.tcl > $(HANDOFF_CROSSING)/crossing_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(HANDOFF_CROSSING)/crossing_$*.log; exit 1; }
+
+# A table with negative slack is shown and kept out of the hand-off.
+handoff_layout_date = $$(date -r $(1) '+%Y-%m-%d %H:%M')
+handoff_run = the final databases of bartin_frm ($(call handoff_layout_date,$(TOP_RESULTS)/6_final.odb)) \
+  and frm_slice ($(call handoff_layout_date,$(SLICE_RESULTS)/6_final.odb))
+$(HANDOFF_CROSSING)/crossing_table.rst: $(handoff_crossing_tables) scripts/crossing_table.py
+	python3 scripts/crossing_table.py --corners $(HANDOFF_CORNERS) --tables $(handoff_crossing_tables) \
+	  --sdc $(TOP_SDC) --source "the hand-off's netlists of bartin_frm and frm_slice" \
+	  --run "$(handoff_run)" \
+	  --out $@.new > $(HANDOFF_CROSSING)/crossing_table.log 2>&1 \
+	  || { tail -15 $(HANDOFF_CROSSING)/crossing_table.log; exit 1; }
+	mv $@.new $@
+	@tail -1 $(HANDOFF_CROSSING)/crossing_table.log
+
+$(HANDOFF)/%/crossing_table.rst: $(HANDOFF_CROSSING)/crossing_table.rst
+	mkdir -p $(dir $@) && cp $< $@
+
+# Checks of the views
+# Each check prints PASS or FAIL lines, and all of them run before the count.
+HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),handoff-lef-$(level) \
+  $(foreach corner,$(HANDOFF_CORNERS),handoff-liberty-$(level)-$(corner)) \
+  $(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(level)-$(mode)))
+HANDOFF_REPORTS := $(HANDOFF_WORK)/checks
+
+check-handoff: handoff-views
+	@mkdir -p $(HANDOFF_REPORTS); passed=0; failed=0; \
+	for check in $(HANDOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory -s $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# $(call handoff_report,COMMAND,REPORT): runs a check and shows its verdict lines; the status is the check's.
+handoff_report = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1; status=$$?; grep -e '^PASS' -e '^FAIL' $(2) \
+  || { echo "FAIL no verdict in $(2)"; tail -5 $(2); }; test $$status -eq 0 && grep -q '^PASS' $(2); }
+
+# $(call handoff_must_fail,COMMAND,REPORT,LINE): the check fails on the bad input, with the expected line.
+handoff_must_fail = if $(call handoff_report,$(1),$(2)); then echo "FAIL the check passed a bad input"; exit 1; fi; \
+  grep -q '$(3)' $(2) && echo "Bad input rejected, as it must be: $$(grep -m 1 '$(3)' $(2))"
+
+# Abstract: the kit's technology LEF is all that it needs.
+handoff_lef_check = env KIT_LEFS='$(ASAP7_TECH_LEF)' LEF=$(1) CELL=$(2) $(openroad_run) flow/handoff/check_lef.tcl
+
+.PHONY: $(foreach level,$(HANDOFF_LEVELS),handoff-lef-$(level))
+$(foreach level,$(HANDOFF_LEVELS),handoff-lef-$(level)): handoff-lef-%:
+	@$(call handoff_report,$(call handoff_lef_check,$(HANDOFF)/$*/$*.lef,$*),$(HANDOFF_REPORTS)/lef_$*.rpt)
+
+# Timing models: the partition's links the top's netlist and a holder of its own
+# netlist, the top's a holder of its netlist.
+$(HANDOFF_WORK)/frm_slice_holder.v: $(HANDOFF_SLICE)/frm_slice.v flow/handoff/wrapper.py
+	python3 flow/handoff/wrapper.py $< frm_slice $@
+$(HANDOFF_WORK)/bartin_frm_holder.v: $(HANDOFF_TOP)/bartin_frm.v flow/handoff/wrapper.py
+	python3 flow/handoff/wrapper.py $< bartin_frm $@
+
+handoff_liberty_libs = $(if $(filter frm_slice,$(1)),$(ASAP7_$(2)_LIBS) $(TOP_SRAM_LIB))
+handoff_liberty_links = $(if $(filter frm_slice,$(1)),$(HANDOFF_TOP)/bartin_frm.v bartin_frm) $(HANDOFF_WORK)/$(1)_holder.v $(1)_holder
+handoff_liberty_check = env CELL=$(1) CORNER_NAME=$(2) MODEL=$(3) LIBERTY='$(call handoff_liberty_libs,$(1),$(2))' \
+  LINKS='$(call handoff_liberty_links,$(1))' $(handoff_sta) flow/handoff/check_liberty.tcl
+handoff_level = $(word 1,$(subst -, ,$(1)))
+handoff_variant = $(word 2,$(subst -, ,$(1)))
+
+.PHONY: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),handoff-liberty-$(level)-$(corner)))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),handoff-liberty-$(level)-$(corner))): handoff-liberty-%: \
+    $(HANDOFF_WORK)/frm_slice_holder.v $(HANDOFF_WORK)/bartin_frm_holder.v
+	@$(call handoff_report,$(call handoff_liberty_check,$(call handoff_level,$*),$(call handoff_variant,$*),$(HANDOFF)/$(call \
+	  handoff_level,$*)/$(call handoff_level,$*)_$(call handoff_variant,$*).lib),$(HANDOFF_REPORTS)/liberty_$*.rpt)
+
+# Constraints: each mode on the level's netlist, the partitions and SRAMs of the top by their views
+handoff_sdc_libs = $(ASAP7_SS_LIBS) $(if $(filter bartin_frm,$(1)),$(HANDOFF_SLICE)/frm_slice_SS.lib $(TOP_SRAM_LIB))
+handoff_sdc_check = env LIBERTY='$(call handoff_sdc_libs,$(1))' NETLIST=$(HANDOFF)/$(1)/$(1).v TOP=$(1) SDC=$(2) \
+  $(handoff_sta) flow/handoff/check_sdc.tcl
+
+.PHONY: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(level)-$(mode)))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(level)-$(mode))): handoff-sdc-%:
+	@$(call handoff_report,$(call handoff_sdc_check,$(call handoff_level,$*),$(HANDOFF)/$(call handoff_level,$*)/$(call \
+	  handoff_level,$*).$(call handoff_variant,$*).sdc),$(HANDOFF_REPORTS)/sdc_$*.rpt)
+
+# Every check on a bad input of its own, and the crossing table on a multicycle
+# path that names no proof or assertion
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+
+check-handoff-bad: handoff-views $(HANDOFF_WORK)/frm_slice_holder.v $(HANDOFF_WORK)/bartin_frm_holder.v
+	@mkdir -p $(HANDOFF_BAD)
+	@sed -f tests/cases/handoff_undefined_layer.sed $(HANDOFF_SLICE)/frm_slice.lef > $(HANDOFF_BAD)/frm_slice.lef
+	@$(call handoff_must_fail,$(call handoff_lef_check,$(HANDOFF_BAD)/frm_slice.lef,frm_slice),$(HANDOFF_BAD)/lef.rpt,^FAIL .*undefined layer)
+	@sed -f tests/cases/handoff_renamed_pin.sed $(HANDOFF_SLICE)/frm_slice_SS.lib > $(HANDOFF_BAD)/frm_slice_SS.lib
+	@$(call handoff_must_fail,$(call handoff_liberty_check,frm_slice,SS,$(HANDOFF_BAD)/frm_slice_SS.lib),$(HANDOFF_BAD)/liberty_frm_slice.rpt,^FAIL .*link bartin_frm: .*port rst_n not found)
+	@sed -f tests/cases/handoff_renamed_pin.sed $(HANDOFF_TOP)/bartin_frm_SS.lib > $(HANDOFF_BAD)/bartin_frm_SS.lib
+	@$(call handoff_must_fail,$(call handoff_liberty_check,bartin_frm,SS,$(HANDOFF_BAD)/bartin_frm_SS.lib),$(HANDOFF_BAD)/liberty_bartin_frm.rpt,^FAIL .*port rst_n not found)
+	@cat $(HANDOFF_SLICE)/frm_slice.func.sdc tests/cases/handoff_unmatched_objects.sdc > $(HANDOFF_BAD)/frm_slice.func.sdc
+	@$(call handoff_must_fail,$(call handoff_sdc_check,frm_slice,$(HANDOFF_BAD)/frm_slice.func.sdc),$(HANDOFF_BAD)/sdc.rpt,^FAIL .*not found)
+	@if python3 scripts/crossing_table.py --corners $(HANDOFF_CORNERS) --tables $(handoff_crossing_tables) \
+	  --sdc $(TOP_SDC) tests/cases/crossing_unproved_multicycle.sdc --source "a bad input" --run "a bad input" \
+	  --out $(HANDOFF_BAD)/crossing_table.rst > $(HANDOFF_BAD)/crossing.rpt 2>&1; then \
+	  echo "FAIL the crossing table passed a bad input"; exit 1; fi; \
+	  grep '^FAIL' $(HANDOFF_BAD)/crossing.rpt; grep -q '^FAIL .*without a proof or testbench assertion' $(HANDOFF_BAD)/crossing.rpt \
+	  && echo "Bad input rejected, as it must be"
