@@ -34,7 +34,8 @@ across the hierarchy.
    * - LEF
      - abstract with signal pins, supply pins and obstructions
    * - Liberty
-     - timing and power models at SS, TT and FF
+     - timing models at SS, TT and FF, for the top one set in functional mode
+       and one in the test modes (see below)
    * - netlist
      - routed Verilog with the scan chains stitched
    * - SPEF
@@ -48,6 +49,58 @@ across the hierarchy.
 The kit gives ``fakeregfile_128x64`` as an abstract and a typical Liberty only.
 The top's GDS places the 16 SRAMs by name but holds no layout for them, so the
 chip must merge its own memory layout there before DRC and LVS.
+
+Timing models
+~~~~~~~~~~~~~
+
+A Liberty model holds arcs only on the clocks that its SDC defines. The
+functional SDC has no clock on ``scan_clk``, so the top comes with a second
+model of each corner for the test modes. The chip loads the model of the mode
+that it times.
+
+.. list-table:: Timing models of ``bartin_frm``
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - file
+     - library
+     - modes
+     - arcs on
+   * - ``bartin_frm_SS.lib``, ``_TT``, ``_FF``
+     - ``bartin_frm_SS`` and so on
+     - functional
+     - ``core_clk``, ``ring_clk``
+   * - ``bartin_frm_test_SS.lib``, ``_TT``, ``_FF``
+     - ``bartin_frm_test_SS`` and so on
+     - shift and capture
+     - ``scan_clk``
+
+One test model serves both shift and capture, because their SDCs define the
+same clock, the same cut at the root muxes, the same port budgets and the same
+reset bounds. They differ only in the value held on ``scan_en``. Every model
+is written without the case analysis on the test pins, so ``scan_en`` and
+``scan_mode`` keep setup and hold arcs on ``scan_clk``, and the chip can time
+the switch of ``scan_en`` between shift and capture. The hand-off stops if the
+two SDCs ever differ in more than their case analysis.
+
+Each model is written from the final database in a session with one corner
+loaded. The SDC loses the driving cell of the clock ports, which would
+otherwise count into every arc, and the partitions are timed by their own
+model of the same corner. The arcs count the block's clock tree from the
+clock port, so the insertion delay under Clocks is already in them. The
+models carry timing only, with no internal or leakage power, and the
+block's power is given under Power.
+
+The partition's models serve all three modes at the top. Their arcs stand on
+the partition's clock pins (``core_clk``, ``div2_clk``, ``div4_clk``,
+``ring_clk``), and in shift and capture the root muxes put ``scan_clk`` on all
+four, so the top's test model takes in the partition's scan arcs.
+
+The SDC files are written from the final database as well. Each port budget
+that counts from the mean clock arrival (see Clocks) is kept as a reference
+pin, the clock pin of the register whose latency lies closest to that mean,
+so the files read in any timer without the helper procedures that the
+project's constraints use.
 
 Outline and pins
 ----------------

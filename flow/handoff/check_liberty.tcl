@@ -31,6 +31,22 @@ if {![llength $model]} {
   lappend failures "no cell $cell in a library named ${cell}_$corner"
 }
 
+# Every clock pin of the mode times some other pin
+set timed {}
+foreach clock [expr {[llength $model] ? $::env(CLOCKS) : {}}] {
+  set pins {}
+  foreach arcs [[lindex $model 0] timing_arc_sets] {
+    set from [$arcs from]
+    if {$from ne "NULL" && [$from name] eq $clock && [[$arcs to] name] ne $clock} {
+      dict set pins [[$arcs to] name] 1
+    }
+  }
+  if {![dict size $pins]} {
+    lappend failures "no arc of $clock"
+  }
+  lappend timed "$clock ([dict size $pins])"
+}
+
 # Each netlist, one link after the other
 foreach {netlist top} [expr {[llength $model] ? $::env(LINKS) : {}}] {
   foreach line [complaints [captured { read_verilog $netlist }]] {
@@ -55,4 +71,5 @@ if {[llength $failures]} {
   }
   exit 1
 }
-puts "PASS $name: [llength [get_lib_pins ${cell}_$corner/$cell/*]] pins, links [join $linked {, }]"
+puts "PASS $name: [llength [get_lib_pins ${cell}_$corner/$cell/*]] pins, ports timed by [join $timed {, }],\
+  links [join $linked {, }]"

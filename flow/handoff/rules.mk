@@ -7,6 +7,7 @@ HANDOFF_TOP := $(HANDOFF)/bartin_frm
 HANDOFF_LEVELS := frm_slice bartin_frm
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift capture
+HANDOFF_TEST_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/bartin_frm_test_$(corner).lib)
 
 handoff_role = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 handoff_sta = $(STA_BIN) -exit -no_init -threads $(NUM_CORES)
@@ -22,7 +23,7 @@ handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/SHA256SUMS)
 
 $(HANDOFF_SLICE)/SHA256SUMS: $(call handoff_files,frm_slice)
 	cd $(dir $@) && sha256sum $(notdir $^) > $(notdir $@)
-$(HANDOFF_TOP)/SHA256SUMS: $(call handoff_files,bartin_frm)
+$(HANDOFF_TOP)/SHA256SUMS: $(call handoff_files,bartin_frm) $(HANDOFF_TEST_MODELS)
 	cd $(dir $@) && sha256sum $(notdir $^) > $(notdir $@)
 
 # Final databases
@@ -55,28 +56,47 @@ $(HANDOFF_TOP)/bartin_frm.v: $(TOP_RESULTS)/6_final.v
 # As for the partition, each corner is written in a session of its own, from an
 # SDC without the clock ports' driving cell and without case analysis on the test
 # pins. The partitions are timed by their own model of the same corner, the SRAMs
-# by the kit's typical view. Note that the functional SDC makes no clock on
-# scan_clk, so these models have no arc of it and cannot time shift or capture.
+# by the kit's typical view. The functional SDC makes no clock on scan_clk, so
+# those models have no arc of it. A second model of each corner, from the test
+# SDC, serves shift and capture.
 $(HANDOFF_WORK)/bartin_frm.views.sdc: $(TOP_SDC)
 	mkdir -p $(dir $@)
 	test $$(grep -c -e '^set_case_analysis' -e '^set_driving_cell .*_clk' $<) -gt 0
 	grep -v -e '^set_case_analysis' -e '^set_driving_cell .*_clk' $< > $@
 
-top_view = echo "Views of bartin_frm at $(1)" && mkdir -p $(HANDOFF_TOP) && env DATABASE=$(TOP_RESULTS)/6_final.odb \
-  SDC=$(HANDOFF_WORK)/bartin_frm.views.sdc SIGNOFF_ROLE=$(call handoff_role,$(1)) CORNER_NAME=$(1) \
+# Shift and capture differ only in the case analysis on scan_en, which a view
+# leaves out. The script stops if their views ever differ in more.
+handoff_test_view = sh flow/handoff/test_view_sdc.sh $(1) $(2) $(3)
+
+$(HANDOFF_WORK)/bartin_frm.test.views.sdc: constraints/bartin_frm.shift.sdc constraints/bartin_frm.capture.sdc \
+    flow/handoff/test_view_sdc.sh
+	mkdir -p $(dir $@)
+	$(call handoff_test_view,$(word 1,$^),$(word 2,$^),$@)
+
+# $(call top_view,CORNER,MODEL,SDC,SPEF,MORE_ENV,MORE_FILES)
+# The library is named after the model, so that a session of several modes can
+# hold the functional and the test model of one corner.
+top_view = echo "Model $(2) at $(1)" && mkdir -p $(HANDOFF_TOP) && env DATABASE=$(TOP_RESULTS)/6_final.odb \
+  SDC=$(3) SIGNOFF_ROLE=$(call handoff_role,$(1)) CORNER_NAME=$(patsubst bartin_frm_%,%,$(2)) \
   LIBERTY='$(ASAP7_$(1)_LIBS) $(HANDOFF_SLICE)/frm_slice_$(1).lib $(TOP_SRAM_LIB)' \
   RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  TIMING_VIEW=$(HANDOFF_TOP)/bartin_frm_$(1).lib SPEF_VIEW=$(HANDOFF_TOP)/bartin_frm_$(1).spef $(2) \
-  $(pnr_run) flow/common/write_views.tcl > $(HANDOFF_WORK)/bartin_frm_$(1).log 2>&1 \
-  || { rm -f $(HANDOFF_TOP)/bartin_frm_$(1).lib $(HANDOFF_TOP)/bartin_frm_$(1).spef $(3); \
-       tail -20 $(HANDOFF_WORK)/bartin_frm_$(1).log; exit 1; }
+  TIMING_VIEW=$(HANDOFF_TOP)/$(2).lib SPEF_VIEW=$(4) $(5) \
+  $(pnr_run) flow/common/write_views.tcl > $(HANDOFF_WORK)/$(2).log 2>&1 \
+  || { rm -f $(HANDOFF_TOP)/$(2).lib $(4) $(6); tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
 
 $(HANDOFF_TOP)/bartin_frm_SS.lib $(HANDOFF_TOP)/bartin_frm_SS.spef $(HANDOFF_TOP)/bartin_frm.lef &: $(TOP_RESULTS)/6_final.odb \
     $(HANDOFF_SLICE)/frm_slice_SS.lib $(HANDOFF_WORK)/bartin_frm.views.sdc flow/common/write_views.tcl
-	@$(call top_view,SS,LEF_VIEW=$(HANDOFF_TOP)/bartin_frm.lef,$(HANDOFF_TOP)/bartin_frm.lef)
+	@$(call top_view,SS,bartin_frm_SS,$(HANDOFF_WORK)/bartin_frm.views.sdc,$(HANDOFF_TOP)/bartin_frm_SS.spef, \
+	  LEF_VIEW=$(HANDOFF_TOP)/bartin_frm.lef,$(HANDOFF_TOP)/bartin_frm.lef)
 $(HANDOFF_TOP)/bartin_frm_%.lib $(HANDOFF_TOP)/bartin_frm_%.spef: $(TOP_RESULTS)/6_final.odb \
     $(HANDOFF_SLICE)/frm_slice_%.lib $(HANDOFF_WORK)/bartin_frm.views.sdc flow/common/write_views.tcl
-	@$(call top_view,$*)
+	@$(call top_view,$*,bartin_frm_$*,$(HANDOFF_WORK)/bartin_frm.views.sdc,$(HANDOFF_TOP)/bartin_frm_$*.spef)
+
+# The test models' parasitics are those of the functional ones and are dropped.
+$(HANDOFF_TOP)/bartin_frm_test_%.lib: $(TOP_RESULTS)/6_final.odb $(HANDOFF_SLICE)/frm_slice_%.lib \
+    $(HANDOFF_WORK)/bartin_frm.test.views.sdc flow/common/write_views.tcl
+	@$(call top_view,$*,bartin_frm_test_$*,$(HANDOFF_WORK)/bartin_frm.test.views.sdc,$(HANDOFF_WORK)/bartin_frm_test_$*.spef)
+	rm -f $(HANDOFF_WORK)/bartin_frm_test_$*.spef
 
 # Constraints of each mode
 # They are written from the final database, so that the port budgets on the mean
@@ -130,8 +150,10 @@ $(HANDOFF)/%/crossing_table.rst: $(HANDOFF_CROSSING)/crossing_table.rst
 
 # Checks of the views
 # Each check prints PASS or FAIL lines, and all of them run before the count.
+HANDOFF_MODEL_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),handoff-liberty-$(level)-$(corner))) \
+  $(foreach corner,$(HANDOFF_CORNERS),handoff-liberty-bartin_frm-test_$(corner))
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),handoff-lef-$(level) \
-  $(foreach corner,$(HANDOFF_CORNERS),handoff-liberty-$(level)-$(corner)) \
+  $(filter handoff-liberty-$(level)-%,$(HANDOFF_MODEL_CHECKS)) \
   $(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(level)-$(mode)))
 HANDOFF_REPORTS := $(HANDOFF_WORK)/checks
 
@@ -158,7 +180,8 @@ $(foreach level,$(HANDOFF_LEVELS),handoff-lef-$(level)): handoff-lef-%:
 	@$(call handoff_report,$(call handoff_lef_check,$(HANDOFF)/$*/$*.lef,$*),$(HANDOFF_REPORTS)/lef_$*.rpt)
 
 # Timing models: the partition's links the top's netlist and a holder of its own
-# netlist, the top's a holder of its netlist.
+# netlist, the top's a holder of its netlist. Each clock pin of the model's mode
+# must time some other pin.
 $(HANDOFF_WORK)/frm_slice_holder.v: $(HANDOFF_SLICE)/frm_slice.v flow/handoff/wrapper.py
 	python3 flow/handoff/wrapper.py $< frm_slice $@
 $(HANDOFF_WORK)/bartin_frm_holder.v: $(HANDOFF_TOP)/bartin_frm.v flow/handoff/wrapper.py
@@ -166,13 +189,15 @@ $(HANDOFF_WORK)/bartin_frm_holder.v: $(HANDOFF_TOP)/bartin_frm.v flow/handoff/wr
 
 handoff_liberty_libs = $(if $(filter frm_slice,$(1)),$(ASAP7_$(2)_LIBS) $(TOP_SRAM_LIB))
 handoff_liberty_links = $(if $(filter frm_slice,$(1)),$(HANDOFF_TOP)/bartin_frm.v bartin_frm) $(HANDOFF_WORK)/$(1)_holder.v $(1)_holder
+handoff_model_clocks = $(if $(filter frm_slice,$(1)),core_clk div2_clk div4_clk ring_clk,$(if $(filter test_%,$(2)),scan_clk,core_clk ring_clk))
 handoff_liberty_check = env CELL=$(1) CORNER_NAME=$(2) MODEL=$(3) LIBERTY='$(call handoff_liberty_libs,$(1),$(2))' \
-  LINKS='$(call handoff_liberty_links,$(1))' $(handoff_sta) flow/handoff/check_liberty.tcl
+  CLOCKS='$(call handoff_model_clocks,$(1),$(2))' LINKS='$(call handoff_liberty_links,$(1))' \
+  $(handoff_sta) flow/handoff/check_liberty.tcl
 handoff_level = $(word 1,$(subst -, ,$(1)))
 handoff_variant = $(word 2,$(subst -, ,$(1)))
 
-.PHONY: $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),handoff-liberty-$(level)-$(corner)))
-$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),handoff-liberty-$(level)-$(corner))): handoff-liberty-%: \
+.PHONY: $(HANDOFF_MODEL_CHECKS)
+$(HANDOFF_MODEL_CHECKS): handoff-liberty-%: \
     $(HANDOFF_WORK)/frm_slice_holder.v $(HANDOFF_WORK)/bartin_frm_holder.v
 	@$(call handoff_report,$(call handoff_liberty_check,$(call handoff_level,$*),$(call handoff_variant,$*),$(HANDOFF)/$(call \
 	  handoff_level,$*)/$(call handoff_level,$*)_$(call handoff_variant,$*).lib),$(HANDOFF_REPORTS)/liberty_$*.rpt)
@@ -188,7 +213,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(
 	  handoff_level,$*).$(call handoff_variant,$*).sdc),$(HANDOFF_REPORTS)/sdc_$*.rpt)
 
 # Every check on a bad input of its own, and the crossing table on a multicycle
-# path that names no proof or assertion
+# path that names no proof or assertion. The functional model passed off as the
+# test model must fail on its missing scan_clk arcs.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 check-handoff-bad: handoff-views $(HANDOFF_WORK)/frm_slice_holder.v $(HANDOFF_WORK)/bartin_frm_holder.v
@@ -199,6 +225,12 @@ check-handoff-bad: handoff-views $(HANDOFF_WORK)/frm_slice_holder.v $(HANDOFF_WO
 	@$(call handoff_must_fail,$(call handoff_liberty_check,frm_slice,SS,$(HANDOFF_BAD)/frm_slice_SS.lib),$(HANDOFF_BAD)/liberty_frm_slice.rpt,^FAIL .*link bartin_frm: .*port rst_n not found)
 	@sed -f tests/cases/handoff_renamed_pin.sed $(HANDOFF_TOP)/bartin_frm_SS.lib > $(HANDOFF_BAD)/bartin_frm_SS.lib
 	@$(call handoff_must_fail,$(call handoff_liberty_check,bartin_frm,SS,$(HANDOFF_BAD)/bartin_frm_SS.lib),$(HANDOFF_BAD)/liberty_bartin_frm.rpt,^FAIL .*port rst_n not found)
+	@sed -f tests/cases/handoff_renamed_pin.sed $(HANDOFF_TOP)/bartin_frm_test_SS.lib > $(HANDOFF_BAD)/bartin_frm_test_SS.lib
+	@$(call handoff_must_fail,$(call handoff_liberty_check,bartin_frm,test_SS,$(HANDOFF_BAD)/bartin_frm_test_SS.lib),$(HANDOFF_BAD)/liberty_bartin_frm_test.rpt,^FAIL .*port rst_n not found)
+	@sed -f tests/cases/handoff_functional_as_test.sed $(HANDOFF_TOP)/bartin_frm_SS.lib > $(HANDOFF_BAD)/bartin_frm_functional_as_test_SS.lib
+	@$(call handoff_must_fail,$(call handoff_liberty_check,bartin_frm,test_SS,$(HANDOFF_BAD)/bartin_frm_functional_as_test_SS.lib),$(HANDOFF_BAD)/liberty_bartin_frm_clocks.rpt,^FAIL .*no arc of scan_clk)
+	@cat constraints/bartin_frm.capture.sdc tests/cases/handoff_capture_exception.sdc > $(HANDOFF_BAD)/bartin_frm.capture.sdc
+	@$(call handoff_must_fail,$(call handoff_test_view,constraints/bartin_frm.shift.sdc,$(HANDOFF_BAD)/bartin_frm.capture.sdc,$(HANDOFF_BAD)/bartin_frm.test.views.sdc),$(HANDOFF_BAD)/test_view.rpt,^FAIL .*each mode needs a model of its own)
 	@cat $(HANDOFF_SLICE)/frm_slice.func.sdc tests/cases/handoff_unmatched_objects.sdc > $(HANDOFF_BAD)/frm_slice.func.sdc
 	@$(call handoff_must_fail,$(call handoff_sdc_check,frm_slice,$(HANDOFF_BAD)/frm_slice.func.sdc),$(HANDOFF_BAD)/sdc.rpt,^FAIL .*not found)
 	@if python3 scripts/crossing_table.py --corners $(HANDOFF_CORNERS) --tables $(handoff_crossing_tables) \
