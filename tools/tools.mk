@@ -30,5 +30,9 @@ orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A script on a saved layout database
 pnr_run = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
+# Timer of the project's measurements (flat timing across the hierarchy): the place-and-route
+# tool's, which takes the same script as OpenSTA and loads the flat design in seconds
+STA_BIN := $(PNR_EXE)
+
 # A script on a DEF, for pictures and checks
 openroad_run = QT_QPA_PLATFORM=offscreen $(OPENROAD_BIN) -exit -no_init -threads $(NUM_CORES)
