@@ -76,6 +76,8 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/frm_slice/cts_repair.tcl
 # Timing repair at both corners (ps)
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+# Skew allowed between the top's ring and core-family trees at the pins in scan capture (ps)
+export SLICE_CAPTURE_PIN_SKEW = 40
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/frm_slice/global_route.tcl

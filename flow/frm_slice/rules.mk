@@ -188,7 +188,7 @@ $(SLICE_RESULTS)/3_place.odb:
 $(SLICE_RESULTS)/6_final.odb:
 	$(MAKE) --no-print-directory gds-frm_slice
 
-$(SLICE_VIEWS)/frm_slice.views.sdc: $(SLICE_SDC)
+$(SLICE_VIEWS)/frm_slice.views.sdc: $(SLICE_SDC) flow/frm_slice/rules.mk
 	mkdir -p $(dir $@)
 	grep -v '^set_driving_cell\|^set_case_analysis' $< > $@
 
