@@ -41,11 +41,33 @@ ci:
 
 # Sign-off of every level from a clean checkout: each level to GDS and its whole
 # sign-off run, the partition first, then the project's own checks of what sign-off
-# does not measure. Every step runs, and the count closes the run as in ci.
-SIGNOFF_STEPS := gds-frm_slice views-frm_slice signoff-frm_slice gds-bartin_frm signoff-bartin_frm \
-  scan-frm_slice scan-bad-frm_slice scan-bartin_frm scan-bad-bartin_frm check-xstate check-measurements \
-  check-measurements-bad
+# does not measure. Every step runs, and the count closes the run as in ci. Steps
+# that do not wait on each other run side by side, in lanes of their own: the
+# partition's sign-off beside the top's layout, the partition's checks beside the
+# top's sign-off, and the hand-off and scan shift beside the measurements.
+SIGNOFF_PHASE_1 := gds-frm_slice+views-frm_slice
+SIGNOFF_PHASE_2 := signoff-frm_slice gds-bartin_frm
+SIGNOFF_PHASE_3 := signoff-bartin_frm scan-frm_slice+scan-bad-frm_slice+check-xstate
+SIGNOFF_PHASE_4 := check-measurements+check-measurements-bad \
+  scan-bartin_frm+scan-bad-bartin_frm+handoff+check-handoff-bad
+
+# $(call run_lanes,LANE LANE ...): each lane (its steps joined by +) runs its steps in order,
+# the lanes side by side; each lane's report follows once all have ended.
+run_lanes = rm -f $(CI_OUT)/lane_*.txt; mkdir -p $(CI_OUT); lane_index=0; \
+  for lane in $(1); do \
+    lane_index=$$((lane_index + 1)); \
+    ( $(call run_steps,$$(echo $$lane | tr + ' ')) ) > $(CI_OUT)/lane_$$lane_index.txt 2>&1 & \
+  done; wait; \
+  for file in $(CI_OUT)/lane_*.txt; do cat $$file; done
+
+# The phases follow one another, and the count of every step closes the run.
+step_result = ^\(PASS\|FAIL\) [a-z0-9_-]* ([0-9]* s)$$
 
 .PHONY: signoff
 signoff:
-	@$(call run_steps,$(SIGNOFF_STEPS))
+	@mkdir -p $(CI_OUT); \
+	{ $(call run_lanes,$(SIGNOFF_PHASE_1)); $(call run_lanes,$(SIGNOFF_PHASE_2)); \
+	  $(call run_lanes,$(SIGNOFF_PHASE_3)); $(call run_lanes,$(SIGNOFF_PHASE_4)); } | tee $(CI_OUT)/signoff_run.txt; \
+	passed=$$(grep '$(step_result)' $(CI_OUT)/signoff_run.txt | grep -c '^PASS'); \
+	failed=$$(grep '$(step_result)' $(CI_OUT)/signoff_run.txt | grep -c '^FAIL'); \
+	echo "Sign-off run: $$passed steps passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0
