@@ -10,7 +10,10 @@ HANDOFF_MODES := func shift capture
 HANDOFF_TEST_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/bartin_frm_test_$(corner).lib)
 
 handoff_role = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
-handoff_sta = $(STA_BIN) -exit -no_init -threads $(NUM_CORES)
+# The checks run in OpenSTA: the layout tool's timer linked a model with a renamed
+# pin without a word, as the bad input showed.
+HANDOFF_STA_BIN ?= sta
+handoff_sta = $(HANDOFF_STA_BIN) -exit -no_init -threads $(NUM_CORES)
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1).v crossing_table.rst \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc))
@@ -43,8 +46,11 @@ $(HANDOFF_SLICE)/frm_slice.lef: $(SLICE_VIEWS)/frm_slice.lef
 	mkdir -p $(dir $@) && cp $< $@
 $(HANDOFF_SLICE)/frm_slice_%.lib: $(SLICE_VIEWS)/frm_slice_%.lib
 	mkdir -p $(dir $@) && cp $< $@
-$(HANDOFF_SLICE)/frm_slice_%.spef: $(SLICE_VIEWS)/frm_slice_%.lib
-	mkdir -p $(dir $@) && cp $(SLICE_VIEWS)/frm_slice_$*.spef $@
+# Parasitics of each extraction corner as the sign-off run extracts them
+$(HANDOFF)/%_SS.spef $(HANDOFF)/%_TT.spef $(HANDOFF)/%_FF.spef:
+	test -f $(SIGNOFF_OUT)/$(notdir $*)/parasitics/SS.spef || $(MAKE) --no-print-directory signoff-$(notdir $*)
+	mkdir -p $(dir $@) && for corner in SS TT FF; do \
+	  cp $(SIGNOFF_OUT)/$(notdir $*)/parasitics/$$corner.spef $(dir $@)$(notdir $*)_$$corner.spef; done
 
 # Top: layout and netlist of its flow
 $(HANDOFF_TOP)/bartin_frm.gds: $(TOP_RESULTS)/6_final.gds
@@ -84,13 +90,14 @@ top_view = echo "Model $(2) at $(1)" && mkdir -p $(HANDOFF_TOP) && env DATABASE=
   $(pnr_run) flow/common/write_views.tcl > $(HANDOFF_WORK)/$(2).log 2>&1 \
   || { rm -f $(HANDOFF_TOP)/$(2).lib $(4) $(6); tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
 
-$(HANDOFF_TOP)/bartin_frm_SS.lib $(HANDOFF_TOP)/bartin_frm_SS.spef $(HANDOFF_TOP)/bartin_frm.lef &: $(TOP_RESULTS)/6_final.odb \
+# The parasitics that a session writes are the flow's own and stay in the work folder.
+$(HANDOFF_TOP)/bartin_frm_SS.lib $(HANDOFF_TOP)/bartin_frm.lef &: $(TOP_RESULTS)/6_final.odb \
     $(HANDOFF_SLICE)/frm_slice_SS.lib $(HANDOFF_WORK)/bartin_frm.views.sdc flow/common/write_views.tcl
-	@$(call top_view,SS,bartin_frm_SS,$(HANDOFF_WORK)/bartin_frm.views.sdc,$(HANDOFF_TOP)/bartin_frm_SS.spef, \
+	@$(call top_view,SS,bartin_frm_SS,$(HANDOFF_WORK)/bartin_frm.views.sdc,$(HANDOFF_WORK)/bartin_frm_SS.spef, \
 	  LEF_VIEW=$(HANDOFF_TOP)/bartin_frm.lef,$(HANDOFF_TOP)/bartin_frm.lef)
-$(HANDOFF_TOP)/bartin_frm_%.lib $(HANDOFF_TOP)/bartin_frm_%.spef: $(TOP_RESULTS)/6_final.odb \
+$(HANDOFF_TOP)/bartin_frm_TT.lib $(HANDOFF_TOP)/bartin_frm_FF.lib: $(HANDOFF_TOP)/bartin_frm_%.lib: $(TOP_RESULTS)/6_final.odb \
     $(HANDOFF_SLICE)/frm_slice_%.lib $(HANDOFF_WORK)/bartin_frm.views.sdc flow/common/write_views.tcl
-	@$(call top_view,$*,bartin_frm_$*,$(HANDOFF_WORK)/bartin_frm.views.sdc,$(HANDOFF_TOP)/bartin_frm_$*.spef)
+	@$(call top_view,$*,bartin_frm_$*,$(HANDOFF_WORK)/bartin_frm.views.sdc,$(HANDOFF_WORK)/bartin_frm_$*.spef)
 
 # The test models' parasitics are those of the functional ones and are dropped.
 $(HANDOFF_TOP)/bartin_frm_test_%.lib: $(TOP_RESULTS)/6_final.odb $(HANDOFF_SLICE)/frm_slice_%.lib \
@@ -116,37 +123,10 @@ $(HANDOFF_TOP)/bartin_frm.%.sdc: $(TOP_RESULTS)/6_final.odb constraints/bartin_f
 	@$(call handoff_sdc,$<,$(ASAP7_SS_LIBS) $(HANDOFF_SLICE)/frm_slice_SS.lib $(TOP_SRAM_LIB),constraints/bartin_frm.$*.sdc,$@)
 
 # Crossing table
-# The block is timed flat in functional mode from the hand-off's own netlists and
-# parasitics, one session for each corner, and both levels carry the same table.
-HANDOFF_CROSSING := $(HANDOFF_WORK)/crossing
-handoff_crossing_tables = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CROSSING)/crossing_func_$(corner).tsv)
-
-$(HANDOFF_CROSSING)/crossing_func_%.tsv: $(HANDOFF_TOP)/bartin_frm.v $(HANDOFF_TOP)/bartin_frm_%.spef \
-    $(HANDOFF_SLICE)/frm_slice.v $(HANDOFF_SLICE)/frm_slice_%.spef $(TOP_SDC) scripts/crossing_table.tcl scripts/load_flat.tcl
-	@echo "Crossing table of the hand-off at $*"
-	@mkdir -p $(dir $@)
-	@env PROJECT_ROOT=$(PROJECT_ROOT) OUT=$(HANDOFF_CROSSING) MODE=func CORNER=$* \
-	  TOP=bartin_frm TOP_NETLIST=$(HANDOFF_TOP)/bartin_frm.v TOP_SPEF=$(HANDOFF_TOP)/bartin_frm_$*.spef \
-	  PARTITION=frm_slice PARTITION_NETLIST=$(HANDOFF_SLICE)/frm_slice.v PARTITION_SPEF=$(HANDOFF_SLICE)/frm_slice_$*.spef \
-	  PARTITIONS='$(MEASURE_PARTITIONS)' SDC='$(TOP_SDC)' LIBERTY='$(call measure_libs,$*)' \
-	  CROSSING_CLOCKS='$(CORE_FAMILY)' $(handoff_sta) scripts/crossing_table.tcl > $(HANDOFF_CROSSING)/crossing_$*.log 2>&1 \
-	  || { rm -f $@; tail -20 $(HANDOFF_CROSSING)/crossing_$*.log; exit 1; }
-
-# A table with negative slack is shown and kept out of the hand-off.
-handoff_layout_date = $$(date -r $(1) '+%Y-%m-%d %H:%M')
-handoff_run = the final databases of bartin_frm ($(call handoff_layout_date,$(TOP_RESULTS)/6_final.odb)) \
-  and frm_slice ($(call handoff_layout_date,$(SLICE_RESULTS)/6_final.odb))
-$(HANDOFF_CROSSING)/crossing_table.rst: $(handoff_crossing_tables) scripts/crossing_table.py
-	python3 scripts/crossing_table.py --corners $(HANDOFF_CORNERS) --tables $(handoff_crossing_tables) \
-	  --sdc $(TOP_SDC) --source "the hand-off's netlists of bartin_frm and frm_slice" \
-	  --run "$(handoff_run)" \
-	  --out $@.new > $(HANDOFF_CROSSING)/crossing_table.log 2>&1 \
-	  || { tail -15 $(HANDOFF_CROSSING)/crossing_table.log; exit 1; }
-	mv $@.new $@
-	@tail -1 $(HANDOFF_CROSSING)/crossing_table.log
-
-$(HANDOFF)/%/crossing_table.rst: $(HANDOFF_CROSSING)/crossing_table.rst
-	mkdir -p $(dir $@) && cp $< $@
+# The one that the measurements make from the sign-off runs' netlists and parasitics
+$(HANDOFF)/%/crossing_table.rst:
+	$(MAKE) --no-print-directory check-crossing-table
+	mkdir -p $(dir $@) && cp $(CROSSING)/crossing_table.rst $@
 
 # Checks of the views
 # Each check prints PASS or FAIL lines, and all of them run before the count.
@@ -233,7 +213,7 @@ check-handoff-bad: handoff-views $(HANDOFF_WORK)/frm_slice_holder.v $(HANDOFF_WO
 	@$(call handoff_must_fail,$(call handoff_test_view,constraints/bartin_frm.shift.sdc,$(HANDOFF_BAD)/bartin_frm.capture.sdc,$(HANDOFF_BAD)/bartin_frm.test.views.sdc),$(HANDOFF_BAD)/test_view.rpt,^FAIL .*each mode needs a model of its own)
 	@cat $(HANDOFF_SLICE)/frm_slice.func.sdc tests/cases/handoff_unmatched_objects.sdc > $(HANDOFF_BAD)/frm_slice.func.sdc
 	@$(call handoff_must_fail,$(call handoff_sdc_check,frm_slice,$(HANDOFF_BAD)/frm_slice.func.sdc),$(HANDOFF_BAD)/sdc.rpt,^FAIL .*not found)
-	@if python3 scripts/crossing_table.py --corners $(HANDOFF_CORNERS) --tables $(handoff_crossing_tables) \
+	@if python3 scripts/crossing_table.py --corners $(HANDOFF_CORNERS) --tables $(crossing_tables) \
 	  --sdc $(TOP_SDC) tests/cases/crossing_unproved_multicycle.sdc --source "a bad input" --run "a bad input" \
 	  --out $(HANDOFF_BAD)/crossing_table.rst > $(HANDOFF_BAD)/crossing.rpt 2>&1; then \
 	  echo "FAIL the crossing table passed a bad input"; exit 1; fi; \
