@@ -35,11 +35,12 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
 
 # Floorplan
 export TOP_CHANNEL_WIDTH = 4.0
-export TOP_SOUTH_CHANNEL = 5.0
-export TOP_BAND_HEIGHT = 39.0
+export TOP_SOUTH_CHANNEL = 4.32
+export TOP_BAND_HEIGHT = 41.16
 export TOP_SRAM_TOP_GAP = 1.35
 export TOP_MACRO_HALO = 0.5
 export TOP_SRAM_PIN_VIA_KEEPOUT = 0.1
+export TOP_SRAM_PIN_CHANNEL = 1.5
 # The macro step draws soft blockages of this halo round every macro even when all
 # are placed already; the platform's 10 um would close the channels and the south
 # channel to placement.
@@ -81,6 +82,8 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export PLACE_DENSITY = 0.70
 export TOP_REGION_DENSITY = 0.5
 export TOP_REGION_MIN_WIDTH = 8.0
+# Rows under the north edge left to the dense output registers (um)
+export TOP_REGION_TOP_GAP = 4.0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair.tcl
@@ -105,6 +108,12 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# More rounds than the stock 30, at whose end the overflow was still falling
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+# Slew and capacitance repair on global-route parasitics (percent of each limit in hand)
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_repair.tcl
+export TOP_GRT_SLEW_MARGIN = 10
+export TOP_GRT_CAP_MARGIN = 10
 # The stock repair after global routing ran 30 minutes on the top without
 # finishing its first pass of repair_design, so timing is repaired after the
 # clock trees and again on the routed database.
@@ -113,6 +122,8 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_repair.tcl
 # Slew ECO ahead of the routed repair (ps): drivers of pins over the target get
 # a stronger cell of the same function
 export TOP_SLEW_ECO_TARGET = 280
+# A driver with no stronger cell of its function gets this buffer beside it.
+export TOP_SLEW_ECO_BUFFER = BUFx6f_ASAP7_75t_R
 # Hold ECO behind the routed repair (ps): one such buffer for each endpoint below
 # the margin whose setup slack keeps more than SETUP_KEEP
 export TOP_HOLD_ECO_CELL = HB3xp67_ASAP7_75t_R

@@ -138,3 +138,78 @@ set report [open $::env(SCAN_REPORT) a]
 puts $report "Top chains regrouped by clock tree below the root multiplexers: $latches lockup latches"
 close $report
 global_connect
+
+# Port buffers of the test inputs
+# The flow buffers no input under case analysis, and the chains are stitched after
+# its port buffers, so every scan input and the scan mode get one here, at the port.
+set buffer_master [$db findMaster $::env(SCAN_BUFFER_CELL)]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { ![string match "$::env(SCAN_IN)\\\[*" $name] && $name ne "scan_mode" } {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set loads [$port_net getITerms]
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_port_buffer_$port_buffers"]
+  set buffered_net [odb::dbNet_create $block "scan_port_net_$port_buffers"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered_net
+  set pin_box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth]) }]
+  set y [expr { min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "Port buffers on the test inputs: $port_buffers"
+
+# Scan mode repeaters
+# The scan mode net runs the width of the die to every partition and to the clock
+# root's multiplexers, which are fixed, and the repair leaves it to the port
+# buffer alone. A chain of repeaters outwards from the centre gives each partition
+# pin a buffer of its own.
+set mode_net [[lindex [[[$block findBTerm scan_mode] getNet] getITerms] 0] getInst]
+set mode_net [[$mode_net findITerm Y] getNet]
+set centre [expr { ([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2 }]
+set west {}
+set east {}
+foreach iterm [$mode_net getITerms] {
+  if { [[$iterm getInst] getMaster] ne [$db findMaster frm_slice] } {
+    continue
+  }
+  set box [$iterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  if { $x < $centre } {
+    lappend west [list $iterm $x [$box yMin]]
+  } else {
+    lappend east [list $iterm $x [$box yMin]]
+  }
+}
+set repeaters 0
+foreach side [list [lsort -integer -decreasing -index 1 $west] [lsort -integer -index 1 $east]] {
+  set driver_net $mode_net
+  foreach load $side {
+    lassign $load iterm x y
+    set repeater [odb::dbInst_create $block $buffer_master "scan_mode_repeater_$repeaters"]
+    set repeater_net [odb::dbNet_create $block "scan_mode_net_$repeaters"]
+    $iterm disconnect
+    $iterm connect $repeater_net
+    [$repeater findITerm A] connect $driver_net
+    [$repeater findITerm Y] connect $repeater_net
+    set core [$block getCoreArea]
+    $repeater setLocation $x [expr { max([$core yMin], $y - [$buffer_master getHeight]) }]
+    $repeater setPlacementStatus PLACED
+    set driver_net $repeater_net
+    incr repeaters
+  }
+}
+puts "Scan mode repeaters: $repeaters"

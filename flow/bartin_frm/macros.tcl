@@ -23,10 +23,9 @@ foreach inst [$block getInsts] {
 # SRAM pairs
 # Bank 0 stands to the west in R0 with its pins on its west edge, bank 1 to the
 # east in MY with its pins on its east edge, so each pair faces its read and
-# write registers on both sides. The pairs of the two middle slices move to the
-# outer ends of their columns to leave the centre of the band free. Their
-# neighbours' pairs move to the ends away from the centre, which leaves each
-# group step about 56 um between two pin walls rather than 30.
+# write registers on both sides, over the middle of its partition's output pins.
+# The pairs of the two middle slices move to the outer ends of their columns to
+# leave the centre of the band free.
 set west_middle [expr { $::plan(slice_count) / 2 - 1 }]
 set east_middle [expr { $::plan(slice_count) / 2 }]
 set pair_width [expr { 2 * $::plan(sram_width) }]
@@ -39,9 +38,9 @@ foreach inst [$block getInsts] {
     utl::error FLW 3 "SRAM [$inst getName] belongs to no slice."
   }
   set left [slice_left $index]
-  if { $index == $west_middle || $index == $west_middle - 1 } {
+  if { $index == $west_middle } {
     set pair_x $left
-  } elseif { $index == $east_middle || $index == $east_middle + 1 } {
+  } elseif { $index == $east_middle } {
     set pair_x [expr { $left + $::plan(slice_width) - $pair_width }]
   } else {
     set pair_x [expr { $left + ($::plan(slice_width) - $pair_width) / 2.0 }]
@@ -95,4 +94,18 @@ foreach inst [$block getInsts] {
     set x_max [expr { $x_max + $keepout }]
   }
   odb::dbObstruction_create $block $via_layer $x_min [tcl::mathfunc::min {*}$y_min] $x_max [tcl::mathfunc::max {*}$y_max]
+
+  # Pin wall channel
+  # Cells packed against the pin column took the M2 and M4 tracks that the pins
+  # leave on, and global routing overflowed along the walls of the centre pairs.
+  # A strip beside each pin column stays free of cells. It is soft, since the
+  # rows' end caps stand in it.
+  set channel [expr { round($::env(TOP_SRAM_PIN_CHANNEL) * $::plan(dbu)) }]
+  if { [lindex $x_min 0] < [$box xMin] } {
+    set strip_x [list [expr { [$box xMin] - $channel }] [$box xMin]]
+  } else {
+    set strip_x [list [$box xMax] [expr { [$box xMax] + $channel }]]
+  }
+  set strip [odb::dbBlockage_create $block [lindex $strip_x 0] [$box yMin] [lindex $strip_x 1] [$box yMax]]
+  $strip setSoft
 }

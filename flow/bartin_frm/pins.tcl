@@ -8,7 +8,7 @@ set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
 
 # Track grids of the pin layers
-foreach {layer_name axis} {M5 x M4 y} {
+foreach {layer_name axis} {M5 x M7 x M4 y} {
   set grid [$block findTrackGrid [$tech findLayer $layer_name]]
   if { $axis eq "x" } {
     set lines [$grid getGridX]
@@ -29,24 +29,23 @@ proc take_track { edge layer position } {
       if { $candidate < 1 || $candidate >= $track($layer,count) - 1 } {
         continue
       }
-      if { [info exists used($edge,[expr { $candidate - 1 }])] ||
-           [info exists used($edge,$candidate)] ||
-           [info exists used($edge,[expr { $candidate + 1 }])] } {
+      if { [info exists used($edge,$layer,[expr { $candidate - 1 }])] ||
+           [info exists used($edge,$layer,$candidate)] ||
+           [info exists used($edge,$layer,[expr { $candidate + 1 }])] } {
         continue
       }
-      set used($edge,$candidate) 1
+      set used($edge,$layer,$candidate) 1
       return [expr { $track($layer,origin) + $candidate * $track($layer,pitch) }]
     }
   }
-  utl::error FLW 10 "No free track left on the $edge edge."
+  utl::error FLW 10 "No free $layer track left on the $edge edge."
 }
 
-proc put_pin { bterm edge position } {
+proc put_pin { bterm edge position { layer M5 } } {
   upvar 1 track track used used die_width die_width die_height die_height
   if { $edge eq "south" || $edge eq "north" } {
-    set x [take_track $edge M5 $position]
+    set x [take_track $edge $layer $position]
     set y [expr { $edge eq "south" ? 0.0 : $die_height }]
-    set layer M5
   } else {
     set y [take_track $edge M4 $position]
     set x [expr { $edge eq "west" ? 0.0 : $die_width }]
@@ -55,7 +54,8 @@ proc put_pin { bterm edge position } {
   place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $y] -force_to_die_boundary
 }
 
-# Tracks under the grid's M5 straps at the north and south edges stay free.
+# Tracks under the grid's M5 straps at the north and south edges stay free, on
+# M5 and on M7, where the straps' stacks up to M8 stand.
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
@@ -69,11 +69,13 @@ foreach net_name {VDD VSS} {
       if { [um [$wire yMax]] > $die_height - 1.0 } {
         lappend edges north
       }
-      set first [expr { int(floor(([um [$wire xMin]] - $track(M5,origin)) / $track(M5,pitch))) }]
-      set last [expr { int(ceil(([um [$wire xMax]] - $track(M5,origin)) / $track(M5,pitch))) }]
-      foreach edge $edges {
-        for { set index $first } { $index <= $last } { incr index } {
-          set used($edge,$index) 1
+      foreach layer {M5 M7} {
+        set first [expr { int(floor(([um [$wire xMin]] - $track($layer,origin)) / $track($layer,pitch))) }]
+        set last [expr { int(ceil(([um [$wire xMax]] - $track($layer,origin)) / $track($layer,pitch))) }]
+        foreach edge $edges {
+          for { set index $first } { $index <= $last } { incr index } {
+            set used($edge,$layer,$index) 1
+          }
         }
       }
     }
@@ -110,8 +112,14 @@ foreach bterm [$block getBTerms] {
 }
 
 # Dense output
-# The middle third of the north edge, lane 0 at the west; each lane's data bits
-# come first, then its valid, overhead and first marks.
+# The free band between the two centre SRAM pairs, lane 0 at the west, on M5 and
+# M7 in turn; each lane's data bits come first, then its valid, overhead and
+# first marks. Over an SRAM the strip above it holds too few registers for the
+# pins there, and the lanes beyond the centre pairs would cross them.
+set west_pair [expr { $::plan(slice_count) / 2 - 1 }]
+set east_pair [expr { $::plan(slice_count) / 2 }]
+set west_end [expr { [um [[[$block findInst u_ram_$west_pair.u_bank_1] getBBox] xMax]] + 1.0 }]
+set east_end [expr { [um [[[$block findInst u_ram_$east_pair.u_bank_0] getBBox] xMin]] - 1.0 }]
 set lanes [llength [get_ports dense_valid*]]
 set dense {}
 for { set lane 0 } { $lane < $lanes } { incr lane } {
@@ -122,13 +130,14 @@ for { set lane 0 } { $lane < $lanes } { incr lane } {
     lappend dense "$name\[$lane\]"
   }
 }
-set west_end [expr { $die_width / 3.0 }]
-set spacing [expr { $die_width / 3.0 / [llength $dense] }]
+set spacing [expr { ($east_end - $west_end) / [llength $dense] }]
 set position [expr { $west_end + $spacing / 2.0 }]
+set layer M5
 foreach name $dense {
-  put_pin [$block findBTerm $name] north $position
+  put_pin [$block findBTerm $name] north $position $layer
   dict set placed $name 1
   set position [expr { $position + $spacing }]
+  set layer [expr { $layer eq "M5" ? "M7" : "M5" }]
 }
 
 # Clock, reset and test entry at the middle of the south edge

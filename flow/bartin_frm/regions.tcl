@@ -18,12 +18,21 @@ set band_y [expr { ceil($band_y / 0.27) * 0.27 }]
 # A region holds the module's cells at TOP_REGION_DENSITY between y_min and
 # y_max, centred on centre_x and never narrower than min_width. With a y_max of
 # "square" it is as tall as it is wide. The placer keeps other cells out of it.
-proc make_region { name pattern centre_x y_min y_max min_width } {
+proc make_region { name patterns centre_x y_min y_max min_width } {
   upvar 1 block block dbu dbu
   set area 0
   set members {}
   foreach inst [$block getInsts] {
-    if { [$inst isFixed] || ![string match $pattern [$inst getName]] } {
+    if { [$inst isFixed] } {
+      continue
+    }
+    set matched 0
+    foreach pattern $patterns {
+      if { [string match $pattern [$inst getName]] } {
+        set matched 1
+      }
+    }
+    if { !$matched } {
       continue
     }
     lappend members $inst
@@ -31,7 +40,7 @@ proc make_region { name pattern centre_x y_min y_max min_width } {
     set area [expr { $area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu }]
   }
   if { [llength $members] == 0 } {
-    utl::warn FLW 30 "Region $name: no cell matches $pattern."
+    utl::warn FLW 30 "Region $name: no cell matches $patterns."
     return $y_min
   }
   if { $y_max eq "square" } {
@@ -60,7 +69,8 @@ proc make_region { name pattern centre_x y_min y_max min_width } {
 # wires end on a register and the single-cycle read decision stays in the centre.
 set middle [expr { $die_width / 2.0 }]
 set root_top [make_region clock_root "u_clock_root.*" $middle $band_y square 3.0]
-make_region read_control "u_skew_read.*" $middle [expr { $root_top + 0.27 }] $die_height \
+set region_top [expr { $die_height - $::env(TOP_REGION_TOP_GAP) }]
+make_region read_control "u_skew_read.*" $middle [expr { $root_top + 0.27 }] $region_top \
   $::env(TOP_REGION_MIN_WIDTH)
 
 # Group steps between the SRAM pairs nearest the centre and their neighbours
@@ -83,4 +93,5 @@ set west_gap [expr { ([lindex [pair_edges 2] 1] + [lindex [pair_edges 3] 0]) / 2
 set east_gap [expr { ([lindex [pair_edges 4] 1] + [lindex [pair_edges 5] 0]) / 2.0 }]
 make_region group_west "u_group_west.*" $west_gap $band_y $die_height $::env(TOP_REGION_MIN_WIDTH)
 make_region group_east "u_group_east.*" $east_gap $band_y $die_height $::env(TOP_REGION_MIN_WIDTH)
+
 

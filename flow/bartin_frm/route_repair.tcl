@@ -10,6 +10,8 @@ source $::env(PROJECT_ROOT)/tools/layout_procs.tcl
 source $::env(TOP_FLOW_DIR)/slew_eco.tcl
 source $::env(TOP_FLOW_DIR)/slew_eco.tcl
 repair_routed_database 4 5 5 $::env(RCX_RULES)
+# The repair sizes some drivers down again on nets it does not see as long.
+source $::env(TOP_FLOW_DIR)/slew_eco.tcl
 source $::env(TOP_FLOW_DIR)/hold_eco.tcl
 
 # Last violations

@@ -77,7 +77,7 @@ $(TOP_STAMPS)/repair: flow/bartin_frm/repair.tcl
 $(TOP_STAMPS)/cts: flow/bartin_frm/cts.tcl flow/bartin_frm/cts_repair.tcl flow/bartin_frm/clock_latency.tcl \
     flow/bartin_frm/modes.tcl tools/layout_procs.tcl $(TOP_SDC) constraints/bartin_frm.shift.sdc
 	$(call top_stage,4_1_cts.odb)
-$(TOP_STAMPS)/global_route: flow/bartin_frm/global_route.tcl flow/bartin_frm/modes.tcl
+$(TOP_STAMPS)/global_route: flow/bartin_frm/global_route.tcl flow/bartin_frm/global_route_repair.tcl flow/bartin_frm/modes.tcl
 	$(call top_stage,5_1_grt.odb)
 $(TOP_STAMPS)/detail_route: flow/bartin_frm/route_repair.tcl flow/bartin_frm/slew_eco.tcl flow/bartin_frm/hold_eco.tcl \
     flow/bartin_frm/modes.tcl tools/layout_procs.tcl
@@ -138,6 +138,13 @@ route-bartin_frm: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAGE_STAMPS)
 	mkdir -p $(TOP_REPORTS)
 	$(TOP_FLOW) route
 	$(call top_stage_defs,5_1_grt.odb 5_route.odb)
+	$(MAKE) --no-print-directory $(TOP_REPORTS)/congestion_grt.png
+
+# Congestion map of the global route, before its slew repair
+TOP_FLOW_REPORTS := $(TOP_LAYOUT)/reports/asap7/bartin_frm/base
+$(TOP_REPORTS)/congestion_grt.png: $(TOP_RESULTS)/5_1_grt.odb.def flow/common/congestion_map.py
+	python3 flow/common/congestion_map.py --def $< --lef $(FRM_SLICE_LEF) $(TOP_SRAM_LEF) \
+	  --report $(TOP_FLOW_REPORTS)/congestion_grt.rpt --out $@
 
 # The final stage writes the DEF, the netlist without physical cells and the GDS,
 # with the partition's own GDS merged.

@@ -2,10 +2,14 @@
 # The routed repair leaves some hundreds of pins over the slew limit at SS, on
 # nets that the router took round the crowded M6 over the centre SRAM pairs,
 # most of them driven by a small cell. Each such driver is swapped for the cell
-# of the same function whose drive brings the slew under the target, and only
-# the nets of moved cells are routed again.
+# of the same function whose drive brings the slew under the target, or gets a
+# buffer beside it where no such cell exists, and only the nets of moved cells
+# are routed again.
 
 set block [ord::get_db_block]
+if { ![info exists ::slew_eco_buffers] } {
+  set ::slew_eco_buffers 0
+}
 set target $::env(TOP_SLEW_ECO_TARGET)
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
@@ -53,8 +57,12 @@ proc stronger_cell { cell_name factor } {
   return $best
 }
 
+# A driver with no stronger cell of its function gets a buffer beside it for all
+# of its loads.
 global_route -start_incremental
 set swapped 0
+set buffered 0
+set dbu [$block getDbUnitsPerMicron]
 dict for { name slew } $worst_slew {
   set inst [get_cells $name]
   set cell [get_name [get_lib_cells -of_objects $inst]]
@@ -62,9 +70,21 @@ dict for { name slew } $worst_slew {
   if { $stronger ne "" } {
     replace_cell $inst $stronger
     incr swapped
+    continue
   }
+  set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  lassign [[$block findInst $name] getLocation] x y
+  set index [incr ::slew_eco_buffers]
+  insert_buffer -buffer_cell $::env(TOP_SLEW_ECO_BUFFER) -load_pins [get_full_name $loads] \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name slew_eco_$index -net_name slew_eco_net_$index
+  incr buffered
 }
-puts "Slew ECO: [dict size $worst_slew] drivers over $target, $swapped swapped for stronger cells"
+puts "Slew ECO: [dict size $worst_slew] drivers over $target, $swapped swapped for stronger cells, $buffered buffered"
 detailed_placement
 global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 0
