@@ -44,7 +44,8 @@ ci:
 # does not measure. Every step runs, and the count closes the run as in ci. Steps
 # that do not wait on each other run side by side, in lanes of their own: the
 # partition's sign-off beside the top's layout, the partition's checks beside the
-# top's sign-off, and the hand-off and scan shift beside the measurements.
+# top's sign-off, and the hand-off and scan shift beside the measurements. A run
+# that renews the record of both levels takes SIGNOFF_FLAGS=--record.
 SIGNOFF_PHASE_1 := gds-frm_slice+views-frm_slice
 SIGNOFF_PHASE_2 := signoff-frm_slice gds-bartin_frm
 SIGNOFF_PHASE_3 := signoff-bartin_frm scan-frm_slice+scan-bad-frm_slice+check-xstate

@@ -188,7 +188,7 @@ timing-bartin_frm: $(TOP_REPORTS)/final_timing.rpt
 
 # Whole sign-off run of the final layout
 signoff-bartin_frm:
-	signoff run signoff/bartin_frm.toml -j 4
+	signoff run signoff/bartin_frm.toml -j 6 $(SIGNOFF_FLAGS)
 
 # Feed points of the sign-off drop analysis
 # The grid step writes them from the die and the M9 straps; sign-off reads only

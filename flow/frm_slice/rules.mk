@@ -167,7 +167,7 @@ timing-frm_slice: $(SLICE_REPORTS)/final_timing.rpt
 
 # Whole sign-off run of the final layout
 signoff-frm_slice:
-	signoff run signoff/frm_slice.toml -j 4
+	signoff run signoff/frm_slice.toml -j 4 $(SIGNOFF_FLAGS)
 
 # Views for the top level: abstract LEF, a timing model and parasitics for each corner
 # They come from the final database, and each corner is written in a session of its
