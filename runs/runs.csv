@@ -13,3 +13,11 @@ route_bartin_frm_3,bartin_frm,2026-12-20,detailed route,-244.6,-5697.2,-32.2,12,
 route_bartin_frm_4,bartin_frm,2026-12-20,detailed route,3.4,0,-14.3,7,0,48181,70.2,runs/route_bartin_frm_4.rst
 gds_bartin_frm_2,bartin_frm,2026-12-20,GDS and whole sign-off,8.9,0,-25.0,7,0,48181,70.2,runs/gds_bartin_frm_2.rst
 gds_bartin_frm_3,bartin_frm,2026-12-20,GDS and whole sign-off OPEN,1.2,0,0.7,13,0,49010,70.2,runs/gds_bartin_frm_3.rst
+route_bartin_frm_5 A,bartin_frm,2026-12-20,sign-off slack and electrical,26.2,0,3.2,43,0,49394,70.1,runs/route_bartin_frm_5.rst
+route_bartin_frm_5 B,bartin_frm,2026-12-20,clock tree (stopped),,,,,,,,runs/route_bartin_frm_5.rst
+route_bartin_frm_5 C,bartin_frm,2026-12-20,global placement (stopped),,,,,,,,runs/route_bartin_frm_5.rst
+route_bartin_frm_5 D,bartin_frm,2026-12-20,global route (stopped),,,,78,,,,runs/route_bartin_frm_5.rst
+route_bartin_frm_5 E,bartin_frm,2026-12-20,detailed route,,,,66,,,,runs/route_bartin_frm_5.rst
+route_bartin_frm_5 F,bartin_frm,2026-12-20,detailed route (stopped),,,,66,,,,runs/route_bartin_frm_5.rst
+route_bartin_frm_5 G,bartin_frm,2026-12-20,sign-off slack and electrical,10.5,0,2.3,32,0,58111,71.4,runs/route_bartin_frm_5.rst
+route_bartin_frm_5 H,bartin_frm,2026-12-20,global route (stopped),,,,118,,,,runs/route_bartin_frm_5.rst
