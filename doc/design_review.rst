@@ -7,9 +7,9 @@ calculation, and reported only faults that they could show. A second review of
 the fixed plan worked six more cases. Every fix below is part of the design as
 *Bartin-FRM specification* and *Bartin-FRM interface* describe it, and no
 target was relaxed. Rows 1 to 15 come from the first review and rows 16 to 21
-from the second. The partition has had its first whole sign-off run. The top
-is placed but has no clock tree or routing yet, so its physical checks are not
-run.
+from the second. Rows 22 to 25, in the last section, come from a review of the
+top's floorplan after its first routed passes. Both levels are routed, and the
+run named in each row gives what it measured.
 
 .. list-table::
    :header-rows: 1
@@ -208,18 +208,64 @@ run.
        capture mode pass at SS, TT and FF. The top's capture timing waits for
        its routed sign-off run.
 
-Changes not yet reviewed
-------------------------
+Review of the top's floorplan after the routed passes
+-----------------------------------------------------
 
-The first routed pass of the top moved the group steps from the middle of each
-half to the SRAM pairs nearest the centre, moved the SRAM pairs of slices 2 and
-5 to the outer ends of their columns, and put the macros on a 2.16 um grid,
-which widens the south channel to 6.5 um. The specification's floorplan section
-gives the reasons. These changes have had no review of the kind above, and the
-timing of the longer read-data path of slice 0 is not closed yet.
+The first routed passes of the top moved the group steps, the pairs of slices
+2 and 5 and the macro grid, and added a V4 obstruction over the SRAM pin
+columns, shorter M5 straps at the partitions and the spine rule. A review of
+the changed floorplan worked the cases below by reading the specification, the
+flow scripts and the run records. Each was then checked on the design, in runs
+19 to 26 of the top (route_bartin_frm_5).
 
-The second routed pass of the top added a V4 obstruction over every SRAM pin
-column, stopped the top's M5 straps 0.5 um short of the partitions, and drew
-the clock spines at the least width with twice the spacing. The run records
-route_bartin_frm_3 and route_bartin_frm_4 give the reasons. These changes have
-not been reviewed either.
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 22
+     - The band can't carry the east-west wires past the centre SRAM columns.
+       Over an SRAM only M6 runs east-west, and with the strips below and above
+       about 790 tracks pass a pair, against about 990 wires that must cross
+       pair 3 (and pair 4 likewise). About 200 nets leave the band over
+       partition 3, where no repeater can stand, which matches the 112 pins over
+       320 ps at sign-off.
+     - serious
+     - Holds. Placement counted 1,040 nets across pair 3. The dense pins moved
+       between the centre pairs, which took the rotate's lanes 0, 1, 6 and 7
+       off the pairs (842 and 681 nets). The strip under the SRAMs grew to
+       5.93 um. Nets still routed round or over a partition get their buffers
+       on global-route parasitics before detailed routing, and a driver with no
+       stronger cell gets a buffer in the slew ECO. Group regions on the inner
+       side and a region for the ring node in the centre or to the west were
+       tried and raised the count, so they were not kept.
+     - route_bartin_frm_5 (runs 19 to 26): no pin over a limit in run 25
+   * - 23
+     - The group regions cover the output pins of slices 2 and 5, and pairs 2
+       and 5 face away from their data. Slice 2's ``out_valid`` to its write
+       register missed by 244 ps on a 31 um net routed 250 um.
+     - serious
+     - Holds. Pairs 2 and 5 stand again over the middle of their partitions'
+       ``out_data`` pins, and each group region lies midway between pair 2 (or
+       5) and the centre pair, clear of every partition's pin rows. Each bank
+       keeps its pins to the side of its own half of the pins below it.
+     - route_bartin_frm_5, run 25 setup +10.5 ps at sign-off
+   * - 24
+     - The dense output registers of lanes 1 and 6 can't stand beside their
+       pins. About 89 dense pins lie over each centre pair, where the 1.27 um
+       above an SRAM holds about 52 flops.
+     - minor
+     - Holds. The dense pins take M5 and M7 in turn over the free band between
+       the centre pairs only, and the regions end 4 um below the north edge.
+     - route_bartin_frm_5, runs 19 and 25
+   * - 25
+     - The macro grid's rounding came out of the band. The 5.0 um south
+       channel rounds up to 6.48 um, which leaves 3.77 um under the SRAMs.
+     - minor
+     - Holds. A 4.32 um south channel and a band of 41.16 um keep the outline
+       of 591.4 by 104.5 um and leave 5.93 um under each SRAM.
+     - route_bartin_frm_5, run 19 onwards
