@@ -483,8 +483,8 @@ Floorplan
 
 The outline is 591.4 by 104.5 um (5.7:1), on the partition of 69.27 by
 58.87 um that passes its sign-off. From south to north it holds a south
-channel of 6.48 um, one row of eight partitions and a north band of 39.15 um,
-so 6.48 + 58.87 + 39.15 = 104.5 um. Along the row the partitions stand at a
+channel of 4.32 um, one row of eight partitions and a north band of 41.31 um,
+so 4.32 + 58.87 + 41.31 = 104.5 um. Along the row the partitions stand at a
 pitch of 73.44 um with channels of 4.17 um, plus a margin of about 4 um at each
 end. The floorplan script derives the exact outline from the partition's
 abstract.
@@ -561,7 +561,8 @@ pins directly above them.
 
 The north band holds the 16 SRAMs. A ``fakeregfile_128x64`` is 8.36 by
 33.6 um, with every signal pin on M4 along one long edge. The SRAMs stand
-upright in the 39.2 um of the band. Each slice's pair, 16.72 um wide, is
+upright in the 41.3 um of the band, 1.77 um below the north edge, which leaves
+a strip of 5.93 um under them for the write registers. Each slice's pair, 16.72 um wide, is
 centred over its partition above its ``out_data`` pins, with ``u_bank_0`` at
 the west in R0, pins facing west, and ``u_bank_1`` at the east in MY, pins
 facing east. Their pin edges thus face outward, to rows on both sides of the
@@ -571,23 +572,23 @@ partition's ``out_data`` pins, about 20 um apart.
 
 The pairs of slices 3 and 4 are the exception. They stand at the outer ends of
 their columns, slice 3's at the west end of partition 3 and slice 4's at the
-east end of partition 4. The two partitions span 74.7 + 70.4 = 145.1 um, so
-145.1 - 2 x 16.72 = 111.7 um lie free between these pairs. That is short of
-the 120 um of the plan because the partition came out narrower than planned.
-The space holds the clock root, where the middle channel meets the band, the
-read control, the merge and rotate steps and the output registers. The group
-steps sit in strips 9.6 um wide at a quarter and at three quarters of the
-width, and the dense output registers lie along the middle third of the north
-edge.
+east end of partition 4, and leave 109.3 um free between them. The space holds
+the clock root, where the middle channel meets the band, the read control, the
+merge and rotate steps and the dense output registers along the north edge.
+Each group step sits in a region midway between the pair of slice 2 (or 5) and
+the centre pair, clear of every partition's pins.
 
-The first routed pass of the top (gds_bartin_frm_1) moved three things, and
-these changes wait for a review of the floorplan. The group steps stand beside
-the SRAM pairs nearest the centre, at x of about 196 and 395 um, because their
-512-bit outputs, crossing two SRAM columns from the middle of each half,
-overflowed global routing by 28,826 tracks. The pairs of slices 2 and 5 stand
-at the outer ends of their columns. The macros stand on a 2.16 um grid so that
-their M4 pins meet M4 tracks, which makes the south channel 6.5 um. The read
-data of slice 0 then travels about 180 um to its group step in one cycle.
+Over an SRAM only M6 runs east and west. About 490 M6 tracks pass over a pair
+and about 370 more in the strips below and above it, and everything between the
+west half and the centre crosses pair 3 (the east half pair 4). The group
+step's 512 lane bits to the merge are the largest share. The dense pins
+therefore stand only between the centre pairs, so that no lane of the rotate
+crosses them, and the nets that still go round a pair or over a partition,
+where no repeater can stand, are buffered on global-route parasitics before
+detailed routing. A soft strip 1.5 um wide beside every SRAM pin column stays
+free of cells, so that the pins can leave on M2 and M4. *Bartin-FRM design
+review* (rows 22 to 25) and the run record route_bartin_frm_5 give the cases
+and the counts.
 
 Routing and pins
 ~~~~~~~~~~~~~~~~
@@ -608,11 +609,11 @@ M7. M8 and M9 carry power. Pins are placed by interface.
        with the ``scan_in`` and ``scan_out`` bits of slice N's chains among
        them. ``core_clk``, ``rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``
        and the top's own chains at the middle.
-     - 1,237 over 601.8 um
+     - 1,237 over 591.4 um
    * - north
-     - ``dense_data``, ``dense_valid``, ``dense_oh`` and ``dense_first`` along
-       the middle third, grouped by lane, lane 0 at the west
-     - 1,048 over 200.6 um
+     - ``dense_data``, ``dense_valid``, ``dense_oh`` and ``dense_first``
+       between the centre SRAM pairs, grouped by lane, lane 0 at the west
+     - 1,048 over 107.3 um
    * - west
      - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``
      - 20
@@ -630,11 +631,11 @@ M7. M8 and M9 carry power. Pins are placed by interface.
    * - south
      - ``in_data``, ``in_valid``, ``scan_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
-     - 151 over 70.4 um
+     - 151 over 69.3 um
    * - north
      - ``out_data``, ``out_valid``, ``out_sof``, ``out_locked``, ``rst_n``,
        and ``core_clk``, ``div2_clk`` and ``div4_clk`` at the middle
-     - 135 over 70.4 um
+     - 135 over 69.3 um
    * - west
      - ``ring_clk``, ``ring_rst_n``, ``ring_in``
      - 11
@@ -642,10 +643,12 @@ M7. M8 and M9 carry power. Pins are placed by interface.
      - ``ring_out``
      - 9
 
-Pins are on M5 at the north and south edges and on M4 at the west edge. Each
-pin keeps the tracks on both sides of it free. The top's north edge has a pin
-every 0.19 um, which is one pin in about four M5 tracks (0.048 um pitch). The
-top's south pins that feed one partition pin stand directly below it.
+Pins are on M5 at the south edge, on M5 and M7 in turn at the north edge, and
+on M4 at the west edge. Each pin keeps the tracks on both sides of it free. The
+top's north edge has a pin every 0.10 um, so each of M5 (0.048 um pitch) and M7
+(0.064 um pitch) holds one every 0.20 um. The top's south pins that feed one
+partition pin stand directly below it, and every scan input and ``scan_mode``
+has a port buffer beside its pin.
 
 Power grid
 ----------
