@@ -86,21 +86,21 @@ top_view = echo "Model $(2) at $(1)" && mkdir -p $(HANDOFF_TOP) && env DATABASE=
   SDC=$(3) SIGNOFF_ROLE=$(call handoff_role,$(1)) CORNER_NAME=$(patsubst bartin_frm_%,%,$(2)) \
   LIBERTY='$(ASAP7_$(1)_LIBS) $(HANDOFF_SLICE)/frm_slice_$(1).lib $(TOP_SRAM_LIB)' \
   RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  TIMING_VIEW=$(HANDOFF_TOP)/$(2).lib SPEF_VIEW=$(4) $(5) \
+  TIMING_VIEW=$(HANDOFF_TOP)/$(2).lib SPEF_IN=$(SIGNOFF_OUT)/bartin_frm/parasitics/$(1).spef $(5) \
   $(pnr_run) flow/common/write_views.tcl > $(HANDOFF_WORK)/$(2).log 2>&1 \
   || { rm -f $(HANDOFF_TOP)/$(2).lib $(4) $(6); tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
 
-# The parasitics that a session writes are the flow's own and stay in the work folder.
+# The top's models take the parasitics of its sign-off run, as flat timing does.
 $(HANDOFF_TOP)/bartin_frm_SS.lib $(HANDOFF_TOP)/bartin_frm.lef &: $(TOP_RESULTS)/6_final.odb \
-    $(HANDOFF_SLICE)/frm_slice_SS.lib $(HANDOFF_WORK)/bartin_frm.views.sdc flow/common/write_views.tcl
+    $(HANDOFF_TOP)/bartin_frm_SS.spef $(HANDOFF_SLICE)/frm_slice_SS.lib $(HANDOFF_WORK)/bartin_frm.views.sdc flow/common/write_views.tcl
 	@$(call top_view,SS,bartin_frm_SS,$(HANDOFF_WORK)/bartin_frm.views.sdc,$(HANDOFF_WORK)/bartin_frm_SS.spef, \
 	  LEF_VIEW=$(HANDOFF_TOP)/bartin_frm.lef,$(HANDOFF_TOP)/bartin_frm.lef)
 $(HANDOFF_TOP)/bartin_frm_TT.lib $(HANDOFF_TOP)/bartin_frm_FF.lib: $(HANDOFF_TOP)/bartin_frm_%.lib: $(TOP_RESULTS)/6_final.odb \
-    $(HANDOFF_SLICE)/frm_slice_%.lib $(HANDOFF_WORK)/bartin_frm.views.sdc flow/common/write_views.tcl
+    $(HANDOFF_TOP)/bartin_frm_%.spef $(HANDOFF_SLICE)/frm_slice_%.lib $(HANDOFF_WORK)/bartin_frm.views.sdc flow/common/write_views.tcl
 	@$(call top_view,$*,bartin_frm_$*,$(HANDOFF_WORK)/bartin_frm.views.sdc,$(HANDOFF_WORK)/bartin_frm_$*.spef)
 
 # The test models' parasitics are those of the functional ones and are dropped.
-$(HANDOFF_TOP)/bartin_frm_test_%.lib: $(TOP_RESULTS)/6_final.odb $(HANDOFF_SLICE)/frm_slice_%.lib \
+$(HANDOFF_TOP)/bartin_frm_test_%.lib: $(TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/bartin_frm_%.spef $(HANDOFF_SLICE)/frm_slice_%.lib \
     $(HANDOFF_WORK)/bartin_frm.test.views.sdc flow/common/write_views.tcl
 	@$(call top_view,$*,bartin_frm_test_$*,$(HANDOFF_WORK)/bartin_frm.test.views.sdc,$(HANDOFF_WORK)/bartin_frm_test_$*.spef)
 	rm -f $(HANDOFF_WORK)/bartin_frm_test_$*.spef
