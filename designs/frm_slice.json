@@ -82,7 +82,9 @@
       "+test=relock",
       "+test=resets",
       "+test=ring",
-      "+test=snapshots"
+      "+test=snapshots",
+      "+test=ring_reset_busy",
+      "+test=reset_requests"
     ]
   },
   "spec": "doc/specification.rst",

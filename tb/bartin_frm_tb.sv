@@ -56,6 +56,18 @@ module bartin_frm_tb;
   localparam int JOINT_STEPS = 10;
   localparam int JOINT_FIRST_EDGE = 8;
 
+  // Sweeps of test=ring_reset_busy and test=reset_requests. A ring reset or the fall of
+  // rst_n moves one ring cycle at a time against a packet, or an APPLY moves against the
+  // end of CORE_IN_RESET. Offsets count ring cycles after the header or the D0 of the
+  // packet at its node.
+  localparam int CUT_STEPS = 9;
+  localparam int RING_APPLY_STEPS = 7;
+  localparam int RING_SNAPSHOT_STEPS = 7;
+  localparam int RELOAD_STEPS = 10;
+  localparam int RELOAD_FIRST_EDGE = 2;
+  localparam int FALL_STEPS = 10;
+  localparam int FALL_FIRST = -3;
+
   // clocks and resets
   real period_ns;
   logic core_clk = 1'b0;
@@ -66,6 +78,7 @@ module bartin_frm_tb;
   longint cycle = 0;
   longint ring_edge = 0;
   int release_edges = 0;
+  int fall_edges = 0;
   int ring_reset_edges = 0;
 
   // ports
@@ -136,8 +149,14 @@ module bartin_frm_tb;
 
   always @(posedge core_clk) begin
     cycle++;
-    if (rst_n) release_edges++;
-    else release_edges = 0;
+    if (rst_n) begin
+      release_edges++;
+      fall_edges = 0;
+    end
+    else begin
+      release_edges = 0;
+      fall_edges++;
+    end
   end
 
   always @(posedge ring_clk) begin
@@ -262,6 +281,7 @@ module bartin_frm_tb;
   bit flow_expected = 0;
   int lane = 0;
   longint words_out = 0;
+  longint words_in_fall = 0;
   longint last_word_cycle = 0;
   bit stall_reported = 0;
 
@@ -271,9 +291,19 @@ module bartin_frm_tb;
     return run[7:0] | run[15:8];
   endfunction
 
+  // the dense output is idle from edge 9 after the fall of rst_n to edge 10 after its rise
+  function automatic bit dense_in_reset();
+    return rst_n ? release_edges <= 10 : fall_edges >= 9;
+  endfunction
+
   always @(negedge core_clk) begin
     if (sb != null) sb.cycle = cycle;
-    if (monitor_on) begin
+    if (monitor_on && dense_in_reset()) begin
+      if ({dense_valid, dense_oh, dense_first} !== '0)
+        sb.error($sformatf("dense_valid %b oh %b first %b while the core family is in reset (%0d edges after the %s of rst_n)",
+                           dense_valid, dense_oh, dense_first, rst_n ? release_edges : fall_edges, rst_n ? "rise" : "fall"));
+    end
+    else if (monitor_on) begin
       int count;
       count = $countones(dense_valid);
       if ($isunknown({dense_valid, dense_oh, dense_first}))
@@ -291,6 +321,7 @@ module bartin_frm_tb;
       end
       lane = (lane + count) % 8;
       words_out += count;
+      if (!rst_n) words_in_fall += count;
       if (count > 0) last_word_cycle = cycle;
       sb.step();
       if (flow_expected && sb.running && cycle - last_word_cycle > 600 && !stall_reported) begin
@@ -317,15 +348,29 @@ module bartin_frm_tb;
     longint taken_edge;
   } ring_reply_t;
 
+  typedef struct {
+    longint taken_edge;
+    logic [8:0] symbol;
+  } ring_symbol_t;
+
   ring_reply_t replies[$];
   ring_reply_t open_reply;
   bit reply_open = 0;
 
+  // symbols without a header that must leave ring_out after the given ring edges
+  ring_symbol_t bare_symbols[$];
+
+  // Ring_out is 0 from edge 1 of a ring reset. At power-up ring_rst_n has no falling
+  // edge, so the synchronizer first resets at edge 1 and ring_out at edge 2.
   always @(negedge ring_clk) begin
+    while (bare_symbols.size() > 0 && bare_symbols[0].taken_edge < ring_edge) begin
+      sb.error($sformatf("symbol %h did not leave ring_out after ring edge %0d", bare_symbols[0].symbol, bare_symbols[0].taken_edge));
+      void'(bare_symbols.pop_front());
+    end
     if (!ring_rst_n) begin
       reply_open = 0;
-      if (ring_reset_edges >= 2 && ring_out !== 9'd0)
-        sb.error($sformatf("ring_out %h during the ring reset", ring_out));
+      if (ring_reset_edges >= (ring_edge == ring_reset_edges ? 2 : 1) && ring_out !== 9'd0)
+        sb.error($sformatf("ring_out %h at edge %0d of the ring reset", ring_out, ring_reset_edges));
     end
     else if (ring_out[8]) begin
       if (reply_open) replies.push_back(open_reply);
@@ -343,12 +388,19 @@ module bartin_frm_tb;
       end
     end
     else if (ring_out !== 9'd0 && sb != null) begin
-      sb.error($sformatf("stray ring symbol %h", ring_out));
+      if (bare_symbols.size() > 0 && bare_symbols[0].taken_edge == ring_edge && bare_symbols[0].symbol === ring_out)
+        void'(bare_symbols.pop_front());
+      else
+        sb.error($sformatf("stray ring symbol %h", ring_out));
     end
   end
 
   function automatic logic [8:0] header_symbol(ring_request_t request);
     return {1'b1, request.write, 1'b0, request.reserved, 4'(request.hop)};
+  endfunction
+
+  function automatic void packet_symbols(ring_request_t request, output logic [8:0] symbols[$]);
+    symbols = '{header_symbol(request), {1'b0, 8'(request.address)}, {1'b0, request.data[15:8]}, {1'b0, request.data[7:0]}};
   endfunction
 
   // send symbols back to back; the first symbol is taken at ring edge 'at_edge' when given
@@ -670,19 +722,30 @@ module bartin_frm_tb;
     while (!(sb.running && sb.position >= 200 && sb.position < 500)) @(negedge core_clk);
   endtask
 
-  // core reset; the slices in 'junk_slices' get valid junk until edge 10 and 'stream'
-  // from edge 11, its frames at byte 5s mod 32 of their 32-byte words
-  task automatic core_reset(int hold, logic [7:0] junk_slices = '0, frm_stream stream = null);
+  // Core reset held for 'hold' cycles. The slices in 'junk_slices' get valid junk until
+  // edge 10 and 'stream' from edge 11, its frames at byte 5s mod 32 of their 32-byte words.
+  // The monitor goes on checking the dense output against the model through edge 8 after
+  // the fall. With 'ring_phase' the release comes just after a rising edge of ring_clk.
+  task automatic core_reset(int hold, logic [7:0] junk_slices = '0, frm_stream stream = null, bit ring_phase = 0);
+    if (hold < 16) sb.error($sformatf("rst_n held for %0d cycles, below the 16-cycle minimum", hold));
     @(negedge core_clk);
     rst_n = 1'b0;
-    monitor_on = 0;
     flow_expected = 0;
-    sb.reset();
+    words_in_fall = 0;
     stop_all_inputs();
     for (int k = 0; k < hold; k++) begin
       for (int s = 0; s < SLICES; s++) if (junk_slices[s]) junk_until[s] = cycle + 2;
       @(negedge core_clk);
-      if (k >= 20 && dense_valid !== 8'h00) sb.error($sformatf("dense_valid %b while the core family is in reset", dense_valid));
+
+      // everything in flight is gone from edge 9
+      if (fall_edges == 9) begin
+        sb.reset();
+        lane = 0;
+      end
+    end
+    if (ring_phase) begin
+      @(posedge ring_clk);
+      @(negedge core_clk);
     end
     rst_n = 1'b1;
     for (int s = 0; s < SLICES; s++) drive_taken[s] = 0;
@@ -691,15 +754,11 @@ module bartin_frm_tb;
         junk_until[s] = cycle + 10;
         start_stream(s, stream, 5 * s, 10);
       end
-    while (release_edges < 10) begin
-      @(negedge core_clk);
-      if (dense_valid !== 8'h00) sb.error($sformatf("dense_valid %b at release edge %0d", dense_valid, release_edges));
-    end
+    while (release_edges < 10) @(negedge core_clk);
     lane = 0;
     words_out = 0;
     last_word_cycle = cycle;
     stall_reported = 0;
-    monitor_on = 1;
   endtask
 
   function automatic logic [159:0] random_map(int percent);
@@ -1249,25 +1308,29 @@ module bartin_frm_tb;
       if (values[h] !== STATUS_RING_RESET_SEEN) sb.error($sformatf("slice node %0d STATUS %h after the ring reset", h, values[h]));
     expect_top(REG_SLICE_ENABLE, 16'h00FF, "SLICE_ENABLE reset value");
     expect_top(REG_SLOT_MAP + 3, 16'hFFFF, "SLOT_MAP_3 reset value");
+    ring_release_headers();
     wait_read(stream, 5, 600, 3000);
     if (sb.count("align") != 1 || sb.count("leave") != 0 || sb.count("map") != 0)
       sb.error("the ring reset changed the datapath");
 
-    // Core reset alone: configuration reloaded from the ring registers. The words
-    // around the reset carry a FAS at byte 0, and no slice may align to them.
+    // Core reset alone, held for the 16-cycle minimum: configuration reloaded from the
+    // ring registers. The words around the reset carry a FAS at byte 0, and no slice
+    // may align to them.
     second_map = random_map(60);
     write_config(8'hBF, second_map);
     second = new_stream($urandom_range(19, 0));
     junk_fas = 1;
     fork
-      core_reset(400, 8'hFF, second);
+      core_reset(16, 8'hFF, second);
       begin
-        wait_cycles(100);
+        wait_cycles(40);
         reg_read(0, REG_STATUS, value);
         if ((value & 16'h00D0) !== 16'h0050) sb.error($sformatf("STATUS %h while the core family is in reset", value));
       end
     join
     junk_fas = 0;
+    $display("BENCH NOTE dense words checked from the fall of rst_n to edge 8: %0d", words_in_fall);
+    if (words_in_fall == 0) sb.error("no dense word between the fall of rst_n and edge 8, so nothing was checked there");
     sb.next_stream = second;
     sb.apply(8'hBF, second_map);
     flow_expected = 1;
@@ -1296,10 +1359,64 @@ module bartin_frm_tb;
     resets_together();
   endtask
 
+  // Ring resets with a write to hop 0 whose header comes at ring edge 1, 2 or 3 after
+  // the release. Only the third is served. The other two are lost, and the symbols
+  // of their packets from edge 3 on pass the ring as they are.
+  task automatic ring_release_headers();
+    ring_request_t requests[$];
+    ring_reply_t got[$];
+    logic [15:0] data[$];
+    longint edges[$];
+    for (int first = 1; first <= 3; first++) begin
+      ring_request_t packet;
+      logic [8:0] symbols[$];
+      longint release_edge;
+      packet = request(1, 0, REG_SLOT_MAP + 4 + first, 16'h3C00 | 16'(first));
+      packet_symbols(packet, symbols);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      repeat (4) @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      release_edge = ring_edge;
+      replies.delete();
+      if (first < 3)
+        for (int i = 3 - first; i < 4; i++) begin
+          ring_symbol_t expected;
+          expected.taken_edge = release_edge + 8 + first + i;
+          expected.symbol = symbols[i];
+          bare_symbols.push_back(expected);
+        end
+      repeat (first - 1) @(negedge ring_clk);
+      edges.delete();
+      edges.push_back(ring_edge + 1);
+      foreach (symbols[i]) begin
+        if (i > 0) @(negedge ring_clk);
+        ring_in = symbols[i];
+      end
+      @(negedge ring_clk);
+      ring_in = '0;
+      if (first == 3) begin
+        requests.delete();
+        requests.push_back(packet);
+        ring_collect(1, got);
+        check_replies(requests, got, edges, data);
+      end
+      else begin
+        repeat (20) @(negedge ring_clk);
+        if (replies.size() != 0 || reply_open)
+          sb.error($sformatf("a packet came back for a header at ring edge %0d after the release", first));
+      end
+      if (bare_symbols.size() != 0) sb.error("symbols without a header did not pass the ring");
+      bare_symbols.delete();
+      expect_top(packet.address, first == 3 ? packet.data : 16'hFFFF,
+                 $sformatf("SLOT_MAP_%0d after a write whose header came at ring edge %0d after the release", 4 + first, first));
+    end
+  endtask
+
   // Both resets together, the ring reset released from 8 to 17 ring cycles after the
-  // core reset, so that in some steps the slice nodes leave the ring reset before they
-  // see the core family leave its own, and in others after. The slice nodes must agree
-  // on CORE_RESET_SEEN in every step.
+  // core reset, so that in some steps the nodes leave the ring reset before they see
+  // the core family leave its own, and in others after. Every node, the top's included,
+  // must agree on CORE_RESET_SEEN in every step.
   task automatic resets_together();
     logic [15:0] values [9];
     int seen;
@@ -1321,11 +1438,14 @@ module bartin_frm_tb;
         end
       join
       repeat (40) @(negedge ring_clk);
-      reg_read_nodes(SLICE_NODES, REG_STATUS, values);
+      reg_read_nodes(ALL_NODES, REG_STATUS, values);
       for (int h = 2; h < 9; h++)
         if (values[h] !== values[1])
           sb.error($sformatf("slice node %0d STATUS %h and node 1 STATUS %h, ring reset released %0d ring cycles after the core reset",
                              h, values[h], values[1], JOINT_FIRST_EDGE + step));
+      if ((values[0] & STATUS_CORE_RESET_SEEN) !== (values[1] & STATUS_CORE_RESET_SEEN))
+        sb.error($sformatf("top node STATUS %h and node 1 STATUS %h disagree on CORE_RESET_SEEN, ring reset released %0d ring cycles after the core reset",
+                           values[0], values[1], JOINT_FIRST_EDGE + step));
       if ((values[1] & ~STATUS_CORE_RESET_SEEN) !== STATUS_RING_RESET_SEEN)
         sb.error($sformatf("slice node 1 STATUS %h after both resets", values[1]));
       if (values[1] & STATUS_CORE_RESET_SEEN) seen++;
@@ -1742,6 +1862,400 @@ module bartin_frm_tb;
       sb.error($sformatf("%0d of %0d snapshots refused; the requests do not straddle the end of the core reset", refused, RESET_STEPS));
   endtask
 
+  // ring_rst_n low for four ring cycles, from ring edge 'first_edge' on
+  task automatic ring_reset_at(input longint first_edge, output longint release_edge);
+    @(negedge ring_clk);
+    while (ring_edge < first_edge - 1) @(negedge ring_clk);
+    if (ring_edge != first_edge - 1) sb.error("ring reset missed its start edge");
+    ring_rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    release_edge = ring_edge;
+  endtask
+
+  // Ring resets in mid-traffic, each moved one ring cycle later than the one before
+  // against a read packet in flight, an APPLY and a snapshot
+  task automatic test_ring_reset_busy();
+    frm_stream stream;
+    int offsets [SLICES];
+    int delays [SLICES];
+
+    // OMFI 0 at frames 3 and 23, so a map applied during the sweeps takes effect at frame 23
+    stream = new_stream(17);
+    for (int s = 0; s < SLICES; s++) begin
+      offsets[s] = $urandom_range(31, 0);
+      delays[s] = $urandom_range(60, 0);
+    end
+    start_all(stream, offsets, delays);
+    wait_read(stream, 3, 0, 6000);
+    expect_event("align", 3, 8'hFF, "alignment");
+
+    ring_reset_packets();
+    ring_reset_applies(stream);
+    ring_reset_snapshots();
+  endtask
+
+  // A read of hop 8 met by a ring reset from 0 to 8 ring cycles after its header. The
+  // header never reaches ring_out, and nothing comes back.
+  task automatic ring_reset_packets();
+    ring_request_t packet;
+    logic [8:0] symbols[$];
+    logic [15:0] value;
+    packet = request(0, 8, REG_ID);
+    packet_symbols(packet, symbols);
+    for (int step = 0; step < CUT_STEPS; step++) begin
+      longint header_edge;
+      longint release_edge;
+      longint edges[$];
+      @(negedge ring_clk);
+      header_edge = ring_edge + 4;
+      replies.delete();
+      fork
+        ring_send(symbols, header_edge, edges);
+        ring_reset_at(header_edge + step, release_edge);
+      join
+      repeat (20) @(negedge ring_clk);
+      if (replies.size() != 0 || reply_open)
+        sb.error($sformatf("a read came back although a ring reset began %0d ring cycles after its header", step));
+      replies.delete();
+      reply_open = 0;
+      reg_read(8, REG_ID, value);
+      if (value !== 16'h5C01) sb.error($sformatf("node 8 ID %h after a ring reset", value));
+    end
+    if (sb.count("align") != 1 || sb.count("leave") != 0) sb.error("a ring reset changed the datapath");
+  endtask
+
+  // Each step disables one more slice and meets its APPLY with a ring reset 0 to 6 ring
+  // cycles after D0 passes the top node. The core copy keeps the enables it had or
+  // loads the new ones, which the dense output and ACTIVE show.
+  task automatic ring_reset_applies(frm_stream stream);
+    ring_request_t packet;
+    logic [8:0] symbols[$];
+    logic [7:0] enabled;
+    int kept;
+    int loaded;
+    packet = request(1, 0, REG_CONTROL, CONTROL_APPLY);
+    packet_symbols(packet, symbols);
+    enabled = 8'hFF;
+    kept = 0;
+    loaded = 0;
+    for (int step = 0; step < RING_APPLY_STEPS; step++) begin
+      int slice;
+      logic [7:0] held;
+      longint header_edge;
+      longint release_edge;
+      longint edges[$];
+      ring_request_t requests[$];
+      logic [15:0] data[$];
+      logic [15:0] active;
+      slice = SLICES - 1 - step;
+      held = enabled & ~(8'd1 << slice);
+      reg_write(0, REG_SLICE_ENABLE, {8'h00, held});
+      sb.allow_leave(slice, sb.read_index());
+      @(negedge ring_clk);
+      header_edge = ring_edge + 4;
+      fork
+        ring_send(symbols, header_edge, edges);
+        ring_reset_at(header_edge + 3 + step, release_edge);
+      join
+
+      // the first access after the release
+      requests.push_back(request(0, 0, REG_STATUS));
+      ring_access(requests, data, release_edge + 3);
+      if (data[0] !== (STATUS_RING_RESET_SEEN | STATUS_CONFIG_VALID))
+        sb.error($sformatf("top STATUS %h after a ring reset %0d ring cycles after the D0 of an APPLY", data[0], step));
+
+      wait_cycles(300);
+      snapshot(9'h001);
+      reg_read(0, REG_ACTIVE, active);
+      if (sb.active === held) begin
+        loaded++;
+        sb.apply(held, '1);
+      end
+      else if (sb.active === enabled) begin
+        kept++;
+        sb.leave_from[slice] = NEVER;
+      end
+      else sb.error($sformatf("slices %02h active after an apply of enables %02h met a ring reset, %02h before it", sb.active, held, enabled));
+      if (active !== {8'h01, sb.active})
+        sb.error($sformatf("ACTIVE %h while the dense output carries slices %02h", active, sb.active));
+      enabled = sb.active;
+      if (sb.frame >= 22) sb.error("test sequence late: the sweep reached frame 22");
+    end
+    $display("BENCH NOTE applies met by a ring reset that kept and that loaded the new enables: %0d and %0d", kept, loaded);
+    if (kept == 0 || loaded == 0)
+      sb.error($sformatf("%0d of %0d applies kept the old enables; the ring resets do not straddle the load", kept, RING_APPLY_STEPS));
+
+    // the next apply runs as usual, and its map takes effect at OMFI 0
+    apply_config(enabled, '1);
+    wait_read(stream, 23, 100, 20000);
+    expect_event("map", 23, enabled, "map of the apply after the ring resets");
+  endtask
+
+  // Every slice loses its input once, which sets the same since-snapshot flags in each.
+  // Each step then snapshots another slice node and meets the snapshot with a ring reset
+  // 0 to 6 ring cycles after D0 passes that node. The next snapshot shows either the
+  // flags that slice 7 shows, or none of them.
+  task automatic ring_reset_snapshots();
+    ring_request_t requests[$];
+    logic [15:0] data[$];
+    logic [15:0] flags;
+    logic [15:0] lost_lock;
+    int kept;
+    int cleared;
+    snapshot(SLICE_NODES);
+    for (int s = 0; s < SLICES; s++) sb.allow_leave(s, sb.read_index());
+    flow_expected = 0;
+    pause_inputs(100);
+    wait_cycles(4000);
+    sb.stop();
+    snapshot(9'h100);
+    reg_read(8, REG_ALARMS, flags);
+    reg_read(8, REG_OOF_COUNT, lost_lock);
+    flags &= 16'h003C;
+    if (flags[5] !== 1'b1) sb.error($sformatf("slice 7 ALARMS %h after a loss of input", flags));
+    kept = 0;
+    cleared = 0;
+    for (int step = 0; step < RING_SNAPSHOT_STEPS; step++) begin
+      int hop;
+      ring_request_t packet;
+      logic [8:0] symbols[$];
+      longint header_edge;
+      longint release_edge;
+      longint edges[$];
+      logic [15:0] alarms;
+      logic [15:0] count;
+      hop = step + 1;
+      packet = request(1, hop, REG_CONTROL, CONTROL_SNAPSHOT);
+      packet_symbols(packet, symbols);
+      @(negedge ring_clk);
+      header_edge = ring_edge + 4;
+      fork
+        ring_send(symbols, header_edge, edges);
+        ring_reset_at(header_edge + hop + 3 + step, release_edge);
+      join
+
+      // the first access after the release: no snapshot busy, and the snapshot registers at 0
+      requests.delete();
+      requests.push_back(request(0, hop, REG_STATUS));
+      for (int address = REG_ALARMS; address <= REG_OFFSET; address++) requests.push_back(request(0, hop, address));
+      ring_access(requests, data, release_edge + 3);
+      if (data[0] !== STATUS_RING_RESET_SEEN)
+        sb.error($sformatf("node %0d STATUS %h after a ring reset %0d ring cycles after the D0 of a snapshot", hop, data[0], step));
+      for (int i = 1; i < data.size(); i++)
+        if (data[i] !== 16'h0000) sb.error($sformatf("node %0d register %h reads %h after a ring reset", hop, REG_ALARMS + i - 1, data[i]));
+
+      snapshot(9'(1 << hop));
+      reg_read(hop, REG_ALARMS, alarms);
+      reg_read(hop, REG_OOF_COUNT, count);
+      if ((alarms & 16'h003C) === flags) kept++;
+      else if ((alarms & 16'h003C) === 16'h0000) cleared++;
+      else sb.error($sformatf("node %0d ALARMS %h after a snapshot met a ring reset, slice 7 shows flags %h", hop, alarms, flags));
+      if (count !== lost_lock) sb.error($sformatf("node %0d OOF_COUNT %0d, slice 7 counts %0d", hop, count, lost_lock));
+    end
+    $display("BENCH NOTE snapshots met by a ring reset with the flags kept and cleared: %0d and %0d", kept, cleared);
+    if (kept == 0 || cleared == 0)
+      sb.error($sformatf("%0d of %0d snapshots kept their flags; the ring resets do not straddle the sample", kept, RING_SNAPSHOT_STEPS));
+  endtask
+
+  // Requests that meet the core family's reset: an APPLY with REALIGN moved across the
+  // end of CORE_IN_RESET, then the fall of rst_n moved across an APPLY and across a
+  // snapshot. The datapath then aligns with the configuration that every reload loaded.
+  task automatic test_reset_requests();
+    frm_stream stream;
+    logic [7:0] enable;
+    logic [159:0] slot_map;
+    int offsets [SLICES];
+    int delays [SLICES];
+    enable = 8'hDB;
+    slot_map = random_map(50);
+    write_config(enable, slot_map);
+    reg_write(0, REG_STATUS, 16'h003E);
+    reload_meets_apply();
+    fall_meets_apply();
+    fall_meets_snapshot();
+
+    stream = new_stream($urandom_range(19, 0));
+    for (int s = 0; s < SLICES; s++) begin
+      offsets[s] = $urandom_range(31, 0);
+      delays[s] = $urandom_range(60, 0);
+    end
+    wait_config_valid();
+    sb.apply(enable, slot_map);
+    start_all(stream, offsets, delays);
+    wait_read(stream, 3, 0, 6000);
+    expect_event("align", 3, enable, "alignment after the reset sweeps");
+    wait_read(stream, 4, 300, 3000);
+    snapshot(9'h001);
+    expect_top(REG_ACTIVE, {8'h01, enable}, "ACTIVE after the reset sweeps");
+  endtask
+
+  // Each step resets the core family and writes APPLY with REALIGN one ring cycle later
+  // after the release than the step before, between STATUS reads of the top node. The
+  // first read samples STATUS before the ring cycle after the APPLY's D0, and the second
+  // after it. CONFIG_VALID rises once in every step. The first APPLY that is not refused
+  // comes in the ring cycle in which CORE_IN_RESET has cleared, 14 to 16 ring cycles
+  // after rst_n rises.
+  task automatic reload_meets_apply();
+    ring_request_t requests[$];
+    int refused_count;
+    int run_count;
+    int clear_edge;
+    string outcomes;
+    requests.push_back(request(0, 0, REG_STATUS));
+    requests.push_back(request(1, 0, REG_CONTROL, CONTROL_APPLY | CONTROL_REALIGN));
+    for (int i = 0; i < 10; i++) requests.push_back(request(0, 0, REG_STATUS));
+    refused_count = 0;
+    run_count = 0;
+    clear_edge = 0;
+    outcomes = "";
+    for (int step = 0; step < RELOAD_STEPS; step++) begin
+      logic [15:0] data[$];
+      logic [15:0] status;
+      bit refused;
+      bit valid;
+      fork
+        core_reset(40, '0, null, 1);
+        begin
+          longint release_edge;
+          wait (rst_n === 1'b0);
+          wait (rst_n === 1'b1);
+          release_edge = ring_edge;
+          ring_access(requests, data, release_edge + RELOAD_FIRST_EDGE + step);
+        end
+      join
+      wait_config_valid();
+      reg_read(0, REG_STATUS, status);
+      refused = (status & STATUS_APPLY_REFUSED) != 0;
+      if (refused && (data[0] & STATUS_CORE_IN_RESET) == 0)
+        sb.error($sformatf("step %0d: APPLY refused although STATUS %h read before it shows CORE_IN_RESET clear", step, data[0]));
+      if (!refused && (data[2] & STATUS_CORE_IN_RESET) != 0)
+        sb.error($sformatf("step %0d: APPLY not refused although STATUS %h read after it shows CORE_IN_RESET", step, data[2]));
+      valid = 0;
+      foreach (data[i])
+        if (i != 1) begin
+          if (valid && (data[i] & STATUS_CONFIG_VALID) == 0)
+            sb.error($sformatf("step %0d: CONFIG_VALID fell again after the reload (STATUS read %0d)", step, i));
+          if (data[i] & STATUS_CONFIG_VALID) valid = 1;
+        end
+      if ((status & ~STATUS_APPLY_REFUSED) !== (STATUS_CORE_RESET_SEEN | STATUS_CONFIG_VALID))
+        sb.error($sformatf("step %0d: top STATUS %h after the reload", step, status));
+      reg_write(0, REG_STATUS, STATUS_APPLY_REFUSED | STATUS_CORE_RESET_SEEN);
+      if (refused) refused_count++;
+      else run_count++;
+      if (!refused && clear_edge == 0) clear_edge = RELOAD_FIRST_EDGE + step + 7;
+      outcomes = {outcomes, refused ? " refused" : " taken"};
+    end
+    $display("BENCH NOTE APPLY with REALIGN at the end of CORE_IN_RESET:%s (first taken in the cycle after ring edge %0d)", outcomes, clear_edge);
+    if (refused_count == 0 || run_count == 0)
+      sb.error($sformatf("%0d of %0d applies refused; the requests do not straddle the end of CORE_IN_RESET", refused_count, RELOAD_STEPS));
+    else if (clear_edge < 14 || clear_edge > 16)
+      sb.error($sformatf("CORE_IN_RESET cleared at ring edge %0d after the rise of rst_n, expected 14 to 16", clear_edge));
+  endtask
+
+  // Each step writes a request and lets rst_n fall one ring cycle later against its D0
+  // than the step before, from 3 ring cycles ahead of D0 to 6 after it. Four STATUS reads
+  // follow the request, the first 2 ring cycles after its D0. A request whose node shows
+  // CORE_IN_RESET in that read is refused, and one that is no longer busy before any
+  // read shows CORE_IN_RESET has completed.
+  task automatic request_meets_fall(input int hop, input logic [15:0] control, input logic [15:0] busy_bit,
+                                    input logic [15:0] refused_bit, input int step, output bit refused);
+    ring_request_t requests[$];
+    logic [15:0] data[$];
+    logic [15:0] status;
+    longint header_edge;
+    requests.push_back(request(1, hop, REG_CONTROL, control));
+    for (int i = 0; i < 4; i++) requests.push_back(request(0, hop, REG_STATUS));
+    @(negedge ring_clk);
+    header_edge = ring_edge + 8;
+    fork
+      ring_access(requests, data, header_edge);
+      begin
+        @(negedge ring_clk);
+        while (ring_edge < header_edge + hop + 3 + FALL_FIRST + step - 1) @(negedge ring_clk);
+        core_reset(40);
+      end
+    join
+    wait_config_valid();
+    wait_status_clear(9'(1 << hop), busy_bit | STATUS_CORE_IN_RESET, "request after a core reset");
+    reg_read(hop, REG_STATUS, status);
+    refused = (status & refused_bit) != 0;
+    if (!refused && (data[1] & STATUS_CORE_IN_RESET) != 0)
+      sb.error($sformatf("node %0d completed a request although STATUS %h read 2 ring cycles after its D0 shows CORE_IN_RESET",
+                         hop, data[1]));
+    for (int i = 1; i < 5; i++) begin
+      if (data[i] & STATUS_CORE_IN_RESET) break;
+      if ((data[i] & busy_bit) == 0) begin
+        if (refused) sb.error($sformatf("node %0d refused a request that had ended, STATUS %h, before CORE_IN_RESET", hop, data[i]));
+        break;
+      end
+    end
+    reg_write(hop, REG_STATUS, refused_bit | STATUS_CORE_RESET_SEEN);
+  endtask
+
+  // rst_n falls across an APPLY, which completes or is refused; the reload follows
+  task automatic fall_meets_apply();
+    int refused_count;
+    string outcomes;
+    refused_count = 0;
+    outcomes = "";
+    for (int step = 0; step < FALL_STEPS; step++) begin
+      bit refused;
+      request_meets_fall(0, CONTROL_APPLY, STATUS_APPLY_BUSY, STATUS_APPLY_REFUSED, step, refused);
+      if (refused) refused_count++;
+      outcomes = {outcomes, refused ? " refused" : " completed"};
+    end
+    $display("BENCH NOTE APPLY met by the fall of rst_n:%s", outcomes);
+    if (refused_count == 0 || refused_count == FALL_STEPS)
+      sb.error($sformatf("%0d of %0d applies refused; the falls of rst_n do not straddle the apply", refused_count, FALL_STEPS));
+  endtask
+
+  // rst_n falls across a snapshot of slice 0, started once the slice has found its
+  // frame at a new offset. A refused snapshot leaves the registers as the snapshot
+  // before it, taken while the slice had no input, and a completed one shows the offset.
+  task automatic fall_meets_snapshot();
+    ring_request_t requests[$];
+    int refused_count;
+    string outcomes;
+    for (int address = REG_ALARMS; address <= REG_OFFSET; address++) requests.push_back(request(0, 1, address));
+    refused_count = 0;
+    outcomes = "";
+    for (int step = 0; step < FALL_STEPS; step++) begin
+      frm_stream stream;
+      int offsets [SLICES];
+      int delays [SLICES];
+      logic [15:0] earlier[$];
+      logic [15:0] later[$];
+      bit refused;
+      wait_config_valid();
+      wait_status_clear(9'h002, STATUS_CORE_IN_RESET, "core reset at slice 0");
+      snapshot(9'h002);
+      ring_access(requests, earlier);
+      stream = new_stream(0);
+      for (int s = 0; s < SLICES; s++) begin
+        offsets[s] = 1 + (step + s) % 31;
+        delays[s] = 0;
+      end
+      if (earlier[4] === 16'(offsets[0])) sb.error("test set-up: the new offset equals the one of the snapshot before");
+      start_all(stream, offsets, delays);
+      wait_cycles(200);
+      request_meets_fall(1, CONTROL_SNAPSHOT, STATUS_SNAP_BUSY, STATUS_SNAP_REFUSED, step, refused);
+      ring_access(requests, later);
+      if (refused) begin
+        refused_count++;
+        foreach (earlier[i])
+          if (later[i] !== earlier[i])
+            sb.error($sformatf("node 1 register %h reads %h after a refused snapshot, %h before it", REG_ALARMS + i, later[i], earlier[i]));
+      end
+      else if (later[4] !== 16'(offsets[0]))
+        sb.error($sformatf("node 1 OFFSET %h after a completed snapshot, expected %0d", later[4], offsets[0]));
+      outcomes = {outcomes, refused ? " refused" : " completed"};
+    end
+    $display("BENCH NOTE snapshot met by the fall of rst_n:%s", outcomes);
+    if (refused_count == 0 || refused_count == FALL_STEPS)
+      sb.error($sformatf("%0d of %0d snapshots refused; the falls of rst_n do not straddle the snapshot", refused_count, FALL_STEPS));
+  endtask
+
   // saturating workload: every input valid every cycle, every slot kept
   task automatic test_workload();
     frm_stream stream;
@@ -1815,6 +2329,8 @@ module bartin_frm_tb;
       "ring": test_ring();
       "workload": test_workload();
       "snapshots": test_snapshots();
+      "ring_reset_busy": test_ring_reset_busy();
+      "reset_requests": test_reset_requests();
       default: sb.error($sformatf("unknown test %s", test_name));
     endcase
 
