@@ -1188,12 +1188,16 @@ reference model. Its runs are the following.
        described below.
    * - ``test=resets``
      - the ring reset alone and the core reset alone, each in mid-traffic, with
-       a transfer in the first cycle after each release. The input words up to
-       the release of the core reset carry a FAS and are dropped, so every
-       slice finds frame 0 of the new stream and has passed 8 frames at
-       frame 8. Then both resets together, the ring release moved one ring
-       cycle at a time across the end of the core reset, and every slice node
-       reads the same CORE_RESET_SEEN.
+       a transfer in the first cycle after each release. A write whose header
+       comes at ring edge 1 or 2 after a ring release is lost and the rest of
+       its packet passes the ring unchanged, and one at edge 3 is served. The
+       core reset is held for the 16-cycle minimum, and the dense output
+       matches the model up to edge 8 after the fall and is idle from edge 9.
+       The input words up to the release of the core reset carry a FAS and are
+       dropped, so every slice finds frame 0 of the new stream and has passed
+       8 frames at frame 8. Then both resets together, the ring release moved
+       one ring cycle at a time across the end of the core reset, and every
+       node, the top's included, reads the same CORE_RESET_SEEN.
    * - ``test=ring``
      - every node, hop addressing, protocol errors and requests that meet
    * - ``test=snapshots``
@@ -1203,6 +1207,21 @@ reference model. Its runs are the following.
        BIP error seen is set exactly when BIP_ERRORS has grown. Then snapshots
        requested across the end of a core reset, each either refused with the
        earlier snapshot kept, or taken with the cleared counters.
+   * - ``test=ring_reset_busy``
+     - ring resets in mid-traffic, each one ring cycle later than the one
+       before, across a read packet in flight, which never returns; across an
+       APPLY that disables one more slice, after which the core copy holds the
+       old or the new enables, as the dense output and ACTIVE show, and
+       APPLY_BUSY reads 0; and across a snapshot of each slice node after a
+       loss of input on every slice, after which the snapshot registers read 0
+       and the next snapshot shows all of the flags or none.
+   * - ``test=reset_requests``
+     - an APPLY with REALIGN moved one ring cycle at a time across the end of
+       CORE_IN_RESET, refused before it clears and taken with the automatic
+       reload or ignored after, with CONFIG_VALID rising once. Then the fall of
+       ``rst_n`` moved across an APPLY and across a snapshot of slice 0, each
+       completed or refused, and a refused snapshot keeps the one before it.
+       The block then aligns with the configuration that the reloads loaded.
    * - ``test=workload``
      - the saturating workload, its throughput, and the activity for power
 
@@ -1221,8 +1240,8 @@ in 16, the fills drain, and slice 2 rejoins at frame 515.
      - measured
      - run
    * - runs passing
-     - 9 of 9, 14.1 s together
-     - bench, all nine tests
+     - 11 of 11, 14.8 s together
+     - bench, all eleven tests
    * - mutants caught, all modules, ``bartin_frm``
      - 30 of 30
      - bench, mutant check of the top
@@ -1237,7 +1256,7 @@ in 16, the fills drain, and slice 2 rejoins at frame 515.
      - bench, mutant check of the partition
    * - line and branch coverage
      - 100%
-     - bench, all nine tests
+     - bench, all eleven tests
 
 Both draws pass their bars. The partition's draw leaves two survivors. We
 found no test that can catch them, and by the reasoning below neither changes
