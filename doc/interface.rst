@@ -250,7 +250,7 @@ The framer has three states.
      - HUNT (out of frame)
    * - any
      - no input word arrives for 64 consecutive cycles (loss of input)
-     - HUNT
+     - HUNT (out of frame, when it leaves SYNC)
 
 Multiframe alignment is gained in SYNC when two consecutive frames carry MFAS
 values m and m+1 (mod 256), and lost after 5 consecutive frames whose MFAS is
@@ -736,6 +736,8 @@ as edge 1.
 
 Symbols presented at edges 1 and 2 after the rise are lost. If one of them was
 a header, the rest of its packet has no header and passes the ring unchanged.
+At power-up ``ring_rst_n`` starts low and never falls, so ``ring_out`` is 0
+from edge 2 of ``ring_clk`` rather than from edge 1.
 
 Each node sets CORE_RESET_SEEN when it sees CORE_IN_RESET at any edge from
 edge 3 after its own ring reset. With both resets together the bit therefore
