@@ -46,7 +46,11 @@ TOP_FLOW = $(orfs_make) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/bartin_frm/config.mk 
   FRM_SLICE_GDS=$(FRM_SLICE_GDS) \
   TOP_FEED_POINTS=$(TOP_BUILD)/feed_points.toml TOP_REPORTS=$(TOP_REPORTS) \
   DONT_USE_CELLS='$(TOP_PNR_DONT_USE)' \
+  PRE_FILLCELL_TCL=$(PROJECT_ROOT)/flow/bartin_frm/fill_eco.tcl TOP_PORT_ECO_MARGIN=5 \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# The ECOs on the routed database run in the hook ahead of the fill cells. Their
+# settings stand here rather than in config.mk, which is an input of the floorplan.
 
 # A new netlist, SDC or partition view restarts the flow at its first stage.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(FRM_SLICE_LEF) $(FRM_SLICE_LIB) $(FRM_SLICE_FAST_LIB)
@@ -82,11 +86,14 @@ $(TOP_STAMPS)/global_route: flow/bartin_frm/global_route.tcl flow/bartin_frm/glo
 $(TOP_STAMPS)/detail_route: flow/bartin_frm/route_repair.tcl flow/bartin_frm/slew_eco.tcl flow/bartin_frm/hold_eco.tcl \
     flow/bartin_frm/modes.tcl tools/layout_procs.tcl
 	$(call top_stage,5_2_route.odb)
+$(TOP_STAMPS)/fillcell: flow/bartin_frm/fill_eco.tcl flow/bartin_frm/scan_eco.tcl flow/bartin_frm/port_eco.tcl \
+    flow/bartin_frm/modes.tcl
+	$(call top_stage,5_3_fillcell.odb)
 $(TOP_STAMPS)/final: flow/bartin_frm/final_report.tcl $(wildcard $(FRM_SLICE_GDS))
 	$(call top_stage,6_1_merged.gds 6_final.odb)
 
 TOP_STAGE_STAMPS := $(addprefix $(TOP_STAMPS)/,floorplan macros tapcell pdn place repair cts global_route \
-  detail_route final)
+  detail_route fillcell final)
 
 floorplan-bartin_frm: $(TOP_RESULTS)/1_2_yosys.v $(TOP_STAGE_STAMPS)
 	mkdir -p $(TOP_REPORTS)

@@ -1,0 +1,81 @@
+# Output port ECO on the routed database
+# A dense output register can be placed on the far side of a centre SRAM pair from
+# its pin, and its net then goes round the pair through a chain of slew buffers.
+# Each output that misses its budget by less than the margin gets its register and
+# the buffers and inverters between them moved beside its pin, and only the nets of
+# moved cells are routed again.
+
+source $::env(TOP_FLOW_DIR)/modes.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::port_eco_modes { func { slow fast } shift { shift_slow shift_fast } }
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+proc late_outputs { margin } {
+  set ports {}
+  foreach { mode scenes } $::port_eco_modes {
+    set_mode $mode
+    foreach path [find_timing_paths -path_delay max -scenes $scenes -to [all_outputs] \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      lappend ports [get_full_name [get_property $path endpoint]]
+    }
+  }
+  set_mode func
+  return [lsort -unique $ports]
+}
+
+# Cells from the launching register to the port, through buffers and inverters
+proc output_chain { bterm } {
+  set chain {}
+  set net [$bterm getNet]
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" } {
+      return {}
+    }
+    lappend chain $driver
+    set master [[$driver getMaster] getName]
+    if { ![regexp {^(BUF|INV)} $master] } {
+      return $chain
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+set ports [late_outputs $::env(TOP_PORT_ECO_MARGIN)]
+puts "Port ECO: [llength $ports] outputs below $::env(TOP_PORT_ECO_MARGIN) ps of setup slack"
+
+global_route -start_incremental
+set core [$block getCoreArea]
+set moved 0
+foreach name $ports {
+  set bterm [$block findBTerm $name]
+  set chain [output_chain $bterm]
+  if { [llength $chain] == 0 } {
+    puts "Port ECO: $name left, no register found behind it"
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - 2000) }]
+  set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - 2 * 270) }]
+  foreach inst $chain {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "Port ECO: $name, [llength $chain] cells from [[lindex $chain end] getName] moved beside its pin"
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 0
+source $::env(PROJECT_ROOT)/tools/layout_procs.tcl
+puts "Port ECO: routing violations left after mending: [mend_routes]"
+
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+puts "Port ECO: [llength [late_outputs 0]] outputs still below 0 ps"
