@@ -61,6 +61,8 @@ help:
 	@echo "  scan-bad-bartin_frm        the top's scan check on a wrong chain length"
 	@echo "  check-xstate               four-state reset check at the top"
 	@echo "  phase, phase-wrong         divided clocks in phase after reset, on the RTL, and the wrong case"
+	@echo "  phase-netlist              the phase bench on the routed netlists of both levels, SDF at SS and FF"
+	@echo "  phase-netlist-wrong        the same runs expecting the divided clocks two edges late, which must fail"
 	@echo "  check-measurements         insertion delay, skew, crossing table, SLVT share, flat timing,"
 	@echo "                             views against flat timing"
 	@echo "  check-measurements-bad     every measurement on its bad input"

@@ -50,7 +50,7 @@ SIGNOFF_PHASE_1 := gds-frm_slice+views-frm_slice
 SIGNOFF_PHASE_2 := signoff-frm_slice gds-bartin_frm
 SIGNOFF_PHASE_3 := signoff-bartin_frm scan-frm_slice+scan-bad-frm_slice+check-xstate
 SIGNOFF_PHASE_4 := check-measurements+check-measurements-bad \
-  scan-bartin_frm+scan-bad-bartin_frm+handoff+check-handoff-bad
+  scan-bartin_frm+scan-bad-bartin_frm+handoff+check-handoff-bad phase-netlist+phase-netlist-wrong
 
 # $(call run_lanes,LANE LANE ...): each lane (its steps joined by +) runs its steps in order,
 # the lanes side by side; each lane's report follows once all have ended.
