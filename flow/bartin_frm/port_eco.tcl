@@ -1,9 +1,11 @@
 # Output port ECO on the routed database
 # A dense output register can be placed on the far side of a centre SRAM pair from
-# its pin, and its net then goes round the pair through a chain of slew buffers.
-# Each output that misses its budget by less than the margin gets its register and
-# the buffers and inverters between them moved beside its pin, and only the nets of
-# moved cells are routed again.
+# its pin, and its net then goes round the pair through a chain of slew buffers
+# sized for the wire at the limit. Each output that misses its budget by less than
+# the margin gets the strongest cell of its function, up to a drive of
+# TOP_PORT_ECO_MAX_DRIVE, for every buffer and inverter between its register and
+# its pin, and for the register. The cells stay where
+# they are, so that only the nets at their pins are routed again.
 
 source $::env(TOP_FLOW_DIR)/modes.tcl
 set block [ord::get_db_block]
@@ -51,25 +53,41 @@ proc output_chain { bterm } {
 set ports [late_outputs $::env(TOP_PORT_ECO_MARGIN)]
 puts "Port ECO: [llength $ports] outputs below $::env(TOP_PORT_ECO_MARGIN) ps of setup slack"
 
+proc strongest_cell { cell_name } {
+  if { ![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} $cell_name -> stem drive fast tail] } {
+    return ""
+  }
+  set best ""
+  set best_drive $drive
+  foreach lib_cell [get_lib_cells -quiet */${stem}*${tail}] {
+    set name [get_name $lib_cell]
+    if { ![string match "${stem}\[0-9\]*" $name] || ![regexp {x(\d+)f?_ASAP7} $name -> other] } {
+      continue
+    }
+    if { $other > $best_drive && $other <= $::env(TOP_PORT_ECO_MAX_DRIVE) } {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
 global_route -start_incremental
-set core [$block getCoreArea]
-set moved 0
+set resized 0
 foreach name $ports {
-  set bterm [$block findBTerm $name]
-  set chain [output_chain $bterm]
+  set chain [output_chain [$block findBTerm $name]]
   if { [llength $chain] == 0 } {
     puts "Port ECO: $name left, no register found behind it"
     continue
   }
-  set box [$bterm getBBox]
-  set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - 2000) }]
-  set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - 2 * 270) }]
   foreach inst $chain {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr moved
+    set stronger [strongest_cell [[$inst getMaster] getName]]
+    if { $stronger ne "" } {
+      replace_cell [get_cells [$inst getName]] $stronger
+      incr resized
+    }
   }
-  puts "Port ECO: $name, [llength $chain] cells from [[lindex $chain end] getName] moved beside its pin"
+  puts "Port ECO: $name, [llength $chain] cells from [[lindex $chain end] getName] to its pin made stronger"
 }
 detailed_placement
 global_route -end_incremental

@@ -46,7 +46,7 @@ TOP_FLOW = $(orfs_make) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/bartin_frm/config.mk 
   FRM_SLICE_GDS=$(FRM_SLICE_GDS) \
   TOP_FEED_POINTS=$(TOP_BUILD)/feed_points.toml TOP_REPORTS=$(TOP_REPORTS) \
   DONT_USE_CELLS='$(TOP_PNR_DONT_USE)' \
-  PRE_FILLCELL_TCL=$(PROJECT_ROOT)/flow/bartin_frm/fill_eco.tcl TOP_PORT_ECO_MARGIN=5 \
+  PRE_FILLCELL_TCL=$(PROJECT_ROOT)/flow/bartin_frm/fill_eco.tcl TOP_PORT_ECO_MARGIN=5 TOP_PORT_ECO_MAX_DRIVE=8 \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # The ECOs on the routed database run in the hook ahead of the fill cells. Their
