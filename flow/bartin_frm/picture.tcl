@@ -7,7 +7,11 @@ read_def $::env(PICTURE_DEF)
 proc save_views { } {
   set block [ord::get_db_block]
   set width [ord::dbu_to_microns [[$block getBBox] getDX]]
-  set resolution [expr { $width / 3000.0 }]
+  set pixels 3000
+  if { [info exists ::env(PICTURE_PIXELS)] } {
+    set pixels $::env(PICTURE_PIXELS)
+  }
+  set resolution [expr { $width / double($pixels) }]
 
   gui::fit
   gui::set_display_controls "*" visible false
