@@ -496,7 +496,9 @@ The RTL is frozen, as the README states, with this outline. The partition's
 routed cells without fill (registers, logic, clock gates, clock tree, hold
 buffers and taps) take 2,213.8 um\ :sup:`2` of its 67.1 by 56.7 um core
 (3,802.8 um\ :sup:`2`), which is 58.2%, in the partition built by
-``make gds-frm_slice`` for signoff_frm_slice_2. The core margin brings the
+``make gds-frm_slice`` for signoff_frm_slice_2, and 2,216.9 um\ :sup:`2`
+(58.3%) in the release run release_1, whose repair also pads the ring-to-core
+paths for scan capture. The core margin brings the
 partition to 69.27 by 58.87 um, and the die of 591.4 by 104.5 um follows from
 eight of them and the SRAM band. A later RTL change needs a reason from a
 report, a review row or a failing test, and its commit names it.
