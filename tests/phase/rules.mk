@@ -76,7 +76,7 @@ $(PHASE_NETLIST)/bartin_frm_%.sdf: $(PHASE_TOP_DATABASE) constraints/bartin_frm.
 	mkdir -p $(dir $@)
 	$(call phase_sdf,$(PHASE_TOP_DATABASE),bartin_frm,$(ASAP7_$*_LIBS) $(PHASE_SLICE_VIEWS)/frm_slice_$*.lib $(TOP_SRAM_LIB),$(basename $@).all.sdf)
 	echo | awk -v CELLTYPES=frm_slice -f tests/scan/strip_sdf.awk - $(basename $@).all.sdf \
-	  | grep -v '(INTERCONNECT scan_mode u_slice_[0-7]/scan_mode ' > $@.part
+	  | grep -v '(INTERCONNECT [^ ]* u_slice_[0-7]/scan_mode ' > $@.part
 	grep -q '(INTERCONNECT [^ ]* u_slice_7/div4_clk ' $@.part
 	mv $@.part $@
 
