@@ -11,14 +11,15 @@ interface*, and its design in *Bartin-FRM specification*.
 
 The block is not signed off yet. The README's table of targets lists what is
 met, and ``signoff/pending`` lists every open miss with its figure. Every
-figure below names the run that produced it. The figures will be replaced by
-those of the release run, so they are kept in tables with a run column.
+figure below names the run that produced it, in a table with a run column, and
+all of them come from the release run, release_1.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of each level from the routed databases into
-``build/handoff/bartin_frm/`` and ``build/handoff/frm_slice/``. The chip needs
+``make handoff`` builds the views of each level from the routed databases and
+the sign-off runs into ``build/handoff/bartin_frm/`` and
+``build/handoff/frm_slice/``. The chip needs
 only those of ``bartin_frm``. The partition's views are there for flat timing
 across the hierarchy.
 
@@ -39,12 +40,15 @@ across the hierarchy.
    * - netlist
      - routed Verilog with the scan chains stitched
    * - SPEF
-     - extracted parasitics, one file for each of SS, TT and FF
+     - the parasitics that the level's sign-off run extracted, one file for
+       each of SS, TT and FF. The kit has one set of extraction rules, so the
+       three files hold the same values.
    * - SDC
      - one file for each mode (functional, shift, capture)
    * - crossing table
      - the path groups among ``core_clk``, ``div2_clk`` and ``div4_clk``, with
-       their edges and worst slack at each corner
+       their edges and worst slack at each corner, timed flat on the netlists
+       and parasitics of both sign-off runs
 
 The kit gives ``fakeregfile_128x64`` as an abstract and a typical Liberty only.
 The top's GDS places the 16 SRAMs by name but holds no layout for them, so the
@@ -84,7 +88,10 @@ the switch of ``scan_en`` between shift and capture. The hand-off stops if the
 two SDCs ever differ in more than their case analysis.
 
 Each model is written from the final database in a session with one corner
-loaded. The SDC loses the driving cell of the clock ports, which would
+loaded. The top's models read the parasitics of its sign-off run, the same
+files as its SPEF view, so they time the wires that sign-off and flat timing
+saw. The partition's models take the router's own extraction of its final
+database. The SDC loses the driving cell of the clock ports, which would
 otherwise count into every arc, and the partitions are timed by their own
 model of the same corner. The arcs count the block's clock tree from the
 clock port, so the insertion delay under Clocks is already in them. The
@@ -105,62 +112,77 @@ project's constraints use.
 Outline and pins
 ----------------
 
-The outline is 591.408 by 104.490 um (gds_bartin_frm_3), fixed at RTL freeze.
-Pins stand on M5 at the north and south edges and on M4 at the west edge, each
-with a free track on both sides. The east edge has no pin. The block routes
-signals up to M7 and its power mesh on M8 and M9 over the whole area, so the
-chip cannot route across it.
+The outline is 591.408 by 104.490 um (release_1), fixed at RTL freeze. From
+south to north it holds a channel of 4.32 um, the row of eight partitions and
+the north band of 41.31 um with the SRAMs. Pins stand on M5 at the south edge
+and on M4 at the west edge. At the north edge they alternate between M5 and M7
+in port order, about 0.10 um apart, so each layer holds a pin about every
+0.20 um. Every pin keeps a free track of its own layer on both sides. The east
+edge has no pin. The block routes signals up to M7 and its power mesh on M8
+and M9 over the whole area, so the chip cannot route across it.
 
 Positions are x from the south-west corner for the south and north edges and y
-for the west edge, in um, from the final DEF of gds_bartin_frm_3. The LEF gives
-every pin exactly.
+for the west edge, in um, from the final DEF of release_1. The LEF gives every
+pin exactly.
 
-.. list-table:: Pins of ``bartin_frm`` (gds_bartin_frm_3)
+.. list-table:: Pins of ``bartin_frm`` (release_1)
    :header-rows: 1
-   :widths: 8 24 8 14 46
+   :widths: 8 22 8 8 14 40
 
    * - edge
      - ports
      - count
+     - layer
      - position
      - inside the block
    * - south
      - ``fec_data_N``, ``fec_valid_N``
      - 1,032
+     - M5
      - below partition N, N = 0 from 5.3 to 72.3, then every 73.44
      - port buffer, then the input register at the south edge of
        partition N
    * - south
      - ``scan_in`` and ``scan_out`` bits 10N to 10N+9
      - 160
+     - M5
      - among the ``fec_data_N`` pins
-     - the first and last flop of the chains of partition N
+     - the first and last flop of the chains of partition N, each
+       ``scan_in`` bit through a port buffer beside its pin
    * - south
      - ``core_clk``, ``rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``
      - 5
+     - M5
      - 295.4 to 296.0
      - the clock root at the centre of the north band, except ``scan_en``,
-       which drives the scan enable tree
+       which drives the scan enable tree. Each has a port buffer.
    * - south
      - ``scan_in`` and ``scan_out`` bits 80 to 99
      - 40
+     - M5
      - 293.3 to 298.0
-     - the top's own chains
+     - the top's own chains, each ``scan_in`` bit through a port buffer
    * - north
      - ``dense_data``, ``dense_valid``, ``dense_oh``, ``dense_first``
      - 1,048
-     - 197.2 to 394.2, lane 0 at the west
-     - output registers beside the pins. Each lane's 128 data bits come
-       first, then its valid, overhead and first bits.
+     - M5, M7
+     - 242.0 to 349.1, between ``u_ram_3.u_bank_1`` and
+       ``u_ram_4.u_bank_0``, lane 0 at the west
+     - output registers beside the pins. In port order each lane's 128 data
+       bits come first, then its valid, overhead and first bits, starting on
+       M5. Each pin snaps to a track of its layer, so a pin can stand up to
+       0.44 um west of the one before it.
    * - west
      - ``ring_clk``, ``ring_rst_n``
      - 2
-     - 67.2, 69.1
+     - M4
+     - 65.1, 67.1
      - the ring tree and each ring node's reset synchronizer
    * - west
      - ``ring_in``, ``ring_out``
      - 18
-     - 71.0 to 85.8, 87.7 to 102.6
+     - M4
+     - 69.1 to 84.8, 86.8 to 102.5
      - the top's ring node (``ring_in``), slice 7's ring node (``ring_out``)
 
 The budgets below are those of the constraints and the sign-off limits. Input
@@ -252,40 +274,41 @@ and ``make check-clock-skew``, timed flat over both levels at SS.
      - FF
      - run
    * - ``core_clk`` mean arrival at the registers
-     - 458.2 ps
-     - 325.1 ps
-     - 250.7 ps
-     - gds_bartin_frm_3
+     - 466.9 ps
+     - 330.0 ps
+     - 252.9 ps
+     - release_1
    * - ``ring_clk`` mean arrival at the registers
-     - 536.5 ps
-     - 385.3 ps
-     - 299.6 ps
-     - gds_bartin_frm_3
+     - 505.0 ps
+     - 363.3 ps
+     - 283.1 ps
+     - release_1
    * - ``scan_clk`` mean arrival at the registers, shift and capture
-     - 499.9 ps
-     - 348.8 ps
-     - 264.3 ps
-     - gds_bartin_frm_3
+     - 500.3 ps
+     - 351.9 ps
+     - 268.0 ps
+     - release_1
    * - ``core_clk`` earliest and latest sink, nominal
-     - 443.5, 494.2 ps
+     - 441.9, 513.2 ps
      -
      -
-     - gds_bartin_frm_3
+     - release_1
    * - ``core_clk`` latest sink with 5% derate (limit 595 ps)
-     - 535.1 ps
+     - 554.0 ps
      -
      -
-     - gds_bartin_frm_3
+     - release_1
    * - ``ring_clk`` earliest and latest sink, nominal
-     - 504.1, 555.5 ps
+     - 473.6, 520.5 ps
      -
      -
-     - gds_bartin_frm_3
+     - release_1
 
-The latest ``core_clk`` sink is an SRAM clock pin (``u_ram_1.u_bank_1``), so
+The latest ``core_clk`` sink is an SRAM clock pin (``u_ram_6.u_bank_1``), so
 that figure rests on the SRAM's typical view. The latest partition flop, in
-``u_slice_3``, comes 1.1 ps earlier. For flat timing, the partition's own
-latency from its clock pins is below.
+``u_slice_3``, comes 48.0 ps earlier (465.2 ps nominal, 505.3 ps with the
+derate). For flat timing, the partition's own latency from its clock pins is
+below.
 
 .. list-table:: Mean arrival at the registers of ``frm_slice`` from its pins
    :header-rows: 1
@@ -297,20 +320,20 @@ latency from its clock pins is below.
      - FF
      - run
    * - ``core_clk``
-     - 174.2 ps
-     - 122.9 ps
-     - 94.3 ps
-     - signoff_frm_slice_2
+     - 177.0 ps
+     - 124.9 ps
+     - 95.9 ps
+     - release_1
    * - ``ring_clk``
-     - 68.1 ps
-     - 48.2 ps
+     - 68.0 ps
+     - 48.1 ps
      - 37.1 ps
-     - signoff_frm_slice_2
+     - release_1
    * - ``scan_clk``, shift and capture
-     - 169.6 ps
-     - 117.8 ps
-     - 89.0 ps
-     - signoff_frm_slice_2
+     - 170.0 ps
+     - 118.1 ps
+     - 89.2 ps
+     - release_1
 
 Resets
 ------
@@ -377,15 +400,104 @@ mode they are asynchronous and bounded by a maximum delay. The partition has
 SDC of the same three modes (``constraints/frm_slice.*.sdc``), which the
 hand-off copies beside its views.
 
+Sign-off times every mode at SS, TT and FF, each level with its own
+parasitics, and the top with the partitions by their models. Shift and
+capture give the same worst slacks.
+
+.. list-table:: Worst slack at sign-off
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - run
+   * - ``frm_slice`` setup, functional
+     - 171.2 ps
+     - 315.8 ps
+     - 325.9 ps
+     - release_1
+   * - ``frm_slice`` setup, shift and capture
+     - 4,591.1 ps
+     - 4,662.1 ps
+     - 4,699.7 ps
+     - release_1
+   * - ``frm_slice`` hold, every mode
+     - 23.97 ps
+     - 14.32 ps
+     - 9.95 ps
+     - release_1
+   * - ``bartin_frm`` setup, functional
+     - 9.3 ps
+     - 193.5 ps
+     - 254.1 ps
+     - release_1
+   * - ``bartin_frm`` setup, shift and capture
+     - 4,185.6 ps
+     - 4,455.7 ps
+     - 4,608.5 ps
+     - release_1
+   * - ``bartin_frm`` hold, functional
+     - 15.87 ps
+     - 11.21 ps
+     - 0.87 ps
+     - release_1
+   * - ``bartin_frm`` hold, shift and capture
+     - 15.84 ps
+     - 11.21 ps
+     - 0.87 ps
+     - release_1
+   * - both levels flat, setup, functional
+     - 9.9 ps
+     -
+     - 223.6 ps
+     - release_1
+   * - both levels flat, setup, shift and capture
+     - 4,120.4 ps
+     -
+     - 4,571.6 ps
+     - release_1
+   * - both levels flat, hold, functional
+     - 11.9 ps
+     -
+     - 0.8 ps
+     - release_1
+   * - both levels flat, hold, shift and capture
+     - 12.0 ps
+     -
+     - 0.8 ps
+     - release_1
+
+The flat figures come from ``make check-flat-timing``, which times the netlists
+and parasitics of both sign-off runs at SS and FF. The worst hold path at FF,
+in sign-off and flat alike, ends at a write data pin of ``u_ram_6.u_bank_1``,
+so it rests on the SRAM's typical view.
+
 Crossing table
 --------------
 
 The crossings among ``core_clk``, ``div2_clk`` and ``div4_clk`` are inside the
-block and need nothing from the chip. *Crossing table* gives every path group
-with its launch and capture edges, endpoint count and worst setup and hold
-slack at SS, TT and FF, timed flat on gds_bartin_frm_3, and the hand-off
-carries it. No path among these clocks has a multicycle exception or a false
-path.
+block and need nothing from the chip. The hand-off's crossing table gives every
+path group with its launch and capture edges, endpoint count and worst setup
+and hold slack at SS, TT and FF, timed flat on the netlists and parasitics of
+the sign-off runs that it ships with. *Crossing table* is the same table timed
+on gds_bartin_frm_3. No path among these clocks has a multicycle exception or
+a false path.
+
+.. list-table:: Closest path groups
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - value
+     - run
+   * - every group, worst setup slack
+     - 10 ps, ``core_clk`` to ``core_clk`` at SS
+     - release_1
+   * - every group, worst hold slack
+     - 1 ps, ``core_clk`` to ``core_clk`` at FF
+     - release_1
 
 Power
 -----
@@ -401,7 +513,7 @@ a 40 um square lattice, and every VSS bump sits at the centre of a square of
 VDD bumps. The flow centres the lattice on the die, so the positions move if
 the outline changes. The chip's bumps must land on these sites.
 
-.. list-table:: Bump sites, centres from the south-west corner (gds_bartin_frm_3)
+.. list-table:: Bump sites, centres from the south-west corner (release_1)
    :header-rows: 1
    :widths: 12 40 32 16
 
@@ -437,12 +549,12 @@ own drop to the bumps comes on top of that.
      - run
    * - ``frm_slice``, from its M5 straps
      - 0.5%
-     - 0.18%
-     - signoff_frm_slice_2
+     - 0.17%
+     - release_1
    * - ``bartin_frm``, from the bumps to the partition pins and its own cells
      - 2.5%
-     - 2.13% VDD, 1.84% VSS
-     - gds_bartin_frm_3
+     - 2.14% VDD, 1.93% VSS
+     - release_1
 
 .. list-table:: Power at TT on the saturating workload
    :header-rows: 1
@@ -452,17 +564,17 @@ own drop to the bumps comes on top of that.
      - value
      - run
    * - ``bartin_frm``, whole block
-     - 200.1 mW
-     - gds_bartin_frm_3
+     - 200.5 mW
+     - release_1
    * - the 16 SRAMs in that figure, from their typical Liberty
-     - 99.6 mW (6.2 to 6.3 mW each)
-     - gds_bartin_frm_3
+     - 99.3 mW (6.2 mW each)
+     - release_1
    * - SRAM power added in the drop analysis
      - 1.5 mW each
-     - gds_bartin_frm_3
+     - release_1
    * - ``frm_slice`` alone
      - 5.6 mW
-     - signoff_frm_slice_2
+     - release_1
 
 The drop analysis thus draws about 11 mA a rail from each SRAM.
 
@@ -488,19 +600,19 @@ longest chain has 415 flops, so a full load takes 415 cycles, 4.15 us at
    * - 10s + k, s = 0 to 7, k = 0, 1, 3, 5, 6, 8
      - chain k of ``u_slice_s``
      - 377
-     - signoff_frm_slice_2
+     - release_1
    * - 10s + k, s = 0 to 7, k = 2, 4, 7, 9
      - chain k of ``u_slice_s``
      - 378
-     - signoff_frm_slice_2
+     - release_1
    * - 80 + k, k = 0 to 18 even
      - chain k of the top
      - 414
-     - gds_bartin_frm_3
+     - release_1
    * - 80 + k, k = 1 to 19 odd
      - chain k of the top
      - 415
-     - gds_bartin_frm_3
+     - release_1
 
 .. list-table:: Chains by level
    :header-rows: 1
@@ -515,17 +627,17 @@ longest chain has 415 flops, so a full load takes 415 cycles, 4.15 us at
      - 10
      - 3,774
      - 16 (3 on chains 0 and 1, 2 on chains 2 and 3, 1 on each other)
-     - signoff_frm_slice_2
+     - release_1
    * - ``bartin_frm``, own logic
      - 20
      - 8,290
-     - 9
-     - gds_bartin_frm_3
+     - 8
+     - release_1
    * - whole block
      - 100
      - 38,482
-     - 137
-     -
+     - 136
+     - release_1
 
 Register ring
 -------------
@@ -576,18 +688,19 @@ Estimates
        memory
    * - IR drop at the SRAMs
      - rests on the SRAM power above. The worst VDD drop is at
-       ``u_ram_4.u_bank_0``.
+       ``u_ram_4.u_bank_0``, and the worst VSS drop at its clock buffer.
    * - DRC and LVS of the SRAM sites
      - the block's GDS has no layout for the SRAMs
 
 Open items
 ----------
 
-These stand in ``signoff/pending`` and are open in gds_bartin_frm_3.
+Two misses of gds_bartin_frm_3 are closed in release_1. The top's sign-off
+timing finds no pin over the 320 ps slew limit in any mode or corner. Every
+``scan_in`` bit and ``scan_mode`` now drives a single port buffer beside its
+pin, and flat timing of both levels meets hold in every mode (see Modes).
 
-* 112 pins over the 320 ps slew limit at SS, on nets that the router takes
-  round the crowded M6 over the SRAM pairs of slices 3 and 4.
-* 82 ``scan_in`` ports that reach a partition pin or a chain's first flop with
-  no port buffer. Flat timing of both levels misses hold from these ports in
-  shift and capture, by up to 25.7 ps at FF.
-* No run of the top has signed off, so no sign-off figures are recorded.
+The top's sign-off run of release_1 had not finished when these notes were
+brought to it. Its timing, power and drop analysis had run, and their figures
+stand above, but the run's verdict is not recorded yet. The misses that remain
+stand in ``signoff/pending``, each with its figure.
