@@ -58,10 +58,19 @@ phase_sdf = env DATABASE=$(1) SDC=$(PROJECT_ROOT)/constraints/$(2).func.sdc LIBE
   RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SDF=$(4) \
   $(pnr_run) tests/scan/write_sdf.tcl > $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; exit 1; }
 
+# In functional mode scan_en holds every scan flop on its D input, but the kit's
+# models check SI against the clock whatever SE is. A chain that passes from the core
+# trees to the ring tree then fails those checks at a ring flop whose SI moves with
+# core_clk, so the unconditional SI checks are left out of the files; the checks
+# that hold only with SE set stay.
+phase_functional_checks = grep -v '^ *(\(SETUP\|HOLD\|SETUPHOLD\|RECOVERY\|REMOVAL\) (\(pos\|neg\)edge SI) '
+
 $(PHASE_NETLIST)/frm_slice_%.sdf: NUM_CORES = $(PHASE_THREADS)
 $(PHASE_NETLIST)/frm_slice_%.sdf: $(PHASE_SLICE_DATABASE) constraints/frm_slice.func.sdc tests/scan/write_sdf.tcl
 	mkdir -p $(dir $@)
-	$(call phase_sdf,$(PHASE_SLICE_DATABASE),frm_slice,$(ASAP7_$*_LIBS),$@)
+	$(call phase_sdf,$(PHASE_SLICE_DATABASE),frm_slice,$(ASAP7_$*_LIBS),$(basename $@).all.sdf)
+	$(phase_functional_checks) $(basename $@).all.sdf > $@.part
+	mv $@.part $@
 
 # The top's file loses the partition cells, which each instance's own file replaces, but
 # keeps the wires into their pins, the last piece of each clock tree. With an empty first
@@ -76,7 +85,7 @@ $(PHASE_NETLIST)/bartin_frm_%.sdf: $(PHASE_TOP_DATABASE) constraints/bartin_frm.
 	mkdir -p $(dir $@)
 	$(call phase_sdf,$(PHASE_TOP_DATABASE),bartin_frm,$(ASAP7_$*_LIBS) $(PHASE_SLICE_VIEWS)/frm_slice_$*.lib $(TOP_SRAM_LIB),$(basename $@).all.sdf)
 	echo | awk -v CELLTYPES=frm_slice -f tests/scan/strip_sdf.awk - $(basename $@).all.sdf \
-	  | grep -v '(INTERCONNECT [^ ]* u_slice_[0-7]/scan_mode ' > $@.part
+	  | grep -v '(INTERCONNECT [^ ]* u_slice_[0-7]/scan_mode ' | $(phase_functional_checks) > $@.part
 	grep -q '(INTERCONNECT [^ ]* u_slice_7/div4_clk ' $@.part
 	mv $@.part $@
 
