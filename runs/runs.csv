@@ -21,3 +21,4 @@ route_bartin_frm_5 E,bartin_frm,2026-12-20,detailed route,,,,66,,,,runs/route_ba
 route_bartin_frm_5 F,bartin_frm,2026-12-20,detailed route (stopped),,,,66,,,,runs/route_bartin_frm_5.rst
 route_bartin_frm_5 G,bartin_frm,2026-12-20,sign-off slack and electrical,10.5,0,2.3,32,0,58111,71.4,runs/route_bartin_frm_5.rst
 route_bartin_frm_5 H,bartin_frm,2026-12-20,global route (stopped),,,,118,,,,runs/route_bartin_frm_5.rst
+release_1,both,2026-12-20,sign-off PASS both levels,9.3,0,0.87,57,0,59426,71.5,runs/release_1.rst

@@ -8,67 +8,84 @@ output of up to eight 16-byte words a core cycle. It is built in ASAP7 at a
 1.125 GHz core clock (SS, 0.63 V, 100 C) as eight hardened copies of the slice
 partition `frm_slice` under the top level `bartin_frm`, with 16 two-port SRAMs.
 
-![routed bartin_frm](runs/gds_bartin_frm_3.png)
+![bartin_frm, release run](runs/release_1_small.png)
 
-**The block is not signed off.** The partition `frm_slice` passes its whole
-sign-off run (SIGNOFF PASS, run signoff_frm_slice_2). The top level is routed
-with no router violation and merged to GDS, and its second whole sign-off run
-(gds_bartin_frm_3) passes DRC, LVS, routing, IR drop, equivalence, gate-level
-simulation and setup and hold in all three modes at SS, TT and FF (SIGNOFF
-OPEN, 28 checks passed). It misses on electrical limits: 112 pins over the slew
-limit at SS on nets round the centre SRAM pairs, and 82 `scan_in` ports without
-a port buffer. Flat timing of both levels together misses hold from those
-ports in the scan modes. Every open item stands in `signoff/pending`.
-
-RTL freeze is declared: the RTL is frozen with the outline of 591.4 by 104.5 um
-for the die and 69.27 by 58.87 um for each partition, which the partition's
-routed cell area of 2,213.8 um² at 58.2% gives (specification, section RTL
-freeze). A later RTL change needs a reason from a report, a review row or a
-failing test.
+**Both levels are signed off.** In the release run release_1 the partition
+`frm_slice` and the top level `bartin_frm` each give SIGNOFF PASS in their whole
+sign-off run (27 and 29 checks passed), and every project check passes on the
+same layouts: insertion delay, skew, the crossing table, SLVT share, flat
+timing in all three modes at SS and FF, the partitions' views and the top's
+models against flat timing, scan shift through all 100 chains at both levels,
+the phase bench on the routed netlists at SS and FF, the four-state reset check
+and the hand-off views. The run needed three ECO stages on the routed top, added
+while it ran, and a new set of feed points for the new floorplan; its record
+says so. The items still open (`signoff/pending`) are the top's global-route
+overflow before detailed routing, the scan stitch's rule at a tree's end, which
+an ECO mends, two equivalent partition mutants, and a reset fault that the bench
+cannot reach. RTL freeze holds: the outline is 591.4 by 104.5 um for the die
+and 69.27 by 58.87 um for each partition (specification, section RTL freeze).
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column; each has a record in
-`runs/` and a row in `runs/runs.csv`.
+Figures come from the release run release_1 (`runs/release_1.rst`): a
+`make signoff` of commit f8d9274 on a clean clone, whose top was finished again
+from its fill stage on commit 5c20dde with the ECOs that the run called for,
+signed off on commit b143e4c with the new feed points, and checked in the last
+phase on commit 16f52cc.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, core_clk 888.9 ps | slack >= 0 | frm_slice +206.9 ps; bartin_frm +1.2 ps | signoff_frm_slice_2, gds_bartin_frm_3 |
-| hold at SS, TT and FF | slack >= 0 | frm_slice +8.3 ps; bartin_frm +0.7 ps | signoff_frm_slice_2, gds_bartin_frm_3 |
-| uncertainty, port delays, drivers, loads, derates | as specified | sdc, constrained and exceptions pass at both levels in all three modes | signoff_frm_slice_2, gds_bartin_frm_3 |
-| insertion delay at every flop, flat | 595 ps core_clk, 714 ps divided clocks | 535.1 ps core_clk, 527.0 and 538.7 ps divided clocks | gds_bartin_frm_3, `make check-insertion-delay` |
-| skew, flat | 80 ps in the top, 100 ps across the hierarchy and at crossing pairs | 50.7 ps core_clk in the top, 51.4 ps across the hierarchy, 27.6 ps at the worst crossing pair | gds_bartin_frm_3, `make check-clock-skew` |
-| partition utilization | 58% routed | 58.2% | signoff_frm_slice_2 |
-| channels between partitions | at most 10 um | 4.17 um | gds_bartin_frm_3 |
-| SLVT share | at most 25% of cells | frm_slice 0.04%, bartin_frm 2.78% of cells, both routed | gds_bartin_frm_3, `make check-slvt-share` |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | frm_slice 0.18%; bartin_frm 2.13% VDD and 1.84% VSS | signoff_frm_slice_2, gds_bartin_frm_3 |
-| slew and capacitance limits | none over | frm_slice none; bartin_frm 112 pins over 320 ps at SS, none over capacitance | signoff_frm_slice_2, gds_bartin_frm_3 |
-| router violations | none | none at both levels | signoff_frm_slice_2, gds_bartin_frm_3 |
-| scan chains | at most 500 flops, within one level | frm_slice 10 chains of 377 to 378; bartin_frm 20 chains of 414 to 415 | route_frm_slice_3, gds_bartin_frm_3 |
-| dense throughput | at least 842 Gb/s | 1152 Gb/s | bench, test=workload |
+| sign-off | SIGNOFF PASS at every level | frm_slice PASS (27 checks), bartin_frm PASS (29 checks) | release_1 |
+| setup at SS, 5% OCV, core_clk 888.9 ps | slack >= 0 | frm_slice +171.2 ps; bartin_frm +9.3 ps | release_1 |
+| hold at SS, TT and FF, all three modes | slack >= 0 | frm_slice +9.95 ps; bartin_frm +0.87 ps | release_1 |
+| flat timing across the hierarchy, func, shift and capture at SS and FF | slack >= 0 | setup +9.9 ps, hold +0.8 ps (func FF) | release_1, `make check-flat-timing` |
+| insertion delay at every flop, flat | 595 ps core_clk, 714 ps divided clocks | 554.0 ps core_clk, 530.2 and 533.7 ps divided clocks | release_1, `make check-insertion-delay` |
+| skew, flat | 80 ps in the top, 100 ps across the hierarchy and at crossing pairs | 66.9 ps core_clk and 46.9 ps ring_clk in the top, 71.4 ps across the hierarchy, 39.0 ps at the worst crossing pair | release_1, `make check-clock-skew` |
+| crossing table, SS, TT and FF | every group met, no multicycle without proof | met; worst core_clk to core_clk +10 ps setup, +1 ps hold | release_1, `doc/crossing_table.rst` |
+| partition views and top models against flat timing | within 6 ps a view at every pin group | within, all modes at SS and FF | release_1, `make check-hier-flat check-top-model-flat` |
+| partition utilization | 58% routed | 58.3% | release_1 |
+| channels between partitions | at most 10 um | 4.17 um | release_1 |
+| SLVT share | at most 25% of cells | frm_slice 0.04%, bartin_frm 5.86% | release_1, `make check-slvt-share` |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | frm_slice 0.17%; bartin_frm 2.14% | release_1 |
+| slew and capacitance limits | none over | none at either level in any mode or corner | release_1 |
+| router violations | none | none at both levels | release_1 |
+| global route overflow before detailed routing | none | 57 tracks on 57 gcell edges (open) | release_1 |
+| power, workload activity | reported | frm_slice 5.64 mW alone; bartin_frm 200.5 mW (SRAMs from a typical view, an estimate) | release_1 |
+| scan chains | at most 500 flops, within one level | frm_slice 10 chains of 377 to 378; bartin_frm 20 chains of 414 to 415; shift passes through all 100 | release_1, `make scan-frm_slice scan-bartin_frm` |
+| divided clocks in phase after reset, routed netlists | both rise with the same core_clk edge at every partition | same edge at SS and FF, at power-up and after rst_n alone | release_1, `make phase-netlist` |
+| dense throughput | at least 842 Gb/s | 1152 Gb/s | release_1, bench, test=workload |
 | latency read address to dense output | 6 core cycles | exactly 6, asserted in every bench run | bench |
-| size | first estimate frm_slice 22,000 and top 19,000 instances; corrected plan 9,200 and 24,800 (at most 18,400 and 49,600 cells) | 9,221 and 24,796 after synthesis | signoff_frm_slice_2, gds_bartin_frm_3 |
+| size | first estimate frm_slice 22,000 and top 19,000 instances; corrected plan 9,200 and 24,800 (at most 18,400 and 49,600 cells) | 9,221 and 24,779 after synthesis | release_1 |
 
 The slice partition came out at less than half of its first estimate with the
 output FIFO at its largest allowed depth of six entries, and the plan was
-corrected from that first synthesis. Its flop count matches
-the plan, and the gap lies in the combinational logic; the specification gives
-the figures and the cause.
+corrected from that first synthesis. Its flop count matches the plan, and the
+gap lies in the combinational logic; the specification gives the figures and
+the cause.
 
 ## What is closed and what is open
 
 | item | state |
 |---|---|
-| specification, interface, integration notes, review table | written (`doc/`); the second routed pass of the top is not reviewed yet |
+| specification, interface, integration notes, review table | written (`doc/`); the top's floorplan after its routed passes reviewed (rows 22 to 25) |
 | RTL of every unit, both levels at full size | written, bench passes on it; frozen |
-| testbench: 9 runs, reference model | pass; mutants 30 of 30 at the top and 28 of 30 in the partition, 20 of 20 in control logic at both; 100% of lines and branches, in CI |
-| constraints by level and mode | written for functional, shift and capture modes; pass sign-off at both levels |
-| frm_slice layout and views | routed, GDS, LEF and Liberty for SS, TT and FF; SIGNOFF PASS |
-| bartin_frm layout | routed with no violation, merged to GDS; hold and slew ECOs on the routed database |
-| bartin_frm sign-off | whole run, SIGNOFF OPEN: 28 checks pass; electrical (slew round the centre SRAM pairs, unbuffered scan inputs) and the record, which waits for a signed-off run, are open |
-| crossing table | in the specification and `doc/crossing_table.rst`, every group met at SS, TT and FF (gds_bartin_frm_3) |
-| flat timing | functional mode meets at SS and FF; shift and capture miss hold by up to 25.7 ps at FF from `scan_in` into the partitions' first chain flops (gds_bartin_frm_3) |
-| scan shift simulation | passes through all 10 chains of the routed partition and all 100 of the routed top (`make scan-frm_slice`, `make scan-bartin_frm`, gds_bartin_frm_3) |
+| testbench: 11 runs, reference model | pass; mutants 30 of 30 at the top and 28 of 30 in the partition (two equivalent), 20 of 20 in control logic at both; 100% of lines and branches, in CI |
+| constraints by level and mode | functional, shift and capture; pass sign-off at both levels |
+| frm_slice layout, views and sign-off | SIGNOFF PASS (release_1) |
+| bartin_frm layout and sign-off | SIGNOFF PASS (release_1), with ECO stages on the routed database for slew, hold, late outputs and scan lockups |
+| project checks | all pass on release_1 (measurements, scan shift, phase bench on netlists, four-state, hand-off) |
+| hand-off views | `make handoff`, checked, for both levels |
+| open items | `signoff/pending`: global-route overflow, the stitch's rule at a tree's end, two equivalent mutants, one unreachable reset fault |
+
+## Hand-off views
+
+`make handoff` builds, for each level, a folder `build/handoff/LEVEL/` with the
+merged GDS, the abstract LEF, Liberty timing models at SS, TT and FF (for the
+top also test-mode models with `scan_clk` arcs), the routed netlist, the SPEF of
+each extraction corner from the sign-off run, the SDC of every mode and the
+crossing table, each view checked by `make check-handoff`. The integration notes
+(`doc/integration.rst`) describe them. The release note is `doc/release_1.0.rst`.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -78,11 +95,11 @@ the figures and the cause.
 | `model/`, `tb/` | reference model and self-checking top-level testbench |
 | `constraints/` | SDC by level and mode (func, shift, capture) |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations with the locked limits |
-| `flow/` | floorplan, power grid, placement, scan, clock tree and routing hooks by level |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO hooks by level, and the hand-off views (`flow/handoff`) |
 | `scripts/` | the project's checks of targets that sign-off does not measure |
-| `tests/` | phase, four-state and scan tests, and the failing cases of every check |
+| `tests/` | phase (RTL and routed netlists), four-state and scan tests, and the failing cases of every check |
 | `tools/` | synthesis script and tool settings; `tools/README.rst` names the tools, their versions and the step each runs |
-| `doc/` | specification, interface, integration notes and design review |
+| `doc/` | specification, interface, integration notes, design review, crossing table and release note |
 | `runs/` | table of runs, a record of each run that decided something, `signoff.csv` |
 
 ## Building and testing
@@ -95,7 +112,15 @@ folder with room before a large run.
 
     make ci          # the checks of every landing, as .ci/run calls them
     make signoff     # every level to GDS, its whole sign-off run, and the project's checks
+    make handoff     # the hand-off views of both levels, and their checks
     make help        # the targets by level and stage
+
+`make signoff` runs in four phases, with independent steps side by side: the
+partition to GDS and views; the partition's sign-off beside the top's layout;
+the top's sign-off beside the partition's scan and four-state checks; and the
+measurements, the top's scan shift, the hand-off and the phase bench on the
+routed netlists. The release run took about four hours, most of it the top's
+detailed routing and its sign-off run.
 
 `make ci` runs sign-off's lock, design, bench, coverage and mutant checks at both levels,
 the partition flow with its constraint, floorplan and scan checks, equivalence
