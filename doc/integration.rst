@@ -9,8 +9,9 @@ eight hardened copies of the slice partition ``frm_slice`` and 16 SRAMs. Its
 behaviour at the ports and in the registers is given in *Bartin-FRM
 interface*, and its design in *Bartin-FRM specification*.
 
-The block is not signed off yet. The README's table of targets lists what is
-met, and ``signoff/pending`` lists every open miss with its figure. Every
+Both levels are signed off in the release run release_1 (SIGNOFF PASS for
+``frm_slice`` and ``bartin_frm``). The README's table of targets lists what is
+met, and ``signoff/pending`` lists every item still open with its figure. Every
 figure below names the run that produced it, in a table with a run column, and
 all of them come from the release run, release_1.
 
@@ -700,7 +701,9 @@ timing finds no pin over the 320 ps slew limit in any mode or corner. Every
 ``scan_in`` bit and ``scan_mode`` now drives a single port buffer beside its
 pin, and flat timing of both levels meets hold in every mode (see Modes).
 
-The top's sign-off run of release_1 had not finished when these notes were
-brought to it. Its timing, power and drop analysis had run, and their figures
-stand above, but the run's verdict is not recorded yet. The misses that remain
-stand in ``signoff/pending``, each with its figure.
+The top's sign-off run of release_1 passes (SIGNOFF PASS, 29 checks), with
+the figures above. The items that remain open stand in ``signoff/pending``,
+each with its figure: the top's global-route overflow before detailed routing,
+the scan stitch's rule at the end of a tree within a chain, which an ECO on
+the routed database mends, two equivalent partition mutants and a reset fault
+that the bench cannot reach.
