@@ -64,7 +64,7 @@ help:
 	@echo "  phase-netlist              the phase bench on the routed netlists of both levels, SDF at SS and FF"
 	@echo "  phase-netlist-wrong        the same runs expecting the divided clocks two edges late, which must fail"
 	@echo "  check-measurements         insertion delay, skew, crossing table, SLVT share, flat timing,"
-	@echo "                             views against flat timing"
+	@echo "                             views against flat timing, channels between partitions"
 	@echo "  check-measurements-bad     every measurement on its bad input"
 	@echo "  crossing-table-doc         doc/crossing_table.rst from the signed-off layouts"
 	@echo "  handoff                    views of both levels in build/handoff, and their checks"

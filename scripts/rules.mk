@@ -270,9 +270,25 @@ check-top-model-flat-bad: $(TOP_MODEL_BAD)/func-FF/ports.tsv $(HIER_FLAT)/ports-
 	@$(call measure_must_fail,$(call top_model_table,$(TOP_MODEL_BAD),func-FF,$(TOP_MODEL_BAD)/top_model_flat.rpt,$(TOP_MODELS)/bartin_frm_SS.lib at FF) \
 	  > $(TOP_MODEL_BAD)/top_model_flat.log 2>&1,$(TOP_MODEL_BAD),top_model_flat.rpt,^FAIL dense_data func FF hold: .* optimistic)
 
+# Channels between the partitions, from the top's final DEF and the partition's
+# abstract: at most 10 um (Requirements, section Targets).
+.PHONY: check-channels check-channels-bad
+CHANNELS := $(BUILD)/measure/channels
+channel_check = python3 scripts/check_channels.py --def $(1) --lef $(FRM_SLICE_LEF) --macro frm_slice \
+  --count 8 --max-um 10 > $(2) 2>&1
+
+check-channels:
+	mkdir -p $(CHANNELS)
+	@$(call channel_check,$(TOP_FINAL_DEF),$(CHANNELS)/channels.rpt); status=$$?; cat $(CHANNELS)/channels.rpt; exit $$status
+
+# Slices 4 to 7 moved 6 um east must fail at the channel between slices 3 and 4.
+check-channels-bad:
+	mkdir -p $(CHANNELS)
+	@$(call measure_must_fail,$(call channel_check,tests/cases/bartin_frm_bad_channels.def,$(CHANNELS)/channels_bad.rpt),$(CHANNELS),channels_bad.rpt,^FAIL channel u_slice_3 to u_slice_4)
+
 # All of them, and every check on its bad input
 .PHONY: check-measurements check-measurements-bad
 check-measurements: check-insertion-delay check-clock-skew check-crossing-table check-slvt-share check-flat-timing \
-  check-hier-flat check-top-model-flat
+  check-hier-flat check-top-model-flat check-channels
 check-measurements-bad: check-insertion-delay-bad check-clock-skew-bad check-crossing-table-bad check-slvt-share-bad \
-  check-flat-timing-bad check-hier-flat-bad check-top-model-flat-bad
+  check-flat-timing-bad check-hier-flat-bad check-top-model-flat-bad check-channels-bad
