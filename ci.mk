@@ -43,12 +43,13 @@ ci:
 # sign-off run, the partition first, then the project's own checks of what sign-off
 # does not measure. Every step runs, and the count closes the run as in ci. Steps
 # that do not wait on each other run side by side, in lanes of their own: the
-# partition's sign-off beside the top's layout, the partition's checks beside the
-# top's sign-off, and the hand-off and scan shift beside the measurements. A run
-# that renews the record of both levels takes SIGNOFF_FLAGS=--record.
+# partition's sign-off beside the top's layout, the partition's checks (scan shift,
+# four-state, flow settings, floorplan and scan targets) beside the top's sign-off,
+# and the hand-off and scan shift beside the measurements. A run that renews the
+# record of both levels takes SIGNOFF_FLAGS=--record.
 SIGNOFF_PHASE_1 := gds-frm_slice+views-frm_slice
 SIGNOFF_PHASE_2 := signoff-frm_slice gds-bartin_frm
-SIGNOFF_PHASE_3 := signoff-bartin_frm scan-frm_slice+scan-bad-frm_slice+check-xstate
+SIGNOFF_PHASE_3 := signoff-bartin_frm scan-frm_slice+scan-bad-frm_slice+check-xstate+ci-frm_slice
 SIGNOFF_PHASE_4 := check-measurements+check-measurements-bad \
   scan-bartin_frm+scan-bad-bartin_frm+handoff+check-handoff-bad phase-netlist+phase-netlist-wrong
 
