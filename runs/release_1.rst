@@ -2,7 +2,7 @@ Release run of both levels
 ==========================
 
 ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit f8d9274, with
-``build/`` empty, at the pinned thread counts (four for the layouts, four for the
+``build/`` empty, at the pinned thread counts (eight for the partition's layout, four for the top's, four for the
 partition's sign-off and six for the top's). It is the first run of the make
 target's four phases of side-by-side lanes.
 

@@ -22,3 +22,5 @@ route_bartin_frm_5 F,bartin_frm,2026-12-20,detailed route (stopped),,,,66,,,,run
 route_bartin_frm_5 G,bartin_frm,2026-12-20,sign-off slack and electrical,10.5,0,2.3,32,0,58111,71.4,runs/route_bartin_frm_5.rst
 route_bartin_frm_5 H,bartin_frm,2026-12-20,global route (stopped),,,,118,,,,runs/route_bartin_frm_5.rst
 release_1,both,2026-12-20,sign-off PASS both levels,9.3,0,0.87,57,0,59426,71.5,runs/release_1.rst
+release_2,both,2026-12-21,sign-off PASS both levels (clean make signoff),9.3,0,0.87,57,0,59426,71.5,runs/release_2.rst
+stitch_bartin_frm_1,bartin_frm,2026-12-21,sign-off (stopped: routing failed),,,,70,18,,,runs/stitch_bartin_frm_1.rst
