@@ -242,8 +242,11 @@ flow scripts and the run records. Each was then checked on the design, in runs
        on global-route parasitics before detailed routing, and a driver with no
        stronger cell gets a buffer in the slew ECO. Group regions on the inner
        side and a region for the ring node in the centre or to the west were
-       tried and raised the count, so they were not kept.
-     - route_bartin_frm_5 (runs 19 to 26): no pin over a limit in run 25
+       tried and raised the count, so they were not kept. The routing over
+       pair 3 still has little margin: a change of a few scan nets left 18
+       shorts there, 17 of them on M6.
+     - route_bartin_frm_5 (runs 19 to 26): no pin over a limit in run 25;
+       release_2 routes with no violation; stitch_bartin_frm_1 does not
    * - 23
      - The group regions cover the output pins of slices 2 and 5, and pairs 2
        and 5 face away from their data. Slice 2's ``out_valid`` to its write

@@ -9,11 +9,16 @@ eight hardened copies of the slice partition ``frm_slice`` and 16 SRAMs. Its
 behaviour at the ports and in the registers is given in *Bartin-FRM
 interface*, and its design in *Bartin-FRM specification*.
 
-Both levels are signed off in the release run release_1 (SIGNOFF PASS for
-``frm_slice`` and ``bartin_frm``). The README's table of targets lists what is
-met, and ``signoff/pending`` lists every item still open with its figure. Every
-figure below names the run that produced it, in a table with a run column, and
-all of them come from the release run, release_1.
+Both levels give SIGNOFF PASS in the release run release_1, for ``frm_slice``
+and ``bartin_frm``. One target of the closure is missed: the top's global route
+ends with overflow before detailed routing, which then closes with no violation,
+so the block is not signed off against every target. The clean run release_2,
+one ``make signoff`` from an empty build, rebuilt the same databases and gave
+the same sign-off figures and measurements. The README's table of targets
+lists what is met, and ``signoff/pending`` lists every item still open with its
+figure. Every figure below names the run that produced it, in a table with a
+run column, and all of them come from release_1 and hold unchanged for
+release_2.
 
 Hand-off views
 --------------
@@ -483,7 +488,7 @@ block and need nothing from the chip. The hand-off's crossing table gives every
 path group with its launch and capture edges, endpoint count and worst setup
 and hold slack at SS, TT and FF, timed flat on the netlists and parasitics of
 the sign-off runs that it ships with. *Crossing table* is the same table timed
-on gds_bartin_frm_3. No path among these clocks has a multicycle exception or
+on release_2. No path among these clocks has a multicycle exception or
 a false path.
 
 .. list-table:: Closest path groups

@@ -8,7 +8,11 @@ release_1 (``runs/release_1.rst``). It built commit f8d9274 from a clean clone,
 and the top was finished again from its fill stage on commit 5c20dde, which adds
 the three ECOs on the routed database that the run called for. The partition's
 sign-off was repeated for its bench, coverage, mutant and gate-level checks on
-the later testbench.
+the later testbench. The clean run release_2 (``runs/release_2.rst``), one
+``make signoff`` of commit bb935d7 from an empty build with nothing done by
+hand, rebuilt the same databases of both levels and gave the same sign-off
+figures and measurements, so the views of this release can be made again from
+the repository.
 
 Contents
 --------
@@ -75,10 +79,13 @@ release_1.
 Not in this release
 -------------------
 
-The items of ``signoff/pending`` are not closed by this release:
+The items of ``signoff/pending`` are not closed by this release. The first is a
+missed target of the closure, so the block is not signed off against every
+target:
 
-- The top's global route ends with 57 tracks over before detailed routing,
-  which then closes with no violation.
+- The top's global route ends with 57 tracks over the layer reserves (76 after
+  the repair's reroute) before detailed routing, which then closes with no
+  violation.
 - The top's scan stitch keeps a chain from ending on a synchronizer's first
   stage but not a tree within a chain. An ECO on the routed database mends the
   one case of this layout.
@@ -88,6 +95,6 @@ The items of ``signoff/pending`` are not closed by this release:
 
 The SRAM's timing and power are estimates from a typical-only view, and the
 GDS holds no SRAM layout. ``signoff run --release`` was not run, since items
-are pending. The release run was not one uninterrupted ``make signoff``: its
-record lists the ECO stages, feed points and check change that went in while
-it ran.
+are pending. release_1 was not one uninterrupted ``make signoff``: its record
+lists the ECO stages, feed points and check change that went in while it ran.
+release_2 was, and gave the same layouts.

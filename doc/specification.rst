@@ -389,45 +389,46 @@ the top each domain is held to 80 ps of skew, and across the hierarchy to
      - limit
      - measured
      - run
-   * - insertion delay, ``core_clk``, worst flop
+   * - insertion delay, ``core_clk``, latest sink
      - 595 ps
-     - 535.1 ps
-     - gds_bartin_frm_3
-   * - insertion delay, ``div2_clk``, worst flop
+     - 554.0 ps (``u_ram_6.u_bank_1`` clock pin)
+     - release_2
+   * - insertion delay, ``div2_clk``, latest flop
      - 714 ps
-     - 527.0 ps
-     - gds_bartin_frm_3
-   * - insertion delay, ``div4_clk``, worst flop
+     - 530.2 ps
+     - release_2
+   * - insertion delay, ``div4_clk``, latest flop
      - 714 ps
-     - 538.7 ps
-     - gds_bartin_frm_3
+     - 533.7 ps
+     - release_2
    * - clock latency of the tree inside ``frm_slice``
      - 200 ps budget
-     - 196 ps
-     - sign-off of frm_slice, first whole run
+     - 216.9 ps, over its share of the budget, within the limits above
+     - release_2
    * - divided clocks after ``core_clk`` at partition pins, SS
      - 15 to 64 ps
-     - 30.5 to 32.2 ps (``div2_clk``), 39.0 to 39.4 ps (``div4_clk``),
+     - 20.0 to 20.3 ps (``div2_clk``), 27.6 to 29.7 ps (``div4_clk``),
        placement parasitics
-     - gds_bartin_frm_3
+     - release_2
    * - skew between ``core_clk`` and a divided clock, worst crossing pair
      - 100 ps
-     - 27.6 ps
-     - gds_bartin_frm_3
+     - 39.0 ps (``core_clk`` to ``div4_clk``)
+     - release_2
    * - skew within the top, worst domain
      - 80 ps
-     - 50.7 ps (``core_clk``)
-     - gds_bartin_frm_3
+     - 66.9 ps (``core_clk``)
+     - release_2
    * - skew across the hierarchy
      - 100 ps
-     - 51.4 ps (``ring_clk``)
-     - gds_bartin_frm_3
+     - 71.4 ps (``core_clk``)
+     - release_2
 
-The figures of gds_bartin_frm_3 come from ``make check-insertion-delay`` and
+The figures of release_2 come from ``make check-insertion-delay`` and
 ``make check-clock-skew``, flat at SS on both levels' final netlists and the
-parasitics of their sign-off runs, except the lag of the divided clocks, which
-the clock-tree step reports on placement parasitics. The SRAM has a typical
-view only, so its clock pins' figures are estimates.
+parasitics of their sign-off runs. The lag of the divided clocks is the
+clock-tree step's report on placement parasitics, and the partition's tree
+latency is the clock figure of its sign-off run. The SRAM has a typical view
+only, so its clock pins' figures are estimates.
 
 Resets
 ~~~~~~
@@ -705,20 +706,19 @@ and the 1.5 mW added for it at 0.7 V.
      - run
    * - ``frm_slice``
      - 0.5%
-     - 0.18%
-     - signoff_frm_slice_2
+     - 0.17%
+     - release_2
    * - ``bartin_frm``, VDD
      - 2.5%
-     - 2.13%, at ``u_ram_4.u_bank_0``
-     - gds_bartin_frm_3
+     - 2.14%, at ``u_ram_4.u_bank_0``
+     - release_2
    * - ``bartin_frm``, VSS
      - 2.5%
-     - 1.84%, at ``u_ram_3``'s clock buffer
-     - gds_bartin_frm_3
+     - 1.93%, at ``u_ram_4.u_bank_0``'s clock buffer
+     - release_2
 
-On the workload's activity a partition draws 6.1 mW (sign-off of frm_slice,
-first whole run). The whole block draws 200.1 mW at TT on the workload
-(gds_bartin_frm_3).
+On the workload's activity a partition draws 5.6 mW (release_2). The whole block
+draws 200.5 mW at TT on the workload (release_2).
 
 Test
 ----
@@ -954,53 +954,53 @@ no paths is reported as empty.
      - FF hold
      - run
    * - ``core_clk`` to ``core_clk``
-     - 0.006
-     - 0.018
-     - 0.201
-     - 0.011
-     - 0.280
-     - 0.003
-     - gds_bartin_frm_3
+     - 0.010
+     - 0.012
+     - 0.149
+     - 0.010
+     - 0.224
+     - 0.001
+     - release_2
    * - ``core_clk`` to ``div2_clk``
-     - 0.152
-     - 0.137
-     - 0.290
-     - 0.088
-     - 0.308
-     - 0.063
-     - gds_bartin_frm_3
+     - 0.151
+     - 0.110
+     - 0.309
+     - 0.069
+     - 0.327
+     - 0.049
+     - release_2
    * - ``core_clk`` to ``div4_clk``
-     - 0.345
-     - 0.116
-     - 0.495
-     - 0.081
-     - 0.579
-     - 0.063
-     - gds_bartin_frm_3
-   * - ``div2_clk`` to ``core_clk``
-     - 0.345
+     - 0.306
+     - 0.101
+     - 0.471
      - 0.068
-     - 0.527
-     - 0.035
-     - 0.622
-     - 0.014
-     - gds_bartin_frm_3
-   * - ``div2_clk`` to ``div2_clk``
-     - 0.351
-     - 0.023
-     - 0.367
-     - 0.014
-     - 0.377
-     - 0.008
-     - gds_bartin_frm_3
-   * - ``div2_clk`` to ``div4_clk``
-     - 1.089
-     - 0.057
-     - 1.139
+     - 0.564
+     - 0.053
+     - release_2
+   * - ``div2_clk`` to ``core_clk``
+     - 0.325
+     - 0.094
+     - 0.511
+     - 0.053
+     - 0.610
      - 0.030
-     - 1.165
-     - 0.018
-     - gds_bartin_frm_3
+     - release_2
+   * - ``div2_clk`` to ``div2_clk``
+     - 0.289
+     - 0.024
+     - 0.329
+     - 0.014
+     - 0.349
+     - 0.010
+     - release_2
+   * - ``div2_clk`` to ``div4_clk``
+     - 1.075
+     - 0.067
+     - 1.130
+     - 0.037
+     - 1.158
+     - 0.024
+     - release_2
    * - ``div4_clk`` to ``core_clk``
      - empty
      - empty
@@ -1008,7 +1008,7 @@ no paths is reported as empty.
      - empty
      - empty
      - empty
-     - gds_bartin_frm_3
+     - release_2
    * - ``div4_clk`` to ``div2_clk``
      - empty
      - empty
@@ -1016,15 +1016,15 @@ no paths is reported as empty.
      - empty
      - empty
      - empty
-     - gds_bartin_frm_3
+     - release_2
    * - ``div4_clk`` to ``div4_clk``
+     - 0.267
+     - 0.035
      - 0.299
-     - 0.032
-     - 0.320
-     - 0.019
-     - 0.332
-     - 0.011
-     - gds_bartin_frm_3
+     - 0.023
+     - 0.317
+     - 0.012
+     - release_2
 
 The partition's first whole sign-off run gives the worst slacks over all its
 paths, which are below.
@@ -1081,7 +1081,7 @@ which is why its figure at 6 entries differs from the final count.
 
 The top's own logic came out larger than planned, though smaller than the
 30,000 instances that *Bartin-FRM design review* (finding 11) allowed for. The
-whole block at synthesis is 8 x 9,221 + 24,796 = 98,564 instances and 16 SRAMs,
+whole block at synthesis is 8 x 9,221 + 24,779 = 98,547 instances and 16 SRAMs,
 about half the first estimate of 195,000.
 
 The plan was corrected from the first synthesis with FIFO_DEPTH at 6, since the
@@ -1102,17 +1102,17 @@ sign-off cell limit of each level is twice its corrected figure (18,400 for
      - 22,000
      - 9,200
      - 9,221
-     - signoff_frm_slice_2
+     - release_2
    * - ``bartin_frm`` synthesized instances, own logic
      - 19,000
      - 24,800
-     - 24,796
-     - gds_bartin_frm_3
+     - 24,779
+     - release_2
    * - instances in all, with 16 SRAMs
      - 195,000
      - 98,600
-     - 98,564
-     - signoff_frm_slice_2, gds_bartin_frm_3
+     - 98,547
+     - release_2
 
 .. list-table:: Other measured figures
    :header-rows: 1
