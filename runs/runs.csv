@@ -24,3 +24,4 @@ route_bartin_frm_5 H,bartin_frm,2026-12-20,global route (stopped),,,,118,,,,runs
 release_1,both,2026-12-20,sign-off PASS both levels,9.3,0,0.87,57,0,59426,71.5,runs/release_1.rst
 release_2,both,2026-12-21,sign-off PASS both levels (clean make signoff),9.3,0,0.87,57,0,59426,71.5,runs/release_2.rst
 stitch_bartin_frm_1,bartin_frm,2026-12-21,sign-off (stopped: routing failed),,,,70,18,,,runs/stitch_bartin_frm_1.rst
+route_bartin_frm_6,bartin_frm,2026-12-21,global route (reading and one repair trial),,,,76,,,,runs/route_bartin_frm_6.rst
