@@ -2,7 +2,7 @@ Where the top's global-route overflow comes from
 ================================================
 
 A reading of release_2's global-route stage (the same database as release_1),
-and one trial of the repair on it, to find the cause of the overflow that
+and two trials of the repair on it, to find the cause of the overflow that
 detailed routing starts from. Nothing here went into the flow.
 
 What the stage does
@@ -74,8 +74,8 @@ the SRAMs only M6 runs east and west), so the repair puts 382 new buffers there,
 and their pins take the horizontal tracks of M2 and M4 that the crossing wires
 need. The reroute spreads the overflow at the read control's edge, but not this.
 
-Trial
------
+Trials
+------
 
 The repair was run again on the same database with ``set_signoff_aim -coupling
 1`` ahead of it, so that it does not sharpen edges for crosstalk. It inserted
@@ -83,13 +83,24 @@ The repair was run again on the same database with ``set_signoff_aim -coupling
 or over blocks. The edge buffering therefore does not come from the crosstalk
 aim, and the trial was not kept.
 
+A second trial kept the repair's new cells out of the strips under pairs 3
+and 4: the cells already there were locked, the strips blocked for placement,
+and the repair's buffers legalized round them (441 cells moved, up to 16 um).
+The incremental reroute of the moved nets then left 6,298 gcell edges short of
+free tracks::
+
+  [WARNING GRT-9014] 6298 gcell edges have more wires than free tracks. Detailed routing has to find their way.
+
+so moving the buffers after the fact only carries the crowding elsewhere.
+
 What follows
 ------------
 
 The overflow that detailed routing starts from is made by the repair's buffers
 in the strip under pair 3, on top of the crossing demand of the first design
-review case. A fix must keep those buffers out of the strip (for example by
-buffering the crossing nets on either side of the pair before the repair, or
-by a higher strip), or lower the number of nets that cross the pair. Each needs
+review case. Moving them afterwards does not help. A fix must plan the
+repeaters of the crossing nets before the repair (for example on either side
+of the pair at placement, or in a higher strip), or lower the number of nets
+that cross the pair. Each needs
 a full layout and sign-off, which this session did not have room for; the item
 stays in ``signoff/pending``.
