@@ -24,7 +24,8 @@ The run rebuilt the layouts of the earlier release run release_1 exactly, so the
 flow repeats at its pinned thread counts. The items still open
 (`signoff/pending`) are the top's global-route overflow before detailed routing
 (57 tracks over the layer reserves after five floorplans and settings, which
-detailed routing closes), the scan stitch's rule at a tree's end, which an ECO
+detailed routing closes; the part that detailed routing starts from is traced
+to the repair's buffers under SRAM pair 3 in run route_bartin_frm_6), the scan stitch's rule at a tree's end, which an ECO
 mends, two equivalent partition mutants, and a reset fault that the bench cannot
 reach. The routing over the centre SRAM pairs has little margin: a small change
 to the scan stitch (run stitch_bartin_frm_1) left shorts there.
