@@ -4,8 +4,8 @@ Clean release run of both levels
 ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit bb935d7, with
 ``build/`` empty, at the pinned thread counts (eight for the partition's layout,
 four for the top's, four for the partition's sign-off and six for the top's).
-Nothing was changed or run by hand while it ran. It is the run that issue 8's
-closure asks for: one uninterrupted ``make signoff`` from a clean checkout.
+Nothing was changed or run by hand while it ran. It is the release run of
+version 1.0: one uninterrupted ``make signoff`` from a clean checkout.
 
 How the run went
 ----------------
