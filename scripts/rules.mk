@@ -286,9 +286,32 @@ check-channels-bad:
 	mkdir -p $(CHANNELS)
 	@$(call measure_must_fail,$(call channel_check,tests/cases/bartin_frm_bad_channels.def,$(CHANNELS)/channels_bad.rpt),$(CHANNELS),channels_bad.rpt,^FAIL channel u_slice_3 to u_slice_4)
 
+# East-west demand at the columns of the centre SRAM pairs, from the top's
+# global-route DEF and the guides after its repair: at most 90% of the free tracks.
+.PHONY: check-columns check-columns-bad
+COLUMNS := $(MEASURE)/columns
+TOP_GRT_DEF := $(TOP_RESULTS)/5_1_grt.odb.def
+column_check = python3 scripts/check_columns.py --def $(1) --guide $(2) --partition-lef $(FRM_SLICE_LEF) \
+  --sram-lef $(TOP_SRAM_LEF) --pairs 3 4 --layers M2 M4 M6 --limit 0.90 --report $(3)
+
+# The route stage writes this DEF. Written again from the saved database, it reruns no stage.
+$(TOP_GRT_DEF): NUM_CORES = $(TOP_NUM_CORES)
+$(TOP_GRT_DEF): $(TOP_RESULTS)/5_1_grt.odb
+	$(call top_stage_defs,5_1_grt.odb)
+
+check-columns: $(TOP_GRT_DEF)
+	mkdir -p $(COLUMNS)
+	@$(call column_check,$<,$(TOP_RESULTS)/route.guide,$(COLUMNS)/columns.rpt)
+
+# Blockages leave 42 tracks at pair 3's column, and 40 guides cross it.
+check-columns-bad:
+	mkdir -p $(COLUMNS)
+	@$(call measure_must_fail,$(call column_check,tests/cases/bartin_frm_bad_columns.def,tests/cases/bartin_frm_bad_columns.guide,\
+	  $(COLUMNS)/columns_bad.rpt) > $(COLUMNS)/columns_bad.log 2>&1,$(COLUMNS),columns_bad.rpt,^FAIL SRAM pair 3 column)
+
 # All of them, and every check on its bad input
 .PHONY: check-measurements check-measurements-bad
 check-measurements: check-insertion-delay check-clock-skew check-crossing-table check-slvt-share check-flat-timing \
-  check-hier-flat check-top-model-flat check-channels
+  check-hier-flat check-top-model-flat check-channels check-columns
 check-measurements-bad: check-insertion-delay-bad check-clock-skew-bad check-crossing-table-bad check-slvt-share-bad \
-  check-flat-timing-bad check-hier-flat-bad check-top-model-flat-bad check-channels-bad
+  check-flat-timing-bad check-hier-flat-bad check-top-model-flat-bad check-channels-bad check-columns-bad
