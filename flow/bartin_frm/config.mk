@@ -84,6 +84,8 @@ export TOP_REGION_DENSITY = 0.5
 export TOP_REGION_MIN_WIDTH = 8.0
 # Rows under the north edge left to the dense output registers (um)
 export TOP_REGION_TOP_GAP = 4.0
+# Pairs whose strips below and above stay free of cells, for the wires that pass them
+export TOP_FREE_STRIP_PAIRS = 3 4
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair.tcl

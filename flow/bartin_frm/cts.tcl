@@ -38,8 +38,9 @@ proc put_on_row { inst x y status } {
   $inst setOrient $::row_orient($row)
   set y_dbu [expr { round($row * $::row_height * $::dbu) }]
 
-  # Fixed cells such as taps are stepped round, a site at a time either way.
-  for { set step 0 } { $step < 100 } { incr step } {
+  # Fixed cells such as taps, and the blocked strips beside the centre pairs, are
+  # stepped round, a site at a time either way.
+  for { set step 0 } { $step < 400 } { incr step } {
     set x_try [expr { $x + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $::site_width }]
     $inst setLocation [expr { round($x_try * $::dbu) }] $y_dbu
     if { ![overlaps_fixed $inst] } {
@@ -58,6 +59,12 @@ set fixed_boxes {}
 foreach inst [$block getInsts] {
   if { [$inst isFixed] } {
     set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] } {
+    set box [$blockage getBBox]
     lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }

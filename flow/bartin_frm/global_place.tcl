@@ -91,17 +91,26 @@ for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
     continue
   }
 
-  # The chain must not end on the first stage of a synchronizer.
-  set last_source [lindex [dict keys $trees] end]
-  set last_flops [dict get $trees $last_source]
-  if { [string match $::env(SCAN_SYNC_FIRST_STAGE) [[lindex $last_flops end] getName]] } {
-    for { set index [expr { [llength $last_flops] - 2 }] } { $index >= 0 } { incr index -1 } {
-      set flop [lindex $last_flops $index]
+  # No tree may end on the first stage of a synchronizer: the last tree ends the
+  # chain, and every other one feeds the lockup latch to the next tree, which
+  # would then take that stage's output. A tree that ends on a first stage
+  # trades it with its last flop that is no first stage.
+  dict for { source flops } $trees {
+    if { ![string match $::env(SCAN_SYNC_FIRST_STAGE) [[lindex $flops end] getName]] } {
+      continue
+    }
+    set traded 0
+    for { set index [expr { [llength $flops] - 2 }] } { $index >= 0 } { incr index -1 } {
+      set flop [lindex $flops $index]
       if { ![string match $::env(SCAN_SYNC_FIRST_STAGE) [$flop getName]] } {
-        set last_flops [linsert [lreplace $last_flops $index $index] end $flop]
-        dict set trees $last_source $last_flops
+        set flops [linsert [lreplace $flops $index $index] end $flop]
+        dict set trees $source $flops
+        set traded 1
         break
       }
+    }
+    if { !$traded } {
+      utl::error FLW 41 "Scan chain $bit: the tree of $source holds only first stages of synchronizers."
     }
   }
 

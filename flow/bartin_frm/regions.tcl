@@ -95,3 +95,53 @@ make_region group_west "u_group_west.*" $west_gap $band_y $die_height $::env(TOP
 make_region group_east "u_group_east.*" $east_gap $band_y $die_height $::env(TOP_REGION_MIN_WIDTH)
 
 
+# Routing strips beside the centre pairs
+# Over an SRAM only M6 runs east and west, so the nets that pass a centre pair
+# use the strips below and above it, on M2, M4 and M6. Cells placed there, and
+# the repeaters that the repair on global-route parasitics put there for the
+# same crossing nets, took the M2 and M4 tracks that the wires need. These strips
+# are blocked for placement from the first global placement on, so that every
+# repeater of a crossing net stands in the band to the west or east of the pair.
+# The blockages are drawn row by row between the tap cells, which stay.
+proc block_free_sites { x_min x_max y_min y_max } {
+  upvar 1 block block
+  set count 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] < $y_min || [$box yMax] > $y_max } {
+      continue
+    }
+    set fixed {}
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if { [$inst isFixed] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin] &&
+           [$cell xMin] < $x_max && [$cell xMax] > $x_min } {
+        lappend fixed [list [$cell xMin] [$cell xMax]]
+      }
+    }
+    set left $x_min
+    foreach span [lsort -integer -index 0 $fixed] {
+      lassign $span cell_left cell_right
+      if { $cell_left > $left } {
+        odb::dbBlockage_create $block $left [$box yMin] $cell_left [$box yMax]
+        incr count
+      }
+      set left [expr { max($left, $cell_right) }]
+    }
+    if { $x_max > $left } {
+      odb::dbBlockage_create $block $left [$box yMin] $x_max [$box yMax]
+      incr count
+    }
+  }
+  return $count
+}
+
+foreach slice $::env(TOP_FREE_STRIP_PAIRS) {
+  lassign [pair_edges $slice] west east
+  set sram [[$block findInst u_ram_$slice.u_bank_0] getBBox]
+  set x_min [expr { round($west * $dbu) }]
+  set x_max [expr { round($east * $dbu) }]
+  set count [block_free_sites $x_min $x_max [expr { round($band_y * $dbu) }] [$sram yMin]]
+  incr count [block_free_sites $x_min $x_max [$sram yMax] [$die yMax]]
+  puts [format "Strips of pair %d kept free of cells: x %.2f to %.2f, %d blockages" $slice $west $east $count]
+}

@@ -86,7 +86,7 @@ $(TOP_STAMPS)/global_route: flow/bartin_frm/global_route.tcl flow/bartin_frm/glo
 $(TOP_STAMPS)/detail_route: flow/bartin_frm/route_repair.tcl flow/bartin_frm/slew_eco.tcl flow/bartin_frm/hold_eco.tcl \
     flow/bartin_frm/modes.tcl tools/layout_procs.tcl
 	$(call top_stage,5_2_route.odb)
-$(TOP_STAMPS)/fillcell: flow/bartin_frm/fill_eco.tcl flow/bartin_frm/scan_eco.tcl flow/bartin_frm/slew_eco.tcl \
+$(TOP_STAMPS)/fillcell: flow/bartin_frm/fill_eco.tcl flow/bartin_frm/slew_eco.tcl \
     flow/bartin_frm/port_eco.tcl \
     flow/bartin_frm/modes.tcl
 	$(call top_stage,5_3_fillcell.odb)
