@@ -14,7 +14,11 @@ allowance for the wire's width or spacing. The DEF's regular wiring is not read
 
 The worst cut of a column is the one with the largest total demand over free
 tracks. Its figures are split into zones by the y-ranges of the partition under
-the pair and of the pair itself. A guide counts in the zone that holds its
+the pair and of the pair itself. The column counted against the limit is the band
+above the partition and the partition's own M6, which crossing nets can take
+without a repeater; the south edge under the partition is shown but not counted.
+Cuts lie over a bank, not in the gap between the banks. A note names each layer
+of the band whose own use exceeds the limit. A guide counts in the zone that holds its
 centre, so a gcell that straddles a zone edge can put demand in a zone with no
 free track of its layer. The check fails when the worst use exceeds the limit,
 and on a missing file or section, a guide line that does not parse, a bank not
@@ -298,7 +302,7 @@ def main():
 
         local_guides = [guide for guide in guides if guide[1] < east and guide[3] > west]
         local_shapes = [shape for shape in shapes if shape[1] <= east and shape[3] >= west]
-        cuts = [x for x in gcells if west < x < east]
+        cuts = [x for x in gcells if west < x < east and any(bank[1] <= x <= bank[3] for bank in banks)]
         if not cuts:
             fail(f"no gcell boundary inside the column of SRAM pair {pair}")
         worst = None
@@ -316,8 +320,8 @@ def main():
                 for index, y in enumerate(tracks[layer]):
                     if index not in blocked:
                         table[layer, zone_of(y)][1] += 1
-            demand = sum(value[0] for value in table.values())
-            free = sum(value[1] for value in table.values())
+            demand = sum(value[0] for (layer, zone), value in table.items() if zone > 0)
+            free = sum(value[1] for (layer, zone), value in table.items() if zone > 0)
             if free == 0:
                 fail(f"no free track at x {x / units:.3f} um in the column of SRAM pair {pair}")
             if worst is None or demand / free > worst[0]:
@@ -334,9 +338,19 @@ def main():
             span = f"{bounds[zone] / units:.3f}-{bounds[zone + 1] / units:.3f}"
             lines.append(f"  {name:<12} {span:<15}" + "".join(
                 f" {f'{cell[0]}/{cell[1]} {use(*cell)}':>21}" for cell in cells + [[zone_demand, zone_free]]))
-        sums = [[sum(table[layer, zone][index] for zone in range(len(zones))) for index in (0, 1)] for layer in layers]
-        lines.append(f"  {'all':<12} {'':<15}" + "".join(
+        band = [[sum(table[layer, zone][index] for zone in (2, 3, 4)) for index in (0, 1)] for layer in layers]
+        lines.append(f"  {'band':<12} {'':<15}" + "".join(
+            f" {f'{cell[0]}/{cell[1]} {use(*cell)}':>21}" for cell in band
+            + [[sum(cell[0] for cell in band), sum(cell[1] for cell in band)]]))
+        sums = [[sum(table[layer, zone][index] for zone in range(1, len(zones))) for index in (0, 1)] for layer in layers]
+        lines.append(f"  {'column':<12} {'':<15}" + "".join(
             f" {f'{cell[0]}/{cell[1]} {use(*cell)}':>21}" for cell in sums + [[demand, free]]))
+        for zone in (2, 3, 4):
+            for layer in layers:
+                zone_demand, zone_free = table[layer, zone]
+                if zone_free and zone_demand > args.limit * zone_free:
+                    lines.append(f"  note: {layer} {zones[zone]} at {100 * zone_demand / zone_free:.1f}%, "
+                                 f"over {100 * args.limit:g}% of its own free tracks")
         if ratio > args.limit:
             failed.append(pair)
             lines.append(f"FAIL SRAM pair {pair} column: {demand} crossings on {free} free tracks, "
