@@ -81,11 +81,17 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 # Placement
 export PLACE_DENSITY = 0.70
 export TOP_REGION_DENSITY = 0.5
+# The read control's registers lined up along its region's edges, beside the M5
+# straps' via stacks, and the global route overflowed there at 0.5.
+export TOP_READ_CONTROL_DENSITY = 0.35
 export TOP_REGION_MIN_WIDTH = 8.0
 # Rows under the north edge left to the dense output registers (um)
 export TOP_REGION_TOP_GAP = 4.0
-# Pairs whose strips below and above stay free of cells, for the wires that pass them
+# Pairs whose strips below and above stay free of cells, for the wires that pass
+# them, and how far the keep-out reaches past the pair on either side (um), so
+# that the crossing nets' repeaters stand clear of the strips' mouths
 export TOP_FREE_STRIP_PAIRS = 3 4
+export TOP_FREE_STRIP_MARGIN = 3.0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair.tcl
@@ -110,8 +116,12 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
-# More rounds than the stock 30, at whose end the overflow was still falling
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+# More rounds than the stock 30, at whose end the overflow was still falling. The
+# route is not timing-driven: critical nets held their short ways through the
+# crowded columns and left them over capacity, and the repairs on global-route
+# and routed parasitics close timing afterwards.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose \
+  -critical_nets_percentage 0
 # Slew and capacitance repair on global-route parasitics (percent of each limit in hand)
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_repair.tcl
 export TOP_GRT_SLEW_MARGIN = 10

@@ -40,7 +40,7 @@ proc put_on_row { inst x y status } {
 
   # Fixed cells such as taps, and the blocked strips beside the centre pairs, are
   # stepped round, a site at a time either way.
-  for { set step 0 } { $step < 400 } { incr step } {
+  for { set step 0 } { $step < 800 } { incr step } {
     set x_try [expr { $x + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $::site_width }]
     $inst setLocation [expr { round($x_try * $::dbu) }] $y_dbu
     if { ![overlaps_fixed $inst] } {

@@ -15,10 +15,13 @@ foreach inst [$block getInsts] {
 }
 set band_y [expr { ceil($band_y / 0.27) * 0.27 }]
 
-# A region holds the module's cells at TOP_REGION_DENSITY between y_min and
+# A region holds the module's cells at TOP_REGION_DENSITY, or the density given, between y_min and
 # y_max, centred on centre_x and never narrower than min_width. With a y_max of
 # "square" it is as tall as it is wide. The placer keeps other cells out of it.
-proc make_region { name patterns centre_x y_min y_max min_width } {
+proc make_region { name patterns centre_x y_min y_max min_width {density {}} } {
+  if { $density eq {} } {
+    set density $::env(TOP_REGION_DENSITY)
+  }
   upvar 1 block block dbu dbu
   set area 0
   set members {}
@@ -44,10 +47,10 @@ proc make_region { name patterns centre_x y_min y_max min_width } {
     return $y_min
   }
   if { $y_max eq "square" } {
-    set width [expr { max($min_width, sqrt($area / $::env(TOP_REGION_DENSITY))) }]
+    set width [expr { max($min_width, sqrt($area / $density)) }]
     set y_max [expr { $y_min + ceil($width / 0.27) * 0.27 }]
   } else {
-    set width [expr { max($min_width, $area / $::env(TOP_REGION_DENSITY) / ($y_max - $y_min)) }]
+    set width [expr { max($min_width, $area / $density / ($y_max - $y_min)) }]
   }
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region \
@@ -71,7 +74,7 @@ set middle [expr { $die_width / 2.0 }]
 set root_top [make_region clock_root "u_clock_root.*" $middle $band_y square 3.0]
 set region_top [expr { $die_height - $::env(TOP_REGION_TOP_GAP) }]
 make_region read_control "u_skew_read.*" $middle [expr { $root_top + 0.27 }] $region_top \
-  $::env(TOP_REGION_MIN_WIDTH)
+  $::env(TOP_REGION_MIN_WIDTH) $::env(TOP_READ_CONTROL_DENSITY)
 
 # Group steps between the SRAM pairs nearest the centre and their neighbours
 # At the middle of each half, the group outputs crossed two SRAM columns on
@@ -139,9 +142,10 @@ proc block_free_sites { x_min x_max y_min y_max } {
 foreach slice $::env(TOP_FREE_STRIP_PAIRS) {
   lassign [pair_edges $slice] west east
   set sram [[$block findInst u_ram_$slice.u_bank_0] getBBox]
-  set x_min [expr { round($west * $dbu) }]
-  set x_max [expr { round($east * $dbu) }]
+  set x_min [expr { round(($west - $::env(TOP_FREE_STRIP_MARGIN)) * $dbu) }]
+  set x_max [expr { round(($east + $::env(TOP_FREE_STRIP_MARGIN)) * $dbu) }]
   set count [block_free_sites $x_min $x_max [expr { round($band_y * $dbu) }] [$sram yMin]]
   incr count [block_free_sites $x_min $x_max [$sram yMax] [$die yMax]]
-  puts [format "Strips of pair %d kept free of cells: x %.2f to %.2f, %d blockages" $slice $west $east $count]
+  puts [format "Strips of pair %d kept free of cells: x %.2f to %.2f, %d blockages" $slice \
+    [expr { $x_min / double($dbu) }] [expr { $x_max / double($dbu) }] $count]
 }
