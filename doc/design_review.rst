@@ -7,8 +7,9 @@ calculation, and reported only faults that they could show. A second review of
 the fixed plan worked six more cases. Every fix below is part of the design as
 *Bartin-FRM specification* and *Bartin-FRM interface* describe it, and no
 target was relaxed. Rows 1 to 15 come from the first review and rows 16 to 21
-from the second. Rows 22 to 25, in the last section, come from a review of the
-top's floorplan after its first routed passes. Both levels are routed, and the
+from the second. Rows 22 to 25 come from a review of the top's floorplan after
+its first routed passes, and rows 26 to 35 from a review of the routing strips
+beside the centre pairs in release 1.1. Both levels are routed, and the
 run named in each row gives what it measured.
 
 .. list-table::
@@ -272,3 +273,120 @@ flow scripts and the run records. Each was then checked on the design, in runs
      - Holds. A 4.32 um south channel and a band of 41.16 um keep the outline
        of 591.4 by 104.5 um and leave 5.93 um under each SRAM.
      - route_bartin_frm_5, run 19 onwards
+
+Review of the routing strips beside the centre pairs
+----------------------------------------------------
+
+For release 1.1 the strips below and above SRAM pairs 3 and 4 were kept free of
+cells, the top's scan stitch got its end rule on every clock tree, and a
+measurement of the east-west demand at the centre pairs' columns was added. A
+review that had only the requirements, the specification and that change worked
+the cases below on the global route and repair of run E1 of route_bartin_frm_7,
+the first form of the change, by counting tracks and guides and by calculation
+from the Liberty tables and the wire values. The change was then carried on to
+run E13, which the release run repeats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 26
+     - There is no room at the centre pairs for an ECO of tens of crossing nets.
+       At pair 3's east wall the band carries 849 crossings on 980 tracks. The
+       strip above is over the router's capacity on M2 (34 on 31) and M6 (29
+       on 28), and the only spare tracks are 30 of M6 over the SRAMs (24 at
+       pair 4). The repair's reroute leaves 38 tracks over capacity in pair 3's
+       lower strip.
+     - moderate
+     - Partly fixed. The keep-out reaches 3 um past each centre pair, the read
+       control's region is wider and the global route is not timing-driven.
+       After the repair 15 tracks are over capacity in the whole top (8 in
+       pair 3's lower strip). The band at pair 3 carries 824 crossings on 980
+       tracks (84%), but M6 over the SRAMs is at 91% (95% at pair 4) and in
+       pair 3's upper strip at 100%, while M6 over partitions 3 and 4 is at
+       33%. An ECO that crosses a centre pair should therefore take M6 over the
+       partition, which row 28 shows needs no repeater. This stays listed as a
+       routing-margin weakness.
+     - route_bartin_frm_7 (E1, E13); check-columns
+   * - 27
+     - The column measurement overstated the room at a pair. It added M6 over
+       the partition and the south edge to the band, so it read 54.6% at pair 3
+       while M6 over the SRAMs was at 91%, and it counted 700 free M4 tracks at
+       a cut in the 0.2 um gap between the two banks.
+     - moderate
+     - Fixed in part. The measurement leaves out the south edge and any cut in
+       the gap between the banks, prints the band apart and notes every band
+       layer over 90% of its own tracks. The limit still applies to the band
+       and the partition's M6 together, because crossing nets can take that M6
+       without a repeater.
+     - check-columns and check-columns-bad
+   * - 28
+     - The longest net that crosses a centre pair without a repeater is
+       ``u_group_west`` lane bit 170 to the merge, driven by a BUFx5. Its HPWL
+       is 28 um but it is routed 190 um over partitions 2 and 3. At SS the wire
+       is 3.39 kohm and 31 fF, which gives about 154 ps of slew (limit 320 ps)
+       and a stage of 140 ps (period 889 ps).
+     - none found
+     - Holds. The worst crossing data net reaches about 234 ps (a scan input of
+       the rotate, 182 um). Nets into an SRAM peak at 83 ps (limit 227 ps) and
+       into a partition pin at 56 ps (limit 308 ps).
+     - route_bartin_frm_7 (E1); release_3, sign-off's electrical check
+   * - 29
+     - Hold at the crossing nets' receivers, and the hand-placed clock cells
+       that step round the keep-outs. The ring trunk repeater moves 4.9 um, on
+       the common trunk ahead of the ring multiplexer. In E1 pair 3's bank 0
+       took its clock from a leaf east of the pair, where release_2 fed it from
+       the west, and hold at the SRAM inputs was not timed by the review.
+     - none found
+     - Holds. Paths across a pair only get longer. Hold at the SRAM inputs is
+       timed at FF by sign-off.
+     - release_3, sign-off's timing checks
+   * - 30
+     - The ``div4_clk`` spine node between partitions 4 and 5 steps 7.8 um
+       west, out of pair 4's keep-out, so its two pin branches are 28.9 and
+       44.5 um instead of 36.7 um each, against the equal branches that the
+       spines are built with. That adds about 2.5 ps at slice 5's pin.
+     - minor
+     - Not changed. The 2.5 ps lies well inside the divided clocks' lag window
+       of 8 to 32 ps at FF, and the skew and crossing measurements of the
+       release run include it.
+     - release_3, check-clock-skew and check-crossing-table
+   * - 31
+     - IR drop of a strap that moves.
+     - none found
+     - No strap or via moves. The power nets of E1 and release_2 are the same.
+     - release_3, sign-off's IR check
+   * - 32
+     - Cells that must stand by the SRAMs. In release_2 the lower strips held
+       662 cells at pair 3 and 534 at pair 4, among them 45 write registers and
+       11 hold buffers. With the strips empty, the rows within 5 um of each pin
+       wall are 86 to 90% used, which leaves 17 to 23 um\ :sup:`2` a wall.
+     - none found
+     - Holds. The SRAM input drivers stand a median of 1.9 um from their pins.
+     - route_bartin_frm_7 (E1); release_3
+   * - 33
+     - Taps in the blocked rows. The taps at x 224.53 um stay in every other
+       row, and the blockages are drawn round them. Some blockages are drawn
+       twice where rows overlap the strip's edges.
+     - none found
+     - Holds. The duplicates do no harm.
+     - route_bartin_frm_7 (E1)
+   * - 34
+     - The stitch rule on every tree. Can a tree be made only of synchronizer
+       first stages, which stops the flow? The top's chains hold 7 first-stage
+       flops, all in trees of 111 to 303 flops, and the smallest tree has 5.
+     - none found
+     - Holds. No tree ends on a first stage in E1, where release_2's chain 83
+       ended on ``u_ring_node.u_ready_sync.meta``.
+     - route_bartin_frm_7 (E1); release_3, sign-off's crossings check
+   * - 35
+     - The specification still put slice 3's and 4's write registers in the
+       strip under their pairs.
+     - minor
+     - Fixed. *Bartin-FRM specification*, section Channels and the north band.
+     - this document

@@ -593,6 +593,23 @@ free of cells, so that the pins can leave on M2 and M4. *Bartin-FRM design
 review* (rows 22 to 25) and the run record route_bartin_frm_5 give the cases
 and the counts.
 
+The strips below and above the centre pairs are kept for those wires. No cell
+stands in them, and the keep-out reaches 3 um past the pair on either side, so
+slice 3's and slice 4's write registers and hold buffers stand beside the pin
+walls and the repeaters of the crossing nets stand in the band clear of the
+strips' mouths. Before this, the repair on global-route parasitics put about
+380 buffers for the crossing nets into the strip under pair 3, and their pins
+took the M2 and M4 tracks that the wires needed. A crossing net then runs at
+least 22.7 um without a repeater. The longest seen ran 190 um over partitions 2
+and 3 with a slew of about 154 ps at SS, against the limit of 320 ps. The read
+control's region is drawn at a density of 0.35, 13.9 um wide, because at 0.5
+its registers lined up along its east edge beside the M5 straps' via stacks and
+the global route overflowed there. The global route is not timing-driven, since
+critical nets kept their short ways through the crowded columns, and the
+repairs on global-route and routed parasitics close timing afterwards. The run
+record route_bartin_frm_7 and rows 26 to 35 of the design review give the
+counts.
+
 Routing and pins
 ~~~~~~~~~~~~~~~~
 

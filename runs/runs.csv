@@ -25,3 +25,7 @@ release_1,both,2026-12-20,sign-off PASS both levels,9.3,0,0.87,57,0,59426,71.5,r
 release_2,both,2026-12-21,sign-off PASS both levels (clean make signoff),9.3,0,0.87,57,0,59426,71.5,runs/release_2.rst
 stitch_bartin_frm_1,bartin_frm,2026-12-21,sign-off (stopped: routing failed),,,,70,18,,,runs/stitch_bartin_frm_1.rst
 route_bartin_frm_6,bartin_frm,2026-12-21,global route (reading and one repair trial),,,,76,,,,runs/route_bartin_frm_6.rst
+route_bartin_frm_7 E1,bartin_frm,2026-12-21,first detailed route (2 violations),,,,64,2,,,runs/route_bartin_frm_7.rst
+route_bartin_frm_7 E9,bartin_frm,2026-12-21,routed repair,6.8,0,,35,2,,,runs/route_bartin_frm_7.rst
+route_bartin_frm_7 E13,bartin_frm,2026-12-21,first detailed route (2 violations),,,,17,2,,,runs/route_bartin_frm_7.rst
+route_bartin_frm_7 E14,bartin_frm,2026-12-21,global route (rejected),,,,733,,,,runs/route_bartin_frm_7.rst
