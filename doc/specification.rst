@@ -787,8 +787,10 @@ divider's gates pass every pulse. Shift is ``scan_mode`` = 1 and ``scan_en`` =
 domain captures on each ``scan_clk`` pulse whatever the divider counter holds
 (*Bartin-FRM interface*, section Test modes). The trees still differ in
 insertion delay, so a chain passes from one tree to another (``core_clk``,
-``div2_clk``, ``div4_clk`` or ``ring_clk``) only through a lockup latch, and no
-chain ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree of
+``div2_clk``, ``div4_clk`` or ``ring_clk``) only through a lockup latch, and
+neither a chain nor the part of it on one tree ends on a synchronizer's first
+stage, which would feed the next scan input or lockup latch straight from a
+possibly metastable flop. ``scan_en`` gets a buffer tree of
 its own.
 
 Budgets
