@@ -50,8 +50,15 @@ proc output_chain { bterm } {
   return {}
 }
 
+# Flat timing takes the outputs' budget from a partition register near the mean
+# clock arrival, whose clock shares only the root mux with the top's registers.
+# The reconvergence credit that the top's own reference register gives (44 ps at
+# dense_data[668] in release_3, against 19 ps flat) does not hold there, so the
+# outputs are chosen without any.
+set ::sta_crpr_enabled 0
 set ports [late_outputs $::env(TOP_PORT_ECO_MARGIN)]
-puts "Port ECO: [llength $ports] outputs below $::env(TOP_PORT_ECO_MARGIN) ps of setup slack"
+set ::sta_crpr_enabled 1
+puts "Port ECO: [llength $ports] outputs below $::env(TOP_PORT_ECO_MARGIN) ps of setup slack without reconvergence credit"
 
 proc strongest_cell { cell_name } {
   if { ![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_\w+)$} $cell_name -> stem drive fast tail] } {
@@ -97,3 +104,6 @@ puts "Port ECO: routing violations left after mending: [mend_routes]"
 
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 puts "Port ECO: [llength [late_outputs 0]] outputs still below 0 ps"
+set ::sta_crpr_enabled 0
+puts "Port ECO: [llength [late_outputs 0]] outputs below 0 ps without reconvergence credit"
+set ::sta_crpr_enabled 1
