@@ -9,16 +9,18 @@ eight hardened copies of the slice partition ``frm_slice`` and 16 SRAMs. Its
 behaviour at the ports and in the registers is given in *Bartin-FRM
 interface*, and its design in *Bartin-FRM specification*.
 
-Both levels give SIGNOFF PASS in the release run release_1, for ``frm_slice``
-and ``bartin_frm``. One target of the closure is missed: the top's global route
-ends with overflow before detailed routing, which then closes with no violation,
-so the block is not signed off against every target. The clean run release_2,
-one ``make signoff`` from an empty build, rebuilt the same databases and gave
-the same sign-off figures and measurements. The README's table of targets
-lists what is met, and ``signoff/pending`` lists every item still open with its
-figure. Every figure below names the run that produced it, in a table with a
-run column, and all of them come from release_1 and hold unchanged for
-release_2.
+Both levels, ``frm_slice`` and ``bartin_frm``, give SIGNOFF PASS in release_4,
+the release run of version 1.1. It is one clean ``make signoff
+SIGNOFF_FLAGS=--record`` of commit a123fb7 from an empty build, and every
+project check in it passes. The top's global route still ends with overflow
+against the layer reserves (17 tracks at the end, 15 after the repair's
+reroute), and detailed routing then closes with no violation. The
+specification sets no target for this overflow. It is a figure of the flow's
+routing margin and is listed in ``signoff/pending`` with the other open items.
+The README's table of targets lists what is met. Every figure below names the
+run that produced it, and all of them come from release_4. The partition's
+databases are those of release 1.0, so its own figures are the same as in
+release_1.
 
 Hand-off views
 --------------
@@ -118,7 +120,7 @@ project's constraints use.
 Outline and pins
 ----------------
 
-The outline is 591.408 by 104.490 um (release_1), fixed at RTL freeze. From
+The outline is 591.408 by 104.490 um (release_4), fixed at RTL freeze. From
 south to north it holds a channel of 4.32 um, the row of eight partitions and
 the north band of 41.31 um with the SRAMs. Pins stand on M5 at the south edge
 and on M4 at the west edge. At the north edge they alternate between M5 and M7
@@ -128,10 +130,10 @@ edge has no pin. The block routes signals up to M7 and its power mesh on M8
 and M9 over the whole area, so the chip cannot route across it.
 
 Positions are x from the south-west corner for the south and north edges and y
-for the west edge, in um, from the final DEF of release_1. The LEF gives every
+for the west edge, in um, from the final DEF of release_4. The LEF gives every
 pin exactly.
 
-.. list-table:: Pins of ``bartin_frm`` (release_1)
+.. list-table:: Pins of ``bartin_frm`` (release_4)
    :header-rows: 1
    :widths: 8 22 8 8 14 40
 
@@ -280,39 +282,39 @@ and ``make check-clock-skew``, timed flat over both levels at SS.
      - FF
      - run
    * - ``core_clk`` mean arrival at the registers
-     - 466.9 ps
-     - 330.0 ps
-     - 252.9 ps
-     - release_1
+     - 459.9 ps
+     - 325.4 ps
+     - 249.7 ps
+     - release_4
    * - ``ring_clk`` mean arrival at the registers
-     - 505.0 ps
-     - 363.3 ps
-     - 283.1 ps
-     - release_1
+     - 525.2 ps
+     - 378.0 ps
+     - 294.2 ps
+     - release_4
    * - ``scan_clk`` mean arrival at the registers, shift and capture
-     - 500.3 ps
-     - 351.9 ps
-     - 268.0 ps
-     - release_1
+     - 529.9 ps
+     - 373.4 ps
+     - 284.5 ps
+     - release_4
    * - ``core_clk`` earliest and latest sink, nominal
-     - 441.9, 513.2 ps
+     - 442.7, 507.5 ps
      -
      -
-     - release_1
+     - release_4
    * - ``core_clk`` latest sink with 5% derate (limit 595 ps)
-     - 554.0 ps
+     - 547.9 ps
      -
      -
-     - release_1
+     - release_4
    * - ``ring_clk`` earliest and latest sink, nominal
-     - 473.6, 520.5 ps
+     - 497.7, 537.6 ps
      -
      -
-     - release_1
+     - release_4
 
-The latest ``core_clk`` sink is an SRAM clock pin (``u_ram_6.u_bank_1``), so
+The latest ``core_clk`` sink is an SRAM clock pin (``u_ram_0.u_bank_1``), so
 that figure rests on the SRAM's typical view. The latest partition flop, in
-``u_slice_3``, comes 48.0 ps earlier (465.2 ps nominal, 505.3 ps with the
+``u_slice_3``, comes 44.7 ps earlier (462.8 ps nominal, 502.7 ps with the
 derate). For flat timing, the partition's own latency from its clock pins is
 below.
 
@@ -329,17 +331,17 @@ below.
      - 177.0 ps
      - 124.9 ps
      - 95.9 ps
-     - release_1
+     - release_4
    * - ``ring_clk``
      - 68.0 ps
      - 48.1 ps
      - 37.1 ps
-     - release_1
+     - release_4
    * - ``scan_clk``, shift and capture
      - 170.0 ps
      - 118.1 ps
      - 89.2 ps
-     - release_1
+     - release_4
 
 Resets
 ------
@@ -423,62 +425,65 @@ capture give the same worst slacks.
      - 171.2 ps
      - 315.8 ps
      - 325.9 ps
-     - release_1
+     - release_4
    * - ``frm_slice`` setup, shift and capture
      - 4,591.1 ps
      - 4,662.1 ps
      - 4,699.7 ps
-     - release_1
+     - release_4
    * - ``frm_slice`` hold, every mode
      - 23.97 ps
      - 14.32 ps
      - 9.95 ps
-     - release_1
+     - release_4
    * - ``bartin_frm`` setup, functional
-     - 9.3 ps
-     - 193.5 ps
-     - 254.1 ps
-     - release_1
+     - 32.1 ps
+     - 191.2 ps
+     - 255.5 ps
+     - release_4
    * - ``bartin_frm`` setup, shift and capture
-     - 4,185.6 ps
-     - 4,455.7 ps
-     - 4,608.5 ps
-     - release_1
+     - 4,343.5 ps
+     - 4,491.9 ps
+     - 4,572.6 ps
+     - release_4
    * - ``bartin_frm`` hold, functional
-     - 15.87 ps
-     - 11.21 ps
-     - 0.87 ps
-     - release_1
+     - 16.49 ps
+     - 7.80 ps
+     - 1.03 ps
+     - release_4
    * - ``bartin_frm`` hold, shift and capture
-     - 15.84 ps
-     - 11.21 ps
-     - 0.87 ps
-     - release_1
+     - 16.46 ps
+     - 7.80 ps
+     - 1.03 ps
+     - release_4
    * - both levels flat, setup, functional
-     - 9.9 ps
+     - 8.3 ps
      -
-     - 223.6 ps
-     - release_1
+     - 226.1 ps
+     - release_4
    * - both levels flat, setup, shift and capture
-     - 4,120.4 ps
+     - 4,302.9 ps
      -
-     - 4,571.6 ps
-     - release_1
+     - 4,571.4 ps
+     - release_4
    * - both levels flat, hold, functional
-     - 11.9 ps
+     - 12.9 ps
      -
-     - 0.8 ps
-     - release_1
+     - 1.0 ps
+     - release_4
    * - both levels flat, hold, shift and capture
-     - 12.0 ps
+     - 12.9 ps
      -
-     - 0.8 ps
-     - release_1
+     - 1.0 ps
+     - release_4
 
 The flat figures come from ``make check-flat-timing``, which times the netlists
 and parasitics of both sign-off runs at SS and FF. The worst hold path at FF,
-in sign-off and flat alike, ends at a write data pin of ``u_ram_6.u_bank_1``,
-so it rests on the SRAM's typical view.
+in sign-off and flat alike, stays inside the top's ring node, from
+``u_ring_node.held_slot_map[23]`` to the scan input of
+``u_ring_node.u_port.data[9]``. The closest ``core_clk`` path at FF ends at a
+write data pin of ``u_ram_7.u_bank_0`` (3.2 ps in sign-off, 4.0 ps flat), so it
+rests on the SRAM's typical view.
 
 Crossing table
 --------------
@@ -488,7 +493,7 @@ block and need nothing from the chip. The hand-off's crossing table gives every
 path group with its launch and capture edges, endpoint count and worst setup
 and hold slack at SS, TT and FF, timed flat on the netlists and parasitics of
 the sign-off runs that it ships with. *Crossing table* is the same table timed
-on release_2. No path among these clocks has a multicycle exception or
+on release_4. No path among these clocks has a multicycle exception or
 a false path.
 
 .. list-table:: Closest path groups
@@ -499,11 +504,11 @@ a false path.
      - value
      - run
    * - every group, worst setup slack
-     - 10 ps, ``core_clk`` to ``core_clk`` at SS
-     - release_1
+     - 8 ps, ``core_clk`` to ``core_clk`` at SS
+     - release_4
    * - every group, worst hold slack
-     - 1 ps, ``core_clk`` to ``core_clk`` at FF
-     - release_1
+     - 4 ps, ``core_clk`` to ``core_clk`` at FF
+     - release_4
 
 Power
 -----
@@ -519,7 +524,7 @@ a 40 um square lattice, and every VSS bump sits at the centre of a square of
 VDD bumps. The flow centres the lattice on the die, so the positions move if
 the outline changes. The chip's bumps must land on these sites.
 
-.. list-table:: Bump sites, centres from the south-west corner (release_1)
+.. list-table:: Bump sites, centres from the south-west corner (release_4)
    :header-rows: 1
    :widths: 12 40 32 16
 
@@ -556,11 +561,11 @@ own drop to the bumps comes on top of that.
    * - ``frm_slice``, from its M5 straps
      - 0.5%
      - 0.17%
-     - release_1
+     - release_4
    * - ``bartin_frm``, from the bumps to the partition pins and its own cells
      - 2.5%
-     - 2.14% VDD, 1.93% VSS
-     - release_1
+     - 2.13% VDD, 1.84% VSS
+     - release_4
 
 .. list-table:: Power at TT on the saturating workload
    :header-rows: 1
@@ -570,17 +575,17 @@ own drop to the bumps comes on top of that.
      - value
      - run
    * - ``bartin_frm``, whole block
-     - 200.5 mW
-     - release_1
+     - 201.4 mW
+     - release_4
    * - the 16 SRAMs in that figure, from their typical Liberty
      - 99.3 mW (6.2 mW each)
-     - release_1
+     - release_4
    * - SRAM power added in the drop analysis
      - 1.5 mW each
-     - release_1
+     - release_4
    * - ``frm_slice`` alone
      - 5.6 mW
-     - release_1
+     - release_4
 
 The drop analysis thus draws about 11 mA a rail from each SRAM.
 
@@ -606,19 +611,19 @@ longest chain has 415 flops, so a full load takes 415 cycles, 4.15 us at
    * - 10s + k, s = 0 to 7, k = 0, 1, 3, 5, 6, 8
      - chain k of ``u_slice_s``
      - 377
-     - release_1
+     - release_4
    * - 10s + k, s = 0 to 7, k = 2, 4, 7, 9
      - chain k of ``u_slice_s``
      - 378
-     - release_1
+     - release_4
    * - 80 + k, k = 0 to 18 even
      - chain k of the top
      - 414
-     - release_1
+     - release_4
    * - 80 + k, k = 1 to 19 odd
      - chain k of the top
      - 415
-     - release_1
+     - release_4
 
 .. list-table:: Chains by level
    :header-rows: 1
@@ -633,17 +638,17 @@ longest chain has 415 flops, so a full load takes 415 cycles, 4.15 us at
      - 10
      - 3,774
      - 16 (3 on chains 0 and 1, 2 on chains 2 and 3, 1 on each other)
-     - release_1
+     - release_4
    * - ``bartin_frm``, own logic
      - 20
      - 8,290
-     - 8
-     - release_1
+     - 6
+     - release_4
    * - whole block
      - 100
      - 38,482
-     - 136
-     - release_1
+     - 134
+     - release_4
 
 Register ring
 -------------
@@ -694,21 +699,23 @@ Estimates
        memory
    * - IR drop at the SRAMs
      - rests on the SRAM power above. The worst VDD drop is at
-       ``u_ram_4.u_bank_0``, and the worst VSS drop at its clock buffer.
+       ``u_ram_4.u_bank_0``, and the worst VSS drop at the clock buffer of
+       ``u_ram_2.u_bank_1``.
    * - DRC and LVS of the SRAM sites
      - the block's GDS has no layout for the SRAMs
 
 Open items
 ----------
 
-Two misses of gds_bartin_frm_3 are closed in release_1. The top's sign-off
-timing finds no pin over the 320 ps slew limit in any mode or corner. Every
-``scan_in`` bit and ``scan_mode`` now drives a single port buffer beside its
-pin, and flat timing of both levels meets hold in every mode (see Modes).
+The top's sign-off timing in release_4 finds no pin over the 320 ps slew
+limit in any mode or corner. Every ``scan_in`` bit and ``scan_mode`` drives a
+single port buffer beside its pin, and flat timing of both levels meets setup
+and hold in every mode (see Modes).
 
-The top's sign-off run of release_1 passes (SIGNOFF PASS, 29 checks), with
+The top's sign-off run of release_4 passes (SIGNOFF PASS, 29 checks), with
 the figures above. The items that remain open stand in ``signoff/pending``,
-each with its figure: the top's global-route overflow before detailed routing,
-the scan stitch's rule at the end of a tree within a chain, which an ECO on
-the routed database mends, two equivalent partition mutants and a reset fault
-that the bench cannot reach.
+each with its figure: the top's global-route overflow against the layer
+reserves, two equivalent partition mutants and a reset fault that the bench
+cannot reach. The scan stitch now keeps every tree of a chain from ending on a
+synchronizer's first stage at placement, so the scan ECO that mended this on
+the routed database in version 1.0 is gone and the item is closed.

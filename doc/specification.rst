@@ -391,39 +391,39 @@ the top each domain is held to 80 ps of skew, and across the hierarchy to
      - run
    * - insertion delay, ``core_clk``, latest sink
      - 595 ps
-     - 554.0 ps (``u_ram_6.u_bank_1`` clock pin)
-     - release_2
+     - 547.9 ps (``u_ram_0.u_bank_1`` clock pin)
+     - release_4
    * - insertion delay, ``div2_clk``, latest flop
      - 714 ps
-     - 530.2 ps
-     - release_2
+     - 524.3 ps
+     - release_4
    * - insertion delay, ``div4_clk``, latest flop
      - 714 ps
-     - 533.7 ps
-     - release_2
+     - 534.2 ps
+     - release_4
    * - clock latency of the tree inside ``frm_slice``
      - 200 ps budget
      - 216.9 ps, over its share of the budget, within the limits above
-     - release_2
+     - release_4
    * - divided clocks after ``core_clk`` at partition pins, SS
      - 15 to 64 ps
-     - 20.0 to 20.3 ps (``div2_clk``), 27.6 to 29.7 ps (``div4_clk``),
+     - 19.8 to 20.0 ps (``div2_clk``), 27.3 to 32.4 ps (``div4_clk``),
        placement parasitics
-     - release_2
+     - release_4
    * - skew between ``core_clk`` and a divided clock, worst crossing pair
      - 100 ps
-     - 39.0 ps (``core_clk`` to ``div4_clk``)
-     - release_2
+     - 43.0 ps (``core_clk`` to ``div4_clk``)
+     - release_4
    * - skew within the top, worst domain
      - 80 ps
-     - 66.9 ps (``core_clk``)
-     - release_2
+     - 60.0 ps (``core_clk``)
+     - release_4
    * - skew across the hierarchy
      - 100 ps
-     - 71.4 ps (``core_clk``)
-     - release_2
+     - 64.8 ps (``core_clk``)
+     - release_4
 
-The figures of release_2 come from ``make check-insertion-delay`` and
+The figures of release_4 come from ``make check-insertion-delay`` and
 ``make check-clock-skew``, flat at SS on both levels' final netlists and the
 parasitics of their sign-off runs. The lag of the divided clocks is the
 clock-tree step's report on placement parasitics, and the partition's tree
@@ -498,8 +498,8 @@ routed cells without fill (registers, logic, clock gates, clock tree, hold
 buffers and taps) take 2,213.8 um\ :sup:`2` of its 67.1 by 56.7 um core
 (3,802.8 um\ :sup:`2`), which is 58.2%, in the partition built by
 ``make gds-frm_slice`` for signoff_frm_slice_2, and 2,216.9 um\ :sup:`2`
-(58.3%) in the release run release_1, whose repair also pads the ring-to-core
-paths for scan capture. The core margin brings the
+(58.3%) in release_4, the release run of version 1.1, whose repair also pads
+the ring-to-core paths for scan capture. The core margin brings the
 partition to 69.27 by 58.87 um, and the die of 591.4 by 104.5 um follows from
 eight of them and the SRAM band. A later RTL change needs a reason from a
 report, a review row or a failing test, and its commit names it.
@@ -724,18 +724,18 @@ and the 1.5 mW added for it at 0.7 V.
    * - ``frm_slice``
      - 0.5%
      - 0.17%
-     - release_2
+     - release_4
    * - ``bartin_frm``, VDD
      - 2.5%
-     - 2.14%, at ``u_ram_4.u_bank_0``
-     - release_2
+     - 2.13%, at ``u_ram_4.u_bank_0``
+     - release_4
    * - ``bartin_frm``, VSS
      - 2.5%
-     - 1.93%, at ``u_ram_4.u_bank_0``'s clock buffer
-     - release_2
+     - 1.84%, at ``u_ram_2.u_bank_1``'s clock buffer
+     - release_4
 
-On the workload's activity a partition draws 5.6 mW (release_2). The whole block
-draws 200.5 mW at TT on the workload (release_2).
+On the workload's activity a partition draws 5.6 mW (release_4). The whole block
+draws 201.4 mW at TT on the workload (release_4).
 
 Test
 ----
@@ -973,53 +973,53 @@ no paths is reported as empty.
      - FF hold
      - run
    * - ``core_clk`` to ``core_clk``
-     - 0.010
-     - 0.012
-     - 0.149
-     - 0.010
-     - 0.224
-     - 0.001
-     - release_2
+     - 0.008
+     - 0.013
+     - 0.160
+     - 0.008
+     - 0.226
+     - 0.004
+     - release_4
    * - ``core_clk`` to ``div2_clk``
-     - 0.151
-     - 0.110
-     - 0.309
-     - 0.069
-     - 0.327
-     - 0.049
-     - release_2
-   * - ``core_clk`` to ``div4_clk``
+     - 0.149
+     - 0.111
      - 0.306
-     - 0.101
-     - 0.471
-     - 0.068
-     - 0.564
-     - 0.053
-     - release_2
+     - 0.069
+     - 0.324
+     - 0.049
+     - release_4
+   * - ``core_clk`` to ``div4_clk``
+     - 0.303
+     - 0.097
+     - 0.469
+     - 0.064
+     - 0.563
+     - 0.048
+     - release_4
    * - ``div2_clk`` to ``core_clk``
-     - 0.325
-     - 0.094
+     - 0.326
+     - 0.091
      - 0.511
-     - 0.053
+     - 0.050
      - 0.610
-     - 0.030
-     - release_2
+     - 0.027
+     - release_4
    * - ``div2_clk`` to ``div2_clk``
-     - 0.289
+     - 0.290
      - 0.024
      - 0.329
      - 0.014
      - 0.349
      - 0.010
-     - release_2
+     - release_4
    * - ``div2_clk`` to ``div4_clk``
-     - 1.075
-     - 0.067
-     - 1.130
-     - 0.037
+     - 1.072
+     - 0.059
+     - 1.129
+     - 0.030
      - 1.158
-     - 0.024
-     - release_2
+     - 0.017
+     - release_4
    * - ``div4_clk`` to ``core_clk``
      - empty
      - empty
@@ -1027,7 +1027,7 @@ no paths is reported as empty.
      - empty
      - empty
      - empty
-     - release_2
+     - release_4
    * - ``div4_clk`` to ``div2_clk``
      - empty
      - empty
@@ -1035,15 +1035,15 @@ no paths is reported as empty.
      - empty
      - empty
      - empty
-     - release_2
+     - release_4
    * - ``div4_clk`` to ``div4_clk``
-     - 0.267
+     - 0.268
      - 0.035
      - 0.299
      - 0.023
      - 0.317
      - 0.012
-     - release_2
+     - release_4
 
 The partition's first whole sign-off run gives the worst slacks over all its
 paths, which are below.
@@ -1121,17 +1121,17 @@ sign-off cell limit of each level is twice its corrected figure (18,400 for
      - 22,000
      - 9,200
      - 9,221
-     - release_2
+     - release_4
    * - ``bartin_frm`` synthesized instances, own logic
      - 19,000
      - 24,800
      - 24,779
-     - release_2
+     - release_4
    * - instances in all, with 16 SRAMs
      - 195,000
      - 98,600
      - 98,547
-     - release_2
+     - release_4
 
 .. list-table:: Other measured figures
    :header-rows: 1
@@ -1161,14 +1161,14 @@ sign-off cell limit of each level is twice its corrected figure (18,400 for
      - 7,900
      - 8,294
      - place_bartin_frm_1
-   * - SLVT share of the synthesized netlist, ``frm_slice``
+   * - SLVT share of the routed netlist, ``frm_slice``
      - at most 25%
-     - 0.15%
-     - check-slvt-share
-   * - SLVT share of the synthesized netlist, ``bartin_frm``
+     - 0.04%
+     - release_4, check-slvt-share
+   * - SLVT share of the routed netlist, ``bartin_frm``
      - at most 25%
-     - 1.19%
-     - check-slvt-share
+     - 5.20%
+     - release_4, check-slvt-share
    * - dense throughput, saturating workload
      - at least 842 Gb/s
      - 1152 Gb/s
