@@ -335,7 +335,7 @@ run E13, which the release run repeats.
      - Holds. The worst crossing data net reaches about 234 ps (a scan input of
        the rotate, 182 um). Nets into an SRAM peak at 83 ps (limit 227 ps) and
        into a partition pin at 56 ps (limit 308 ps).
-     - route_bartin_frm_7 (E1); release_3, sign-off's electrical check
+     - route_bartin_frm_7 (E1); release_4, sign-off's electrical check
    * - 29
      - Hold at the crossing nets' receivers, and the hand-placed clock cells
        that step round the keep-outs. The ring trunk repeater moves 4.9 um, on
@@ -345,7 +345,7 @@ run E13, which the release run repeats.
      - none found
      - Holds. Paths across a pair only get longer. Hold at the SRAM inputs is
        timed at FF by sign-off.
-     - release_3, sign-off's timing checks
+     - release_4, sign-off's timing checks
    * - 30
      - The ``div4_clk`` spine node between partitions 4 and 5 steps 7.8 um
        west, out of pair 4's keep-out, so its two pin branches are 28.9 and
@@ -355,12 +355,12 @@ run E13, which the release run repeats.
      - Not changed. The 2.5 ps lies well inside the divided clocks' lag window
        of 8 to 32 ps at FF, and the skew and crossing measurements of the
        release run include it.
-     - release_3, check-clock-skew and check-crossing-table
+     - release_4, check-clock-skew and check-crossing-table
    * - 31
      - IR drop of a strap that moves.
      - none found
      - No strap or via moves. The power nets of E1 and release_2 are the same.
-     - release_3, sign-off's IR check
+     - release_4, sign-off's IR check
    * - 32
      - Cells that must stand by the SRAMs. In release_2 the lower strips held
        662 cells at pair 3 and 534 at pair 4, among them 45 write registers and
@@ -368,7 +368,7 @@ run E13, which the release run repeats.
        wall are 86 to 90% used, which leaves 17 to 23 um\ :sup:`2` a wall.
      - none found
      - Holds. The SRAM input drivers stand a median of 1.9 um from their pins.
-     - route_bartin_frm_7 (E1); release_3
+     - route_bartin_frm_7 (E1); release_4
    * - 33
      - Taps in the blocked rows. The taps at x 224.53 um stay in every other
        row, and the blockages are drawn round them. Some blockages are drawn
@@ -383,7 +383,7 @@ run E13, which the release run repeats.
      - none found
      - Holds. No tree ends on a first stage in E1, where release_2's chain 83
        ended on ``u_ring_node.u_ready_sync.meta``.
-     - route_bartin_frm_7 (E1); release_3, sign-off's crossings check
+     - route_bartin_frm_7 (E1); release_4, sign-off's crossings check
    * - 35
      - The specification still put slice 3's and 4's write registers in the
        strip under their pairs.

@@ -6,7 +6,7 @@ release_2's netlist and partition, to give the top room over the centre SRAM
 pairs at its cause and to bring the scan stitch rule on every tree
 (stitch_bartin_frm_1) onto the flow. Three of them were carried on through the
 first detailed route. Each run name below is a build folder of its own, and the
-thread count was the release flow's (four). The release run release_3 repeats
+thread count was the release flow's (four). The release runs release_3 and release_4 repeat
 E13 from a clean checkout.
 
 Cause
@@ -205,7 +205,7 @@ What was not done
 The overflow was not brought to zero at either point. What is left is small
 and local, and every edge has free tracks, but it is not the target. M6 over
 the centre SRAMs stays above 90% of its tracks. Timing, the detailed route's
-later passes and sign-off of E13 are in release_3, not here. E0 to E14 were
+later passes and sign-off of E13 are in release_3 and release_4, not here. E0 to E14 were
 not signed off.
 
 The congestion map after the repair of E1 is
