@@ -29,3 +29,5 @@ route_bartin_frm_7 E1,bartin_frm,2026-12-21,first detailed route (2 violations),
 route_bartin_frm_7 E9,bartin_frm,2026-12-21,routed repair,6.8,0,,35,2,,,runs/route_bartin_frm_7.rst
 route_bartin_frm_7 E13,bartin_frm,2026-12-21,first detailed route (2 violations),,,,17,2,,,runs/route_bartin_frm_7.rst
 route_bartin_frm_7 E14,bartin_frm,2026-12-21,global route (rejected),,,,733,,,,runs/route_bartin_frm_7.rst
+release_3,both,2026-12-21,sign-off PASS both levels; flat timing missed at seven dense outputs (failed),32.1,0,1.03,17,0,60379,71.6,runs/release_3.rst
+release_4,both,2026-12-21,sign-off PASS both levels (clean make signoff; release 1.1),32.1,0,1.03,17,0,60379,71.6,runs/release_4.rst

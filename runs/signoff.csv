@@ -1,18 +1,18 @@
 name,figure,value
 bartin_frm,bench_dense_gbps,1152
-bartin_frm,cell_area_um2,6858.75
+bartin_frm,cell_area_um2,6909.99
 bartin_frm,core_area_um2,61796.2
 bartin_frm,die_area_um2,61796.2
-bartin_frm,excepted_endpoints,808
+bartin_frm,excepted_endpoints,804
 bartin_frm,exceptions,24
-bartin_frm,hold_slack_ns,0.00087
+bartin_frm,hold_slack_ns,0.001027
 bartin_frm,max_delays_ns,5.8889
 bartin_frm,period_ns,0.8889
-bartin_frm,power_mw,200.483
-bartin_frm,setup_slack_ns,0.009272
+bartin_frm,power_mw,201.358
+bartin_frm,setup_slack_ns,0.032092
 bartin_frm,synth_cells,24779
-bartin_frm,timed_endpoints,60721
-bartin_frm,wire_length_um,615234
+bartin_frm,timed_endpoints,60715
+bartin_frm,wire_length_um,609384
 frm_slice,bench_dense_gbps,1152
 frm_slice,cell_area_um2,2198.47
 frm_slice,core_area_um2,3802.76
