@@ -306,30 +306,55 @@ A candidate is a slice that is enabled in the applied configuration, has
 ``out_locked`` high and is not in the active set. The active set is the set of
 slices that are read together.
 
+The skew window W is the core copy of SKEW_WINDOW, 120 words after reset and
+at most 120 words for any value written (see Top node registers).
+
 While the active set is empty, an alignment window opens when a candidate
-writes a frame start with MFAS 0 and a valid predicted OMFI. That predicted
-OMFI is the window's OMFI. A candidate arrives when it writes its MFAS 0 frame
-start with the window's OMFI. The window closes when every candidate has
-arrived, or when any arrived slice has written more than 120 words after its
-MFAS 0 frame-start word. The arrived slices form the active set, and each is
-read from its MFAS 0 frame-start address. Every candidate that has not arrived
-raises SKEW_ERROR. The skew that the block supports is therefore 120 words
-(about 107 ns at one word a cycle).
+writes a frame start with MFAS 0 and a valid predicted OMFI, and has written no
+more than W words after it. That predicted OMFI is the window's OMFI. A
+candidate arrives when it writes its MFAS 0 frame start with the window's OMFI.
+The window closes when every candidate has arrived, or when any arrived slice
+has written more than W words after its MFAS 0 frame-start word. The arrived
+slices form the active set, and each is read from its MFAS 0 frame-start
+address. Every candidate that has not arrived raises SKEW_ERROR. The skew that
+the block supports is therefore W words, at most 120 (about 107 ns at one word
+a cycle). A candidate that has written more than W words after its MFAS 0
+frame-start word has not arrived, and a slice whose MFAS 0 frame start is first
+seen in the cycle in which another arrived slice passes W words does not
+arrive either.
 
 While the active set is not empty, the read side stops before it reads a frame
 start with MFAS 0 whenever there is a candidate. This join window works as
 above with the active slices counted as arrived, and it closes at the latest
-when an active or arrived slice has written more than 120 words after its
-MFAS 0 frame-start word. A candidate that has written more than 120 words after
-its MFAS 0 frame-start word has not arrived. Arrived candidates join the active
-set at that frame start, the others raise SKEW_ERROR and try again at the next
-MFAS 0 frame start. The active slices keep running through a join, delayed by
-at most the window.
+when an active or arrived slice has written more than W words after its
+MFAS 0 frame-start word. For an active slice the read side sees this as a fill
+of more than W + 1 words, since the slice is stopped just before its frame
+start. Arrived candidates join the active set at that frame start, the others
+raise SKEW_ERROR and try again at the next MFAS 0 frame start. While the inputs
+are valid in every cycle, the read side sees the active slices stopped with one
+word written after their frame start, so a candidate joins if its frame start
+is at most W words behind theirs or at most W − 1 words ahead. At W = 0 no
+candidate can join while the active slices run at full rate. The active
+slices keep running through a join, delayed by at most the window: while every
+active input is valid in every cycle, the reads, and with them the dense
+output, stop for at most W + 3 cycles of ``core_clk`` at each join (the fill
+seen at the stop can be 0, the window closes in the cycle in which a seen fill
+reaches W + 2, and the reads go on in the next cycle).
+
+A new W takes effect when the load of the apply that carries it completes, at
+the ``core_clk`` edge that loads the core copy. The read side uses the new
+enables from the first edge after that and the new W from the second, so a
+slice whose MFAS 0 frame start is first seen in between is judged with the new
+enables and the old W. A window that is open then goes on under the new W: it closes at once if
+an arrived or active slice has already written more than the new W words, and
+a slice that has arrived stays arrived.
 
 Note that the fills do not fall while every input is valid in every cycle,
 because reads and writes then both run at one word a cycle. After a slow slice
 has starved, the others keep the fill that they reached, and a join is refused
-while an active slice holds more than 121 words. With gaps in the inputs the
+while an active slice holds more than 121 words. Since W is at most 120, this
+follows from the rule above: such a join window closes in the cycle in which it
+opens. With gaps in the inputs the
 reads drain the fills down to the slowest active slice.
 
 A slice leaves the active set when it is disabled, when ``out_locked`` falls,
@@ -498,6 +523,14 @@ Top node registers (hop 0)
      - RO, snapshot
      - 0
      - dense words put out, bits 15:0
+   * - 0x0C
+     - SKEW_WINDOW
+     - RW
+     - 0x0078
+     - bits 6:0 the skew window W in words (see Active set and alignment). A
+       write takes bits 6:0 of the data, and a value of 121 to 127 sets 120, so
+       the register never holds more than 120. Bits 15:7 are not written and
+       read 0. Taken into the core copy by the next apply.
    * - 0x10 to 0x19
      - SLOT_MAP_0 to SLOT_MAP_9
      - RW
@@ -593,11 +626,12 @@ Apply and snapshot
 ~~~~~~~~~~~~~~~~~~
 
 A write of CONTROL with APPLY or REALIGN set starts an apply. The top node
-copies SLICE_ENABLE and the slot map into a held copy, and the core side loads
+copies SLICE_ENABLE, SKEW_WINDOW and the slot map into a held copy, and the core side loads
 that copy by a four-phase request and acknowledge. Writes to the registers
 during the apply change only the ring registers, which take effect at the next
 apply. With REALIGN set, the load also empties the active set. A new enable
-pattern takes effect when the load completes, and a slot map as described in
+pattern and a new skew window take effect when the load completes (the window
+as described in Active set and alignment), and a slot map as described in
 Keep rule and slot map.
 
 A write of CONTROL with SNAPSHOT set starts a snapshot. The core side copies its
@@ -646,6 +680,18 @@ Where requests meet
      - the packet is lost, and nothing returns for it
    * - write of a configuration register during an apply
      - the ring register changes, and the apply carries the value held at its start
+   * - write of SKEW_WINDOW during an apply
+     - as for any configuration register: SKEW_WINDOW reads the new value at
+       once, the running apply loads the value held at its start, and the new
+       value waits for the next apply
+   * - an apply with a new W while an alignment or join window is open
+     - the window goes on under the new W from the second ``core_clk`` edge
+       after the load completes, and closes at once if an arrived or active
+       slice has already written more than the new W words. Arrived slices
+       stay arrived. With REALIGN in the same apply the window ends with the
+       active set.
+   * - a join window while a write of W waits for the next apply
+     - the join uses the W of the core copy, the one last loaded
    * - header in the middle of a packet
      - the earlier packet is abandoned at this node, and the new one starts
    * - a slice loses lock in the cycle in which it would join
@@ -757,7 +803,8 @@ What each reset does alone
        records, states, counters, flags and core copies). This covers the
        input, framing, the skew buffers' pointers and records, the active set,
        the dense output (valid low), the counters and flags of the core family
-       and the core copies of the configuration (invalid, nothing enabled).
+       and the core copies of the configuration (invalid, nothing enabled, the
+       skew window at 120).
        Words held in the slices, the skew buffers and the read pipeline are
        lost, and the slices must align again. Data registers (write data,
        read data, lane data, ``dense_data``, ``out_data`` and the held

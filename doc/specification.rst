@@ -206,10 +206,25 @@ Up to three more words can therefore be written between the fill that the
 centre sees and the read of the oldest word. We put the STARVED and overflow
 threshold at a seen fill of 125 words, so that at most 125 + 3 = 128 words are
 held when the oldest one is read, and no unread word of an active slice is ever
-overwritten. An alignment or join window closes once an arrived slice has
-written more than 120 words after its MFAS 0 frame start, which leaves room for
-the writes that land before the first read reaches the SRAM. The skew that the
-block supports is therefore 120 words, about 107 ns at one word a cycle.
+overwritten. An alignment or join window closes once an arrived or active slice
+has written more than W words after its MFAS 0 frame start, where W is the
+skew window of register SKEW_WINDOW, 120 words after reset. The register holds
+no more than 120 (a write of 121 to 127 sets 120), so every window closes by
+the time an arrived slice has written 121 words after its frame start, which
+leaves room for the writes that land before the first read reaches the SRAM.
+The skew that the block supports is therefore W words, at most 120, about
+107 ns at one word a cycle. A narrower W bounds the stop of the dense output at
+a join to W + 3 core cycles, for a client whose store is shallower, and raises
+SKEW_ERROR for a slice on the wrong carrier as soon as the real skew allows.
+
+Both compares with W are made where they do not lengthen the read decision,
+the single-cycle loop at the centre. The count of words after each slice's
+frame start is compared with W ahead of the read side's copy of the write
+side's record, so the read decision takes one registered bit for each slice in
+place of the compare with 120. The fill compare of the active slices takes
+W + 2 from a register of the read side, so it compares two registered values as
+the compare with 122 did. W itself reaches the read side from the core copy in
+the top's ring node, on ``core_clk``.
 
 Clocks and resets
 -----------------
