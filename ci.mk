@@ -4,12 +4,16 @@ CI_OUT := $(BUILD)/ci
 CI_THREADS := 8
 
 # sign-off's lock check and function group at both levels
-.PHONY: ci-function-frm_slice ci-function-bartin_frm ci-early-bartin_frm
+.PHONY: ci-function-frm_slice ci-function-bartin_frm ci-function-bartin_frm_skew_window ci-early-bartin_frm
 ci-function-frm_slice:
 	signoff run signoff/frm_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-frm_slice -j $(CI_THREADS)
 
 ci-function-bartin_frm:
 	signoff run signoff/bartin_frm.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-bartin_frm -j $(CI_THREADS)
+
+# The same on the SKEW_WINDOW ECO's configuration, with the patch applied to a copy
+ci-function-bartin_frm_skew_window: eco-source
+	signoff run signoff/bartin_frm_skew_window.toml --only lock,design,bench --out $(CI_OUT)/signoff-bartin_frm_skew_window -j $(CI_THREADS)
 
 # The top is not placed in CI, so its early run takes the synthesized netlist, with
 # the partition's views at every corner.
@@ -19,7 +23,7 @@ ci-early-bartin_frm: synth-bartin_frm views-frm_slice
 ci-early-frm_slice: place-frm_slice
 	signoff run signoff/frm_slice.toml --early $(SLICE_PLACE_DEF) --out $(CI_OUT)/early-frm_slice -j $(CI_THREADS)
 
-CI_STEPS := ci-function-bartin_frm ci-function-frm_slice ci-frm_slice equiv-place-frm_slice \
+CI_STEPS := ci-function-bartin_frm ci-function-frm_slice ci-function-bartin_frm_skew_window ci-frm_slice equiv-place-frm_slice \
   ci-early-frm_slice ci-early-bartin_frm phase phase-wrong check-xstate-rtl check-xstate-bad
 
 # $(call run_steps,STEPS): each step runs on its own, the log of a failed one is shown,
@@ -45,13 +49,20 @@ ci:
 # that do not wait on each other run side by side, in lanes of their own: the
 # partition's sign-off beside the top's layout, the partition's checks (scan shift,
 # four-state, flow settings, floorplan and scan targets) beside the top's sign-off,
-# and the hand-off and scan shift beside the measurements. A run that renews the
-# record of both levels takes SIGNOFF_FLAGS=--record.
+# and the hand-off and scan shift beside the measurements. The SKEW_WINDOW ECO runs on
+# the top's final database beside the top's sign-off, its own sign-off beside the top's
+# checks, and the same checks on its layout last. A run that renews the record of every
+# level takes SIGNOFF_FLAGS=--record.
 SIGNOFF_PHASE_1 := gds-frm_slice+views-frm_slice
 SIGNOFF_PHASE_2 := signoff-frm_slice gds-bartin_frm
-SIGNOFF_PHASE_3 := signoff-bartin_frm scan-frm_slice+scan-bad-frm_slice+check-xstate+ci-frm_slice
+SIGNOFF_PHASE_3 := signoff-bartin_frm scan-frm_slice+scan-bad-frm_slice+check-xstate+ci-frm_slice \
+  eco-skew_window
 SIGNOFF_PHASE_4 := check-measurements+check-measurements-bad \
-  scan-bartin_frm+scan-bad-bartin_frm+handoff+check-handoff-bad phase-netlist+phase-netlist-wrong
+  scan-bartin_frm+scan-bad-bartin_frm+handoff+check-handoff-bad phase-netlist+phase-netlist-wrong \
+  signoff-bartin_frm_skew_window
+SIGNOFF_PHASE_5 := check-measurements-skew_window+check-measurements-bad-skew_window \
+  scan-skew_window+scan-bad-skew_window+scan-chains-bad-skew_window+check-xstate-skew_window+check-xstate-bad-skew_window+handoff-skew_window+check-handoff-bad-skew_window \
+  phase-netlist-skew_window+phase-netlist-wrong-skew_window
 
 # $(call run_lanes,LANE LANE ...): each lane (its steps joined by +) runs its steps in order,
 # the lanes side by side; each lane's report follows once all have ended.
@@ -69,7 +80,8 @@ step_result = ^\(PASS\|FAIL\) [a-z0-9_-]* ([0-9]* s)$$
 signoff:
 	@mkdir -p $(CI_OUT); \
 	{ $(call run_lanes,$(SIGNOFF_PHASE_1)); $(call run_lanes,$(SIGNOFF_PHASE_2)); \
-	  $(call run_lanes,$(SIGNOFF_PHASE_3)); $(call run_lanes,$(SIGNOFF_PHASE_4)); } | tee $(CI_OUT)/signoff_run.txt; \
+	  $(call run_lanes,$(SIGNOFF_PHASE_3)); $(call run_lanes,$(SIGNOFF_PHASE_4)); \
+	  $(call run_lanes,$(SIGNOFF_PHASE_5)); } | tee $(CI_OUT)/signoff_run.txt; \
 	passed=$$(grep '$(step_result)' $(CI_OUT)/signoff_run.txt | grep -c '^PASS'); \
 	failed=$$(grep '$(step_result)' $(CI_OUT)/signoff_run.txt | grep -c '^FAIL'); \
 	echo "Sign-off run: $$passed steps passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0

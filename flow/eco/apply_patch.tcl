@@ -1,0 +1,385 @@
+# Functional ECO on the routed top: the netlist patch, placed and routed
+# The start cells stay where they are. New cells are placed where their pins pull them
+# and legalized with every start cell locked; the touched nets are routed again.
+
+proc setting { name } {
+  if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } {
+    error "setting $name is missing"
+  }
+  return [string trim $::env($name)]
+}
+
+read_db [setting DATABASE]
+source [setting PATCH]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set report [open [setting REPORT] w]
+
+# Filler cells make way, and go back after routing.
+set fillers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_SPACER" || [string match DECAP* [[$inst getMaster] getName]] } {
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+puts $report "fillers removed $fillers"
+
+global_route -start_incremental
+
+# Nets whose pins change, routed again at the end
+set touched [dict create]
+proc touch { net } {
+  if { $net ne "NULL" } {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+proc iterm_of { name pin } {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst eq "NULL" } {
+    error "instance $name not found"
+  }
+  set iterm [$inst findITerm $pin]
+  if { $iterm eq "NULL" } {
+    error "pin $pin of $name not found"
+  }
+  return $iterm
+}
+
+# Start cells: pins that leave their nets, and dead gates
+foreach item $patch_disconnect {
+  lassign $item name pin
+  set iterm [iterm_of $name $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+}
+foreach name $patch_remove {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] ni { POWER GROUND } } {
+      touch [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+puts $report "cells removed [llength $patch_remove]"
+
+set start_insts [$block getInsts]
+foreach name $patch_nets {
+  odb::dbNet_create $block $name
+}
+
+# New cells; a plain flop becomes the scan flop of the same edge, drive and threshold
+# voltage, as at the floorplan
+set new_insts {}
+set scan_flops {}
+foreach item $patch_instances {
+  lassign $item name master_name pins
+  if { [regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} $master_name -> edge drive suffix] } {
+    set master_name SDF${edge}x${drive}_$suffix
+  }
+  set master [$db findMaster $master_name]
+  if { $master eq "NULL" } {
+    error "no cell $master_name"
+  }
+  if { [$block findInst $name] ne "NULL" } {
+    error "instance $name exists already"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach { pin net_name } $pins {
+    set net [$block findNet $net_name]
+    if { $net eq "NULL" } {
+      error "net $net_name not found for $name/$pin"
+    }
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  lappend new_insts $inst
+  if { [string match SDF* $master_name] } {
+    lappend scan_flops $inst
+  }
+}
+foreach item $patch_connect {
+  lassign $item name pin net_name
+  set net [$block findNet $net_name]
+  [iterm_of $name $pin] connect $net
+  touch $net
+}
+puts $report "cells added [llength $new_insts], scan flops [llength $scan_flops]"
+
+# First places: each new cell at the mean of the pins on its nets, repeatedly, the
+# start cells fixed
+proc center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+set core [$block getCoreArea]
+set start_x [expr { ([$core xMin] + [$core xMax]) / 2 }]
+set start_y [expr { ([$core yMin] + [$core yMax]) / 2 }]
+set new_names [dict create]
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+  dict set place [$inst getName] [list $start_x $start_y]
+}
+set anchored [dict create]
+proc place_rounds { rounds } {
+  for { set round 0 } { $round < $rounds } { incr round } {
+    foreach inst $::new_insts {
+      if { [dict exists $::anchored [$inst getName]] } {
+        continue
+      }
+      place_at_mean $inst
+    }
+  }
+}
+
+proc place_at_mean { inst } {
+  set new_names $::new_names
+  set place $::place
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] in { POWER GROUND CLOCK } || [$iterm getMTerm] eq "NULL" } {
+        continue
+      }
+      if { [llength [$net getITerms]] > 40 } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if { $other_inst eq $inst } {
+          continue
+        }
+        set other_name [$other_inst getName]
+        if { [dict exists $new_names $other_name] } {
+          lassign [dict get $place $other_name] x y
+        } else {
+          lassign [center $other_inst] x y
+        }
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+        incr count
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2 }]
+        set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2 }]
+        incr count
+      }
+    }
+    if { $count > 0 } {
+      dict set ::place [$inst getName] [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+    }
+}
+place_rounds 40
+proc set_places {} {
+  foreach inst $::new_insts {
+    lassign [dict get $::place [$inst getName]] x y
+    $inst setLocation [expr { int($x) }] [expr { int($y) }]
+    $inst setPlacementStatus PLACED
+  }
+}
+set_places
+
+# Clock, scan enable and chain of each new flop: from the nearest start flop on the same
+# clock net in the new netlist, which the flop then follows in that flop's chain
+proc distance { a b } {
+  lassign [center $a] ax ay
+  lassign [center $b] bx by
+  return [expr { abs($ax - $bx) + abs($ay - $by) }]
+}
+
+foreach item $patch_flops {
+  lassign $item name siblings
+  set inst [$block findInst $name]
+  set best NULL
+  set best_distance 0
+  foreach sibling_name $siblings {
+    set sibling [$block findInst $sibling_name]
+    if { $sibling eq "NULL" } {
+      continue
+    }
+    set chain_next NULL
+    set out [[$sibling findITerm QN] getNet]
+    if { $out eq "NULL" } {
+      continue
+    }
+    foreach load [$out getITerms] {
+      if { [$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "SI" && [$load getInst] ne $sibling } {
+        set chain_next $load
+      }
+    }
+    if { $chain_next eq "NULL" || ![string match SDF* [[[$chain_next getInst] getMaster] getName]] } {
+      continue
+    }
+    if { [[$chain_next getInst] findITerm CLK] eq "NULL" } {
+      continue
+    }
+    set d [distance $inst $sibling]
+    if { $best eq "NULL" || $d < $best_distance } {
+      set best $sibling
+      set best_distance $d
+      set best_next $chain_next
+    }
+  }
+  if { $best eq "NULL" } {
+    error "no start flop with a chain successor beside new flop $name"
+  }
+  lassign [center $best] anchor_x anchor_y
+  dict set place $name [list $anchor_x $anchor_y]
+  dict set anchored $name 1
+  set clock [[$best findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock
+  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+  set chain_net [[$best findITerm QN] getNet]
+  $best_next disconnect
+  [$inst findITerm SI] connect $chain_net
+  $best_next connect [[$inst findITerm QN] getNet]
+  touch $clock
+  touch [[$best findITerm SE] getNet]
+  touch $chain_net
+  touch [[$inst findITerm QN] getNet]
+  puts $report [format "flop %s after %s in its chain, clock %s, %.1f um away" $name [$best getName] \
+    [$clock getName] [expr { double($best_distance) / $dbu }]]
+}
+
+# The flops stand beside the flop that they follow. The gates are then spread by the
+# global placer among the start cells, which stay fixed, and all new cells legalized.
+place_rounds 40
+set_places
+set locked {}
+foreach inst $start_insts {
+  if { [$inst isPlaced] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach name [dict keys $anchored] {
+  [$block findInst $name] setPlacementStatus LOCKED
+}
+# Sites of padding on each side of a new cell leave room for the wires of the patch,
+# which meet the crowded read control at the centre.
+set padding [setting PLACE_PADDING]
+foreach inst $new_insts {
+  set_placement_padding -instances [get_cells [$inst getName]] -left $padding -right $padding
+}
+global_placement -incremental -density [setting PLACE_DENSITY] -skip_io
+foreach name [dict keys $anchored] {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+foreach inst $new_insts {
+  dict set place [$inst getName] [center $inst]
+}
+detailed_placement -max_displacement [list [setting MAX_DISPLACEMENT_X] [setting MAX_DISPLACEMENT_Y]]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+set moved 0
+foreach inst $new_insts {
+  lassign [dict get $place [$inst getName]] x y
+  lassign [center $inst] cx cy
+  set moved [expr { max($moved, abs($cx - $x) + abs($cy - $y)) }]
+}
+puts $report [format "largest legalization move of a new cell %.1f um" [expr { double($moved) / $dbu }]]
+
+# Repair of the new logic at the slow corner, with every start cell and net untouched.
+# The new flops stand beside the flops whose clock they share, which can be far from
+# the logic that they feed, so their nets get buffers as the frozen ones did.
+foreach library [setting LIBERTY] {
+  read_liberty $library
+}
+source [setting RC_SCRIPT]
+set ::clock_tree_built 1
+read_sdc [setting SDC]
+set_propagated_clock [all_clocks]
+set new_cells [dict create]
+foreach inst $new_insts {
+  dict set new_cells [$inst getName] 1
+}
+set patch_net_names [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$iterm isOutputSignal] } {
+      dict set patch_net_names [$net getName] 1
+    }
+  }
+}
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells [dict keys $new_cells]]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_nets [dict keys $patch_net_names]]
+estimate_parasitics -placement
+repair_design
+# The repair may rebuild cones of the new logic; the clock tree stays as it is.
+repair_timing -setup -setup_margin [setting SETUP_MARGIN] -skip_last_gasp
+set start_names [dict create]
+foreach inst $start_insts {
+  dict set start_names [$inst getName] 1
+}
+set new_insts {}
+set added_by_repair 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $start_names $name] } {
+    lappend new_insts $inst
+    if { ![dict exists $new_cells $name] } {
+      incr added_by_repair
+    }
+  }
+}
+puts $report "cells added by repair $added_by_repair, new cells after repair [llength $new_insts]"
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement -max_displacement [list [setting MAX_DISPLACEMENT_X] [setting MAX_DISPLACEMENT_Y]]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] ni { POWER GROUND } } {
+      touch [$iterm getNet]
+    }
+  }
+}
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+report_checks -path_delay max -group_path_count 3 -format end
+report_tns
+report_wns
+
+# Routing of the touched nets
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts $report "nets rerouted $rerouted"
+set touched_file [open [setting TOUCHED_NETS] w]
+puts $touched_file [join [lsort [dict keys $touched]] "\n"]
+close $touched_file
+global_route -end_incremental -congestion_report_file [setting CONGESTION_REPORT]
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc [setting DRC_REPORT]
+source [setting PROJECT_ROOT]/tools/layout_procs.tcl
+puts $report "routing violations after mending [mend_routes]"
+
+filler_placement [setting FILL_CELLS]
+global_connect
+check_placement
+close $report
+write_db [setting OUT_DATABASE]
