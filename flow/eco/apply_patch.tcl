@@ -67,6 +67,10 @@ foreach name $patch_remove {
 puts $report "cells removed [llength $patch_remove]"
 
 set start_insts [$block getInsts]
+set start_places [dict create]
+foreach inst $start_insts {
+  dict set start_places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+}
 foreach name $patch_nets {
   odb::dbNet_create $block $name
 }
@@ -268,7 +272,9 @@ set padding [setting PLACE_PADDING]
 foreach inst $new_insts {
   set_placement_padding -instances [get_cells [$inst getName]] -left $padding -right $padding
 }
-global_placement -incremental -density [setting PLACE_DENSITY] -skip_io
+if { [setting PLACE_DENSITY] > 0 } {
+  global_placement -incremental -density [setting PLACE_DENSITY] -skip_io
+}
 foreach name [dict keys $anchored] {
   [$block findInst $name] setPlacementStatus PLACED
 }
@@ -318,7 +324,7 @@ unset_dont_touch [get_nets [dict keys $patch_net_names]]
 estimate_parasitics -placement
 repair_design
 # The repair may rebuild cones of the new logic; the clock tree stays as it is.
-repair_timing -setup -setup_margin [setting SETUP_MARGIN] -skip_last_gasp
+repair_timing -setup -setup_margin [setting SETUP_MARGIN] -skip_last_gasp -skip_cell_moves
 set start_names [dict create]
 foreach inst $start_insts {
   dict set start_names [$inst getName] 1
@@ -356,6 +362,23 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_tns
 report_wns
 
+# New cells in the strips that the frozen floorplan keeps free of cells
+set in_strips 0
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  foreach blockage [$block getBlockages] {
+    if { [$blockage isSoft] } {
+      continue
+    }
+    set area [$blockage getBBox]
+    if { [$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin] } {
+      incr in_strips
+      break
+    }
+  }
+}
+puts $report "new cells in the blocked strips $in_strips"
+
 # Routing of the touched nets
 set rerouted 0
 foreach name [dict keys $touched] {
@@ -370,16 +393,102 @@ foreach name [dict keys $touched] {
   incr rerouted
 }
 puts $report "nets rerouted $rerouted"
+
 set touched_file [open [setting TOUCHED_NETS] w]
 puts $touched_file [join [lsort [dict keys $touched]] "\n"]
 close $touched_file
 global_route -end_incremental -congestion_report_file [setting CONGESTION_REPORT]
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc [setting DRC_REPORT]
 source [setting PROJECT_ROOT]/tools/layout_procs.tcl
-puts $report "routing violations after mending [mend_routes]"
+set left [mend_routes]
+puts $report "routing violations after mending $left"
+
+# Nets that the violations name lose their wires and are routed again, a few rounds
+proc violation_nets { path } {
+  set names {}
+  set file [open $path r]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      foreach source $sources {
+        if { [string match net:* $source] } {
+          lappend names [string range $source 4 end]
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+
+for { set round 1 } { $round <= [setting REROUTE_ROUNDS] && $left > 0 } { incr round } {
+  set names [violation_nets [setting DRC_REPORT]]
+  global_route -start_incremental
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] in { POWER GROUND } } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      dict set touched $name 1
+      incr count
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc [setting DRC_REPORT]
+  set left [mend_routes]
+  puts $report "round $round: $count nets of the violations routed again, violations after mending $left"
+}
+# Setup repair of the new logic on extracted wires, the start cells and nets untouched,
+# with the routes made again after each round
+if { [setting ROUTED_REPAIR_ROUNDS] > 0 } {
+  set new_names [dict create]
+  foreach inst [$block getInsts] {
+    if { ![dict exists $start_places [$inst getName]] && ![[$inst getMaster] isFiller] } {
+      dict set new_names [$inst getName] 1
+    }
+  }
+  set new_net_names [dict create]
+  foreach name [dict keys $new_names] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        dict set new_net_names [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set_dont_touch [get_cells *]
+  unset_dont_touch [get_cells [dict keys $new_names]]
+  set_dont_touch [get_nets *]
+  unset_dont_touch [get_nets [dict keys $new_net_names]]
+  repair_routed_database [setting ROUTED_REPAIR_ROUNDS] [setting ROUTED_SETUP_MARGIN] 0 [setting RCX_RULES]
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+  set left [mend_routes]
+  puts $report "after the repair on extracted wires, violations after mending $left"
+}
+
+set touched_file [open [setting TOUCHED_NETS] w]
+puts $touched_file [join [lsort [dict keys $touched]] "\n"]
+close $touched_file
+puts $report "nets rerouted in all [dict size $touched]"
 
 filler_placement [setting FILL_CELLS]
 global_connect
 check_placement
+
+# No start cell may have moved.
+set moved_cells {}
+dict for { name place } $start_places {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" && [concat [$inst getLocation] [$inst getOrient]] ne $place } {
+    lappend moved_cells $name
+  }
+}
+puts $report "start cells moved [llength $moved_cells]"
 close $report
+if { [llength $moved_cells] > 0 } {
+  error "[llength $moved_cells] start cells moved, first [lrange $moved_cells 0 4]"
+}
 write_db [setting OUT_DATABASE]

@@ -2,8 +2,8 @@
 """Nets of an ECO that cross the columns of SRAM pairs, from the routed DEF.
 
 A pair's column runs from the west edge of its western bank to the east edge of the
-other. A net crosses the column when one of its routed wires spans the column from west
-to east. For each net of the list that crosses, or has wire inside a column, the report
+other. A net crosses the column on a layer when its horizontal wires on that layer reach
+both sides of the column and run its whole width. For each net of the list that crosses, or has wire inside a column, the report
 gives the length inside the column by layer and the y range of that wire. The check fails
 on a missing file, a bank that is not found, a net of the list that is not in the DEF, or
 a routed statement that does not parse.
@@ -111,7 +111,7 @@ def main():
     for name in sorted(wires):
         for pair, (x0, x1, y0, y1) in columns.items():
             inside = defaultdict(float)
-            spans = set()
+            reach = {}
             low = high = None
             for layer, (ax, ay), (bx, by) in wires[name]:
                 left, right = min(ax, bx), max(ax, bx)
@@ -119,8 +119,12 @@ def main():
                     inside[layer] += min(right, x1) - max(left, x0)
                     low = ay if low is None else min(low, ay)
                     high = ay if high is None else max(high, ay)
-                    if left <= x0 and right >= x1:
-                        spans.add(layer)
+                    west, east = reach.get(layer, (left, right))
+                    reach[layer] = (min(west, left), max(east, right))
+            # A net crosses on a layer whose wires reach both sides of the column and
+            # run its whole width.
+            spans = set(layer for layer, (west, east) in reach.items()
+                        if west <= x0 and east >= x1 and inside[layer] >= 0.99 * (x1 - x0))
             if inside:
                 crossing[pair].append((name, sorted(spans), dict(inside), low, high))
     for pair, (x0, x1, y0, y1) in columns.items():

@@ -460,6 +460,11 @@ def inverted(master):
     return "QN" in master or master.startswith("SDF")
 
 
+# Sets of random values on which a changed register must keep its function behind the
+# cuts to keep its routed cone
+CUT_SEEDS = 6
+
+
 # Exact comparison of two nets with a small support
 
 SUPPORT_LIMIT = 16
@@ -709,6 +714,12 @@ class Patch:
                 raise ValueError("new register %s has no routed register on its clock net %s" % (name, clock))
             self.flops.append({"name": name, "siblings": sorted(siblings)})
 
+    def move_loads(self, routed_net, new_net):
+        """Every load of a routed net takes a new net in its place."""
+        for name, pin in self.old.loads.get(routed_net, []):
+            self.disconnect.append([name, pin])
+            self.connect.append([name, pin, new_net])
+
     def replace_input(self, name, pin, new_net):
         """A routed cell's input takes a copied cone in place of its old net."""
         self.disconnect.append([name, pin])
@@ -821,10 +832,58 @@ def build_patch(old_model, new_model, settings, arguments):
         name = new_keys[key]
         if name not in patch.instances:
             patch.new_register(name, "QN", new_model.netlist.instances[name][1]["QN"])
+
+    # Cuts: routed nets that the settings name, whose loads take the cone of a net of the
+    # new netlist. The routed logic behind them stays, and no copy may take a net behind
+    # them as an input, since it changes with them.
+    cuts = settings.get("cuts", [])
+    for cut in cuts:
+        for net, netlist in ((cut["routed"], old_model), (cut["new"], new_model)):
+            if net not in netlist.drivers:
+                raise SystemExit("cut net %s has no driver" % net)
+    behind = reaches(old_model, [cut["routed"] for cut in cuts])
+    for value in list(by_value):
+        kept = [net for net in by_value[value] if net not in behind]
+        if kept:
+            by_value[value] = kept
+        else:
+            del by_value[value]
+    for cut in cuts:
+        output = patch.net_for(cut["new"])
+        patch.move_loads(cut["routed"], output)
+    patch.finish_registers()
+
+    # A changed register or clock gate whose next state the routed logic gives after the
+    # cuts, on several sets of random values, keeps its routed cone; the others get their
+    # cones copied.
+    wrong_registers = set(changed)
+    wrong_gates = set(changed_gates)
+    if cuts:
+        patched = apply_in_memory(old_model, patch)
+        patched_model = Model(patched, old_model.cells, old_model.bits, old_model.constants,
+                              old_model.macro_outputs)
+        wrong_registers = set()
+        wrong_gates = set()
+        for index in range(CUT_SEEDS):
+            seed = "cut %d" % index
+            patched_values = patched_model.simulate(seed)
+            cut_values = new_model.simulate(seed)
+            for key in changed:
+                if patched_model.next_state(old_keys[key]) != new_model.next_state(new_keys[key]):
+                    wrong_registers.add(key)
+            for gate in changed_gates:
+                enable = patched.instances[pairs[gate]][1].get("ENA")
+                if patched_values.get(enable) != cut_values[new_model.netlist.instances[gate][1]["ENA"]]:
+                    wrong_gates.add(gate)
+        print("after the cuts, changed registers on the routed logic: %d of %d; clock gates %d of %d" % (
+            len(changed) - len(wrong_registers), len(changed), len(changed_gates) - len(wrong_gates),
+            len(changed_gates)))
     for key in changed:
-        patch.replace_input(old_keys[key], "D", new_model.netlist.instances[new_keys[key]][1]["D"])
+        if key in wrong_registers:
+            patch.replace_input(old_keys[key], "D", new_model.netlist.instances[new_keys[key]][1]["D"])
     for gate in changed_gates:
-        patch.replace_input(pairs[gate], "ENA", new_model.netlist.instances[gate][1]["ENA"])
+        if gate in wrong_gates:
+            patch.replace_input(pairs[gate], "ENA", new_model.netlist.instances[gate][1]["ENA"])
     patch.finish_registers()
 
     # Every register's next state and every clock gate's enable as in the new netlist,
@@ -852,6 +911,9 @@ def build_patch(old_model, new_model, settings, arguments):
     baseline = apply_in_memory(old_model, Copy.empty_patch())
     already_dead = set(sweep(baseline, old_model))
     removed = [name for name in sweep(patched, old_model) if name not in already_dead]
+    gone = set(removed)
+    patch.disconnect = [item for item in patch.disconnect if item[0] not in gone]
+    patch.connect = [item for item in patch.connect if item[0] not in gone]
 
     patch_json = {
         "instances": [{"name": name, "master": master, "pins": pins}

@@ -15,6 +15,7 @@ ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_RESULTS := $(TOP_LAYOUT)/results/asap7/bartin_frm/$(ECO_NAME)
 ECO_FINAL_DEF := $(ECO_RESULTS)/6_final.def
 ECO_NUM_CORES := 4
+ECO_ROUTED_REPAIR_ROUNDS ?= 0
 
 # The patched copy of the RTL, model and bench
 ECO_APPLIED := $(ECO_SOURCE)/applied
@@ -69,7 +70,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH_TCL) $(TOP_RESULTS)/6_final.odb flow/ec
 	env DATABASE=$(TOP_RESULTS)/6_final.odb PATCH=$(ECO_PATCH_TCL) REPORT=$(ECO_REPORTS)/eco.rpt \
 	  CONGESTION_REPORT=$(ECO_REPORTS)/congestion.rpt DRC_REPORT=$(ECO_REPORTS)/route_drc.rpt \
 	  TOUCHED_NETS=$(ECO_REPORTS)/touched_nets.txt \
-	  PROJECT_ROOT=$(PROJECT_ROOT) FILL_CELLS='$(ECO_FILL_CELLS)' MAX_DISPLACEMENT_X=100 MAX_DISPLACEMENT_Y=40 PLACE_DENSITY=0.60 PLACE_PADDING=1 \
+	  PROJECT_ROOT=$(PROJECT_ROOT) FILL_CELLS='$(ECO_FILL_CELLS)' MAX_DISPLACEMENT_X=100 MAX_DISPLACEMENT_Y=40 PLACE_DENSITY=0.70 PLACE_PADDING=1 REROUTE_ROUNDS=3 \
+	  ROUTED_REPAIR_ROUNDS=$(ECO_ROUTED_REPAIR_ROUNDS) ROUTED_SETUP_MARGIN=5 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  LIBERTY='$(ASAP7_SS_LIBS) $(FRM_SLICE_LIB) $(TOP_SRAM_LIB)' RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
 	  SDC=$(abspath $(TOP_SDC)) SIGNOFF_ROLE=slow SETUP_MARGIN=0.02 OUT_DATABASE=$@.part \
 	  $(pnr_run) flow/eco/apply_patch.tcl > $(ECO_REPORTS)/eco.log 2>&1 \
