@@ -219,12 +219,14 @@ SKEW_ERROR for a slice on the wrong carrier as soon as the real skew allows.
 
 Both compares with W are made where they do not lengthen the read decision,
 the single-cycle loop at the centre. The count of words after each slice's
-frame start is compared with W ahead of the read side's copy of the write
-side's record, so the read decision takes one registered bit for each slice in
-place of the compare with 120. The fill compare of the active slices takes
-W + 2 from a register of the read side, so it compares two registered values as
-the compare with 122 did. W itself reaches the read side from the core copy in
-the top's ring node, on ``core_clk``.
+frame start is compared with W as the read side takes its copy of the write
+side's record, and a count past W is held at 255 in that copy. The decision's
+own compare with 120 then gives the result for W, and its zero test of the
+count is unchanged, so that part of the decision is the one of release 1.1.
+The fill compare of the active slices takes W + 2 from a register of the read
+side, so it compares two registered values as the compare with 122 did. W
+itself reaches the read side from the core copy in the top's ring node, on
+``core_clk``.
 
 Clocks and resets
 -----------------
