@@ -390,3 +390,88 @@ run E13, which the release run repeats.
      - minor
      - Fixed. *Bartin-FRM specification*, section Channels and the north band.
      - this document
+
+Review of the SKEW_WINDOW change
+--------------------------------
+
+The programmable skew window of release 1.2 changes the register map and the
+read decision. It was reviewed by a reviewer who had no part in it, with the
+requirements, the specification and the change to the RTL. The reviewer worked
+the cases below in a unit bench of the patched read side with eight write
+sides, a bench of the patched top ring node, a bounded proof that the read side
+of 1.1 and of 1.2 at W = 120 agree on every output and register from reset,
+and a timing of both read sides without wires. The two layout cases wait for
+the ECO's timing. The read side reviewed compared each slice's count with W in
+a register of its own (``seen_over_limit``); the change was then written to
+hold a count past W at 255 in the read side's copy of the count, with the same
+outcome in every cycle, so that the netlist patch can keep the frozen
+decision. The bench of the change (``test=skew_window``) passes on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 34 20
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 36
+     - W at 0, 1, 16 and 120 at alignment, a skew of exactly W and of W + 1,
+       and the edge values of a write (121 to 127, bits 15:7 set).
+     - none found
+     - Holds. At W = 16 slices 12 words behind align and 20 behind raise
+       SKEW_ERROR; W aligns and W + 1 is refused at every W tried.
+     - ``test=skew_window``
+   * - 37
+     - At a join the active slices have already written the word after their
+       frame start when the read side stops, so a candidate W words ahead is
+       refused while one W words behind joins, and at W = 0 no candidate joins
+       at full rate. The interface said that the block supports a skew of W.
+     - moderate
+     - Specified. *Bartin-FRM interface*, section Active set and alignment:
+       a candidate joins at most W behind or W − 1 ahead, and none at W = 0.
+       The RTL is unchanged.
+     - ``test=skew_window`` (joins with a candidate ahead, added after the
+       review)
+   * - 38
+     - An apply that changes the enables and W acts on the enables one
+       ``core_clk`` edge before W. A slice whose frame start is first seen in
+       between is judged with the new enables and the old W.
+     - minor
+     - Specified. *Bartin-FRM interface*, section Active set and alignment.
+     - ``test=skew_window``
+   * - 39
+     - The longest stop of the reads at a join.
+     - none found
+     - Holds. The stop is W + 1 cycles (the fill seen at the stop is 2),
+       within the specified W + 3: 17 cycles at W = 16, 121 at W = 120.
+     - ``test=skew_window``
+   * - 40
+     - A join while a write of W waits for the next apply, a ring reset during
+       an apply that carries a new W, a new W loaded while a window is open,
+       and each reset alone with an access in the first cycle after it.
+     - none found
+     - Hold as specified. A ring reset 0 to 2 ring cycles after the apply's
+       D0 keeps the old configuration and from 3 on loads the new one, never
+       a mix. Every window closes by a fill of 122, within the buffer's bound,
+       because W never exceeds 120.
+     - ``test=skew_window``; the frozen runs
+   * - 41
+     - At W = 120 the block must behave as release 1.1.
+     - none found
+     - Holds. The bounded proof matches every output and register of the read
+       side from reset; address 0x0C now reads 0x0078 instead of 0.
+     - the eleven runs of release 1.1 on the patched RTL
+   * - 42
+     - The held copy has no reset, so a load of a held copy that was never
+       written could carry a value over 120.
+     - minor
+     - No change. Every apply copies the ring register, which never holds more
+       than 120, into the held copy before the core side loads it.
+     - the specification's reset table
+   * - 43
+     - Hold at the new core copy flops at FF, and the slew of a new net over
+       partition 3 without a repeater.
+     - open
+     - Waits for the ECO's timing (runs/eco_skew_window_2.rst).
+     - not yet run

@@ -1,0 +1,95 @@
+Layout of the SKEW_WINDOW ECO
+=============================
+
+Trials of ``flow/eco/apply_patch.tcl`` on the frozen top's ``6_final.odb``
+(release 1.1) in a development build, with the netlist patches of
+runs/eco_skew_window_1.rst. Each trial removes the fill, applies the patch,
+places the new cells with every start cell locked, repairs the new logic at SS
+with every start cell and net untouched, routes the touched nets incrementally
+and fills again. They decided the placement and routing of the stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 20 20 20
+
+   * - trial
+     - patch
+     - placement of the new cells
+     - estimate after repair (SS)
+     - detailed route
+   * - 1, 2
+     - trial 1 (423 cells, wrong function)
+     - at the mean of their pins, legalized
+     - -406.9 ps routed without repair; -15.2 ps with 73 buffers
+     - 0 violations in 229 s and 276 s
+   * - 3
+     - trial 3 (1,276 cells)
+     - at the mean of their pins
+     - not taken
+     - stopped at 8,370 after 4 rounds
+   * - 4
+     - trial 3
+     - global placement among the locked cells, density 0.8
+     - -150.5 ps, 46 + 247 buffers
+     - 1,156 left after 9 rounds (the count fell too slowly), 1,097 after mending
+   * - 5
+     - trial 3
+     - density 0.6, one site of padding, repair may rebuild cones
+     - -74.7 ps
+     - 1,142 left after 10 rounds
+   * - 6
+     - trial 3
+     - density 0.45, two sites of padding
+     - -165.2 ps
+     - 7,359 after 5 rounds, stopped
+   * - 7
+     - trial 3
+     - as 4, every signal net routed again
+     - not taken
+     - 2,029 left after 9 rounds, 2,007 after mending
+   * - 8
+     - trial 4 (595 cells)
+     - density 0.7, one site of padding
+     - -57.5 ps, 48 + 138 buffers
+     - 41 after 9 rounds, 74 at the end, 59 after mending
+   * - 9
+     - trial 4
+     - as 8, then the nets of the violations routed again
+     - -57.5 ps, 231 cells added by the repair
+     - 0 after one round of rerouting 75 nets; routed setup at SS -175.9 ps
+   * - 10
+     - trial 5 (824 cells)
+     - as 9
+     - -54.0 ps, repair without cell moves
+     - 83 after the first route; the rerouting rounds swing between 126 and
+       720
+
+The cause of trials 3 to 7 is the room at the read control. Between SRAM pairs
+3 and 4 (x 244 to 347 um, y 63 to 104 um) the frozen layout holds 3,256 um2 of
+cells, 77% of the area, and its global route already ended with 17 tracks over
+the adjusted capacity at the strips beside the pairs. The violations of every
+trial lie there: at x 280 to 310 um near the north edge, on M2, M4 and M6, and
+in the strip under pair 3 (x 220 to 245 um, y 60 to 70 um). Spreading the new
+cells (trials 5 and 6) made the wires longer and the timing worse without
+helping the router, and routing every net again (trial 7) did not close either.
+A patch of half the size (trial 8) nearly routed, and with a round that
+routes the nets of the remaining violations again it routed clean (trial 9).
+
+Trial 9 missed setup at SS by 175.9 ps (207 endpoints, total -17.3 ns) on the
+paths from the read side's fill registers through the new join compare to the
+enables of the read address clock gates (``clockgate$_14``, ``clockgate$_15``),
+whose clock arrives 108 ps before the registers' and which take 82 ps of setup.
+The compare of a fill with a register takes 11 stages where the frozen compare
+with 122 took about 4, and the routes detour round the crowded read control.
+Hold at FF passes in functional mode (+0.6 ps); in shift mode one endpoint
+misses by 3.1 ps. Trial 5 of the netlist patch registers that compare ahead of
+the decision, for both outcomes of the cycle's read, which takes the estimate
+of the worst path from the clock gates' enables to the read address registers,
+at -54 ps, but adds 229 cells, and its route had not closed when the session
+ended (trial 10).
+
+The first sign-off run of trial 9's layout, stopped when the next trial
+started, passed lock, placement, size, grid, structure and design, and failed
+frozen: 111 start cells stood one or two sites from their places. The repair of
+the new logic had moved them; the stage now repairs without cell moves and
+stops with an error if any start cell has moved.

@@ -33,9 +33,35 @@ tracks, against a limit of 90%), but the strips under and above the pairs, where
 the remaining overflow stands, do not, and M6 over the SRAMs is at 91 and 95%
 of its tracks and full in pair 3's upper strip. Nets of an ECO that cross a
 centre pair should be routed on M6 over partitions 3 and 4 (33% used), which
-needs no repeater over the partition (*Bartin-FRM design review*, row 28). No
-such ECO has been tried yet. The other open items are two equivalent partition
-mutants and a reset fault that the bench cannot reach.
+needs no repeater over the partition (*Bartin-FRM design review*, row 28). The
+other open items are two equivalent partition mutants and a reset fault that
+the frozen bench cannot reach.
+
+**Release 1.2 is not made yet.** It is release 1.1 with a programmable skew
+window, register SKEW_WINDOW at top node address 0x0C (*Bartin-FRM interface*,
+sections Top node registers and Active set and alignment), made as an ECO on
+release 1.1's routed top: the RTL, model and bench change is `eco/skew_window.patch`,
+`make eco-skew_window` applies it to a copy, synthesizes it with the top's own
+settings, builds a netlist patch on the frozen top's final netlist
+(`flow/eco/netlist_patch.py`) and places and routes it on the frozen top's
+`6_final.odb` (`flow/eco/apply_patch.tcl`), and `signoff/bartin_frm_skew_window.toml`
+is its sign-off configuration with a `[frozen]` table. The frozen design stays as
+it is. The change passes the bench of release 1.1 and a new run of its own in
+sign-off's bench check. The ECO routes clean but misses setup at SS by
+175.9 ps on the read side's clock gate enables; a version with that compare
+registered ahead of the decision did not yet route clean, and the ECO has no
+sign-off run (runs/eco_skew_window_1.rst and runs/eco_skew_window_2.rst).
+
+The ECO is also the routed test of the room at the centre pairs. The nets that
+it reroutes across SRAM pair 3, 90 of them, run on M6 over partition 3 with no
+repeater, and the columns of pairs 3 and 4 stay at 62.2% and 59.6% of their
+tracks after it (59.2% and 59.4% before, counted on the routed wires). The room
+does not extend to the read control between the two pairs, which is 77% filled
+with cells: a patch of the read decision of 1,276 cells did not route there in
+five trials, and one of 595 cells routed only after a second round on the nets
+of its last violations. An ECO that reaches the read decision must therefore be
+kept small, by cutting into the frozen decision where the frozen netlist has
+the changed signal as a net of its own.
 
 RTL freeze holds: the outline is 591.4 by 104.5 um for the die and 69.27 by
 58.87 um for each partition (specification, section RTL freeze).
@@ -97,7 +123,8 @@ the cause.
 | project checks | all pass on release_4 (measurements, channels, the centre pairs' columns, scan shift, phase bench on netlists, four-state, flow and floorplan targets, hand-off) |
 | hand-off views | `make handoff`, checked, for both levels |
 | release check | `signoff run --release` passes at both levels on release_4's build |
-| open items | `signoff/pending`: the top's global-route margin (no target of the specification), two equivalent mutants, one unreachable reset fault |
+| SKEW_WINDOW ECO (release 1.2) | change specified, reviewed (rows 36 to 43) and passing the bench; ECO built and routed clean, setup at SS missed by 175.9 ps; no sign-off run yet |
+| open items | `signoff/pending`: the top's global-route margin (no target of the specification), two equivalent mutants, one reset fault that the frozen bench cannot reach, the SKEW_WINDOW ECO |
 
 ## Hand-off views
 
@@ -117,7 +144,8 @@ crossing table, each view checked by `make check-handoff`. The integration notes
 | `model/`, `tb/` | reference model and self-checking top-level testbench |
 | `constraints/` | SDC by level and mode (func, shift, capture) |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations with the locked limits |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO hooks by level, and the hand-off views (`flow/handoff`) |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO hooks by level, the functional ECO on the routed top (`flow/eco`), and the hand-off views (`flow/handoff`) |
+| `eco/` | the SKEW_WINDOW change as a patch of the RTL, model and bench, and the settings of its netlist patch |
 | `scripts/` | the project's checks of targets that sign-off does not measure |
 | `tests/` | phase (RTL and routed netlists), four-state and scan tests, and the failing cases of every check |
 | `tools/` | synthesis script and tool settings; `tools/README.rst` names the tools, their versions and the step each runs |
@@ -137,14 +165,16 @@ folder with room before a large run.
     make handoff     # the hand-off views of both levels, and their checks
     make help        # the targets by level and stage
 
-`make signoff` runs in four phases, with independent steps side by side: the
+`make signoff` runs in five phases, with independent steps side by side: the
 partition to GDS and views; the partition's sign-off beside the top's layout;
 the top's sign-off beside the partition's scan, four-state, flow and floorplan
-checks; and the measurements, the top's scan shift, the hand-off and the phase
-bench on the routed netlists. The release run release_4 took 2 h 29 min, most of it
+checks and the SKEW_WINDOW ECO on the top's final database; the measurements,
+the top's scan shift, the hand-off and the phase bench on the routed netlists
+beside the ECO's sign-off; and the same checks on the ECO's layout. The release run release_4 took 2 h 29 min, most of it
 the top's sign-off run and the phase bench.
 
 `make ci` runs sign-off's lock, design, bench, coverage and mutant checks at both levels,
+the lock, design and bench checks of the ECO's configuration with its patch applied,
 the partition flow with its constraint, floorplan and scan checks, equivalence
 of the placed partition with the RTL, early sign-off runs of both levels, the
 divided-clock phase test and the four-state reset test, each check with a
