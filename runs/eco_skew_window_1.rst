@@ -89,7 +89,15 @@ behind the cuts does not give on six sets of random values: the 64 copies of
 the counts, whose new input is a compare with W and a mux, and the read data
 of the ring node. It adds 595 cells (28 flops), removes 252 and reuses 241
 routed nets proven equal. The patched netlist equals the new one on all seven
-sets of random values; the proof is sign-off's equivalence check.
+sets of random values, and on its routed layout (runs/eco_skew_window_2.rst,
+trial 9) sign-off proves it::
+
+  PASS  equiv        6 of 6 items passed, 90 s
+  PASS  rtl          6 of 6 items passed, 100 s
+
+``equiv`` compares the routed netlist with the synthesis of the patched RTL and
+``rtl`` with the patched RTL, both with ``scan_en`` and ``scan_mode`` at 0. The
+cut is therefore exact, although the pairs were found on random values.
 
 Trial 5: the join compare registered ahead of the decision
 ----------------------------------------------------------

@@ -61,8 +61,8 @@ and fills again. They decided the placement and routing of the stage.
      - trial 5 (824 cells)
      - as 9
      - -54.0 ps, repair without cell moves
-     - 83 after the first route; the rerouting rounds swing between 126 and
-       720
+     - 83 after the first route; the rerouting rounds swing between 114 and
+       1,700 and do not close
 
 The cause of trials 3 to 7 is the room at the read control. Between SRAM pairs
 3 and 4 (x 244 to 347 um, y 63 to 104 um) the frozen layout holds 3,256 um2 of
@@ -85,11 +85,17 @@ Hold at FF passes in functional mode (+0.6 ps); in shift mode one endpoint
 misses by 3.1 ps. Trial 5 of the netlist patch registers that compare ahead of
 the decision, for both outcomes of the cycle's read, which takes the estimate
 of the worst path from the clock gates' enables to the read address registers,
-at -54 ps, but adds 229 cells, and its route had not closed when the session
-ended (trial 10).
+at -54 ps, but adds 229 cells, and its route did not close (trial 10).
 
 The first sign-off run of trial 9's layout, stopped when the next trial
 started, passed lock, placement, size, grid, structure and design, and failed
 frozen: 111 start cells stood one or two sites from their places. The repair of
 the new logic had moved them; the stage now repairs without cell moves and
 stops with an error if any start cell has moved.
+
+Trial 9's layout, and its centre between SRAM pairs 3 and 4, where the read
+control stands:
+
+.. image:: eco_skew_window_2.png
+
+.. image:: eco_skew_window_2_centre.png

@@ -31,3 +31,5 @@ route_bartin_frm_7 E13,bartin_frm,2026-12-21,first detailed route (2 violations)
 route_bartin_frm_7 E14,bartin_frm,2026-12-21,global route (rejected),,,,733,,,,runs/route_bartin_frm_7.rst
 release_3,both,2026-12-21,sign-off PASS both levels; flat timing missed at seven dense outputs (failed),32.1,0,1.03,17,0,60379,71.6,runs/release_3.rst
 release_4,both,2026-12-21,sign-off PASS both levels (clean make signoff; release 1.1),32.1,0,1.03,17,0,60379,71.6,runs/release_4.rst
+eco_skew_window trial 9,bartin_frm_skew_window,2026-12-21,ECO routed (595-cell patch; setup missed),-175.9,-17322.7,0.6,326,0,60917,71.7,runs/eco_skew_window_2.rst
+eco_skew_window trial 10,bartin_frm_skew_window,2026-12-21,ECO detailed route (824-cell patch; not closed),,,,474,,,,runs/eco_skew_window_2.rst

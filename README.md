@@ -47,10 +47,12 @@ settings, builds a netlist patch on the frozen top's final netlist
 `6_final.odb` (`flow/eco/apply_patch.tcl`), and `signoff/bartin_frm_skew_window.toml`
 is its sign-off configuration with a `[frozen]` table. The frozen design stays as
 it is. The change passes the bench of release 1.1 and a new run of its own in
-sign-off's bench check. The ECO routes clean but misses setup at SS by
-175.9 ps on the read side's clock gate enables; a version with that compare
-registered ahead of the decision did not yet route clean, and the ECO has no
-sign-off run (runs/eco_skew_window_1.rst and runs/eco_skew_window_2.rst).
+sign-off's bench check. The patch cuts into the frozen read decision at one
+flag, which sign-off's equivalence checks prove on the routed ECO. That ECO
+routes clean but misses setup at SS by 175.9 ps on the read side's clock gate
+enables; a version with the new compare registered ahead of the decision did
+not yet route clean, and no ECO has a whole sign-off run
+(runs/eco_skew_window_1.rst and runs/eco_skew_window_2.rst).
 
 The ECO is also the routed test of the room at the centre pairs. The nets that
 it reroutes across SRAM pair 3, 90 of them, run on M6 over partition 3 with no
