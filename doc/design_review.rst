@@ -471,7 +471,14 @@ decision. The bench of the change (``test=skew_window``) passes on both.
      - the specification's reset table
    * - 43
      - Hold at the new core copy flops at FF, and the slew of a new net over
-       partition 3 without a repeater.
-     - open
-     - Waits for the ECO's timing (runs/eco_skew_window_2.rst).
-     - not yet run
+       partition 3 without a repeater. On trial 9's routed ECO the path from
+       ``u_ring_node.held_window[0]`` to ``u_ring_node.cfg_window[0]`` misses
+       hold by 3.1 ps at FF in shift mode, where ``scan_clk`` clocks both
+       copies; in functional mode hold at FF holds (+0.6 ps at worst, on a
+       frozen path).
+     - moderate
+     - Open. The ECO's repair covers setup at SS only; the new held-to-core
+       paths need hold repair at FF in shift mode, as the frozen flow's hold
+       ECO gives its own. The slew of the crossing nets waits for the ECO's
+       sign-off run (electrical check).
+     - runs/eco_skew_window_2.rst, trial 9

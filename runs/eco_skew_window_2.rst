@@ -63,6 +63,11 @@ and fills again. They decided the placement and routing of the stage.
      - -54.0 ps, repair without cell moves
      - 83 after the first route; the rerouting rounds swing between 114 and
        1,700 and do not close
+   * - 11
+     - trial 5
+     - as 10, two sites of padding
+     - not read
+     - 582 after 10 rounds, then 6,120 and 1,100 to 2,600, stopped
 
 The cause of trials 3 to 7 is the room at the read control. Between SRAM pairs
 3 and 4 (x 244 to 347 um, y 63 to 104 um) the frozen layout holds 3,256 um2 of
@@ -81,8 +86,10 @@ enables of the read address clock gates (``clockgate$_14``, ``clockgate$_15``),
 whose clock arrives 108 ps before the registers' and which take 82 ps of setup.
 The compare of a fill with a register takes 11 stages where the frozen compare
 with 122 took about 4, and the routes detour round the crowded read control.
-Hold at FF passes in functional mode (+0.6 ps); in shift mode one endpoint
-misses by 3.1 ps. Trial 5 of the netlist patch registers that compare ahead of
+Hold at FF passes in functional mode (+0.6 ps, at a frozen path into
+``u_slot_mask.map[98]``); in shift mode the new path from
+``u_ring_node.held_window[0]`` to ``u_ring_node.cfg_window[0]`` misses by
+3.1 ps, since the stage repairs setup at SS only. Trial 5 of the netlist patch registers that compare ahead of
 the decision, for both outcomes of the cycle's read, which takes the estimate
 of the worst path from the clock gates' enables to the read address registers,
 at -54 ps, but adds 229 cells, and its route did not close (trial 10).
