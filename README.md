@@ -10,7 +10,7 @@ partition `frm_slice` under the top level `bartin_frm`, with 16 two-port SRAMs.
 
 ![bartin_frm, release run release_4](runs/release_4_small.png)
 
-**Bartin-FRM is signed off.** The specification defines it so: one `make
+**Bartin-FRM release 1.1 is signed off.** The specification defines it so: one `make
 signoff` gives SIGNOFF PASS at every level and the project's checks pass. In the
 release run release_4 of version 1.1, one uninterrupted `make signoff` of commit
 a123fb7 on a clean clone, the partition `frm_slice` and the top level
@@ -52,7 +52,9 @@ flag, which sign-off's equivalence checks prove on the routed ECO. That ECO
 routes clean but misses setup at SS by 175.9 ps on the read side's clock gate
 enables; a version with the new compare registered ahead of the decision did
 not yet route clean, and no ECO has a whole sign-off run
-(runs/eco_skew_window_1.rst and runs/eco_skew_window_2.rst).
+(runs/eco_skew_window_1.rst and runs/eco_skew_window_2.rst). On this commit
+`make signoff` therefore still gives release 1.1's levels, whose flow is
+unchanged, but its steps of the ECO fail until the ECO closes.
 
 The ECO is also the routed test of the room at the centre pairs. The nets that
 it reroutes across SRAM pair 3, 90 of them, run on M6 over partition 3 with no
