@@ -9,7 +9,8 @@ the fixed plan worked six more cases. Every fix below is part of the design as
 target was relaxed. Rows 1 to 15 come from the first review and rows 16 to 21
 from the second. Rows 22 to 25 come from a review of the top's floorplan after
 its first routed passes, and rows 26 to 35 from a review of the routing strips
-beside the centre pairs in release 1.1. Both levels are routed, and the
+beside the centre pairs in release 1.1, and rows 36 to 43 from a review of the
+SKEW_WINDOW change of release 1.2. Both levels are routed, and the
 run named in each row gives what it measured.
 
 .. list-table::
@@ -409,11 +410,12 @@ decision. The bench of the change (``test=skew_window``) passes on both.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 10 34 20
+   :widths: 5 33 8 32 22
 
-   * - failing case
+   * -
+     - failing case
      - severity
-     - fix or reason for none
+     - fix, or reason for none
      - covered by
    * - 36
      - W at 0, 1, 16 and 120 at alignment, a skew of exactly W and of W + 1,
@@ -476,9 +478,10 @@ decision. The bench of the change (``test=skew_window``) passes on both.
        hold by 3.1 ps at FF in shift mode, where ``scan_clk`` clocks both
        copies; in functional mode hold at FF holds (+0.6 ps at worst, on a
        frozen path).
-     - moderate
-     - Open. The ECO's repair covers setup at SS only; the new held-to-core
-       paths need hold repair at FF in shift mode, as the frozen flow's hold
-       ECO gives its own. The slew of the crossing nets waits for the ECO's
-       sign-off run (electrical check).
+     - serious
+     - Open. In sign-off's timing of that layout the held-to-core path misses
+       hold by 12.5 to 21.9 ps in shift and capture modes, and 39 pins of new
+       gates reach 0.376 ns of slew against 0.32 ns at SS. The ECO's repair
+       covers setup at SS on placement parasitics only; hold and slew repair
+       on extracted wires are still to be added.
      - runs/eco_skew_window_2.rst, trial 9

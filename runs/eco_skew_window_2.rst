@@ -94,11 +94,41 @@ the decision, for both outcomes of the cycle's read, which takes the estimate
 of the worst path from the clock gates' enables to the read address registers,
 at -54 ps, but adds 229 cells, and its route did not close (trial 10).
 
-The first sign-off run of trial 9's layout, stopped when the next trial
-started, passed lock, placement, size, grid, structure and design, and failed
-frozen: 111 start cells stood one or two sites from their places. The repair of
-the new logic had moved them; the stage now repairs without cell moves and
-stops with an error if any start cell has moved.
+A whole sign-off run of trial 9's layout (``signoff run
+signoff/bartin_frm_skew_window.toml -j 4``, in a checkout of this branch with
+trial 4's patched RTL and synthesis, the build as the trial left it; not a
+clean ``make signoff``) gave, by the end of the session::
+
+  PASS  placement, size, grid, structure, design, crossings, lvs, corners, macros
+  PASS  equiv        6 of 6 items passed, 604 s
+  PASS  rtl          6 of 6 items passed, 1415 s
+  FAIL  frozen       fail placement: 111 changes: _26293_ (was 284.04 98.82 R0, is 283.986 98.82 R0) ...
+  FAIL  parasitics   fail SS: 95 of 56382 loaded nets have no or partial parasitics
+  FAIL  electrical   fail slew/func/SS: 39 pins over; worst eco_30154/A 0.3762 ns (at most 0.32)
+  FAIL  slack        fail setup/func/SS: -0.14465 ns, u_skew_read.seen_write_address[18] to clockgate$_15/ENA
+                     fail hold/func/FF: -0.00079 ns, u_ring_node.held_slot_map[23] to u_ring_node.u_port.data[9]/SI
+                     fail hold/shift/FF: -0.021891 ns, u_ring_node.held_window[0] to u_ring_node.cfg_window[0]/D
+  ERROR power, ir    the parasitics do not fit the layout (instance u_skew_read.join_fill\[0\]$_SDFF_PP0_:SI not found)
+
+The causes found, and what the stage does now:
+
+- Frozen placement: the repair of the new logic legalized the start cells
+  next to the cells that it sized or added (6 moved in repair_design, 111 in
+  repair_timing, counted step by step in a trial run). The start cells now
+  stay locked through the repair, and the stage stops with an error if any
+  start cell has moved; a trial run of the placement steps moved none.
+- Parasitics, power and drop: the new flops were created with their names'
+  brackets plain, while the database keeps a register's brackets escaped, as
+  its netlist has them, so the parasitics named cells that the netlist did
+  not. The stage now escapes them, and the frozen table lists both forms.
+- Slew: 39 pins of new gates at 0.376 ns against 0.32 ns; the repair of the
+  new logic ran on placement parasitics only.
+- Setup at SS (-144.7 ps in sign-off's timing): the join compare, which trial
+  5 registers ahead of the decision.
+- Hold: the new held-to-core path misses by 12.5 to 21.9 ps in shift and
+  capture modes, and the frozen path into ``u_ring_node.u_port.data[9]``,
+  +1.03 ps in release 1.1, now misses by 0.79 ps at FF since the ECO routed
+  nets round it again. The stage repairs no hold.
 
 Trial 9's layout, and its centre between SRAM pairs 3 and 4, where the read
 control stands:

@@ -36,6 +36,12 @@ proc touch { net } {
   }
 }
 
+# The database keeps the brackets of a register's name escaped, as its netlist had it,
+# so that the names in its DEF, netlist and parasitics agree.
+proc database_name { name } {
+  return [string map {"[" "\\[" "]" "\\]"} $name]
+}
+
 proc iterm_of { name pin } {
   set inst [[ord::get_db_block] findInst $name]
   if { $inst eq "NULL" } {
@@ -81,6 +87,7 @@ set new_insts {}
 set scan_flops {}
 foreach item $patch_instances {
   lassign $item name master_name pins
+  set name [database_name $name]
   if { [regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} $master_name -> edge drive suffix] } {
     set master_name SDF${edge}x${drive}_$suffix
   }
@@ -200,6 +207,7 @@ proc distance { a b } {
 
 foreach item $patch_flops {
   lassign $item name siblings
+  set name [database_name $name]
   set inst [$block findInst $name]
   set best NULL
   set best_distance 0
@@ -282,9 +290,6 @@ foreach inst $new_insts {
   dict set place [$inst getName] [center $inst]
 }
 detailed_placement -max_displacement [list [setting MAX_DISPLACEMENT_X] [setting MAX_DISPLACEMENT_Y]]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement
 set moved 0
 foreach inst $new_insts {
@@ -294,7 +299,8 @@ foreach inst $new_insts {
 }
 puts $report [format "largest legalization move of a new cell %.1f um" [expr { double($moved) / $dbu }]]
 
-# Repair of the new logic at the slow corner, with every start cell and net untouched.
+# Repair of the new logic at the slow corner, with every start cell and net untouched
+# and every start cell still locked in place, since the repair legalizes its neighbours.
 # The new flops stand beside the flops whose clock they share, which can be far from
 # the logic that they feed, so their nets get buffers as the frozen ones did.
 foreach library [setting LIBERTY] {
@@ -324,7 +330,7 @@ unset_dont_touch [get_nets [dict keys $patch_net_names]]
 estimate_parasitics -placement
 repair_design
 # The repair may rebuild cones of the new logic; the clock tree stays as it is.
-repair_timing -setup -setup_margin [setting SETUP_MARGIN] -skip_last_gasp -skip_cell_moves
+repair_timing -setup -setup_margin [setting SETUP_MARGIN] -skip_last_gasp -skip_cell_moves -skip_placing_again
 set start_names [dict create]
 foreach inst $start_insts {
   dict set start_names [$inst getName] 1
@@ -341,9 +347,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "cells added by repair $added_by_repair, new cells after repair [llength $new_insts]"
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
-}
 detailed_placement -max_displacement [list [setting MAX_DISPLACEMENT_X] [setting MAX_DISPLACEMENT_Y]]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -462,7 +465,13 @@ if { [setting ROUTED_REPAIR_ROUNDS] > 0 } {
   unset_dont_touch [get_cells [dict keys $new_names]]
   set_dont_touch [get_nets *]
   unset_dont_touch [get_nets [dict keys $new_net_names]]
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
   repair_routed_database [setting ROUTED_REPAIR_ROUNDS] [setting ROUTED_SETUP_MARGIN] 0 [setting RCX_RULES]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   unset_dont_touch [get_cells *]
   unset_dont_touch [get_nets *]
   set left [mend_routes]
