@@ -50,9 +50,11 @@ it is. The change passes the bench of release 1.1 and a new run of its own in
 sign-off's bench check. The patch cuts into the frozen read decision at one
 flag, which sign-off's equivalence checks prove on the routed ECO. That ECO
 routes clean but misses setup at SS by 175.9 ps on the read side's clock gate
-enables; a version with the new compare registered ahead of the decision did
-not yet route clean, and no ECO has a whole sign-off run
-(runs/eco_skew_window_1.rst and runs/eco_skew_window_2.rst). On this commit
+enables, and its first sign-off run also fails on the frozen placement, the
+parasitics, slew and hold, with the causes found and two of them mended in the
+stage since; a version with the new compare registered ahead of the decision
+did not yet route clean (runs/eco_skew_window_1.rst and
+runs/eco_skew_window_2.rst). On this commit
 `make signoff` therefore still gives release 1.1's levels, whose flow is
 unchanged, but its steps of the ECO fail until the ECO closes.
 
