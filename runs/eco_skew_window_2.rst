@@ -68,6 +68,14 @@ and fills again. They decided the placement and routing of the stage.
      - as 10, two sites of padding
      - not read
      - 582 after 10 rounds, then 6,120 and 1,100 to 2,600, stopped
+   * - 12
+     - trial 4
+     - as 9, start cells locked through the repair, two rounds of setup
+       repair on extracted wires
+     - -60.8 ps, 255 cells added by the repair
+     - 49 after mending, 0 after one round of rerouting 61 nets; no start
+       cell moved; routed setup at SS -186.2 ps, hold at FF +2.8 ps in
+       functional and shift mode
 
 The cause of trials 3 to 7 is the room at the read control. Between SRAM pairs
 3 and 4 (x 244 to 347 um, y 63 to 104 um) the frozen layout holds 3,256 um2 of
@@ -109,6 +117,11 @@ clean ``make signoff``) gave, by the end of the session::
                      fail hold/func/FF: -0.00079 ns, u_ring_node.held_slot_map[23] to u_ring_node.u_port.data[9]/SI
                      fail hold/shift/FF: -0.021891 ns, u_ring_node.held_window[0] to u_ring_node.cfg_window[0]/D
   ERROR power, ir    the parasitics do not fit the layout (instance u_skew_read.join_fill\[0\]$_SDFF_PP0_:SI not found)
+
+Trial 12 ran the mended stage on trial 4's patch: it routed clean with no
+start cell moved, and hold at FF met in both modes (+2.8 ps), but the repair on
+extracted wires, which may touch only the new cells, did not help setup
+(-186.2 ps at SS, 206 endpoints).
 
 The causes found, and what the stage does now:
 

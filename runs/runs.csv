@@ -33,3 +33,4 @@ release_3,both,2026-12-21,sign-off PASS both levels; flat timing missed at seven
 release_4,both,2026-12-21,sign-off PASS both levels (clean make signoff; release 1.1),32.1,0,1.03,17,0,60379,71.6,runs/release_4.rst
 eco_skew_window trial 9,bartin_frm_skew_window,2026-12-21,ECO routed (595-cell patch; setup missed),-175.9,-17322.7,0.6,326,0,60917,71.7,runs/eco_skew_window_2.rst
 eco_skew_window trial 10,bartin_frm_skew_window,2026-12-21,ECO detailed route (824-cell patch; not closed),,,,474,,,,runs/eco_skew_window_2.rst
+eco_skew_window trial 12,bartin_frm_skew_window,2026-12-21,ECO routed (595-cell patch; mended stage; setup missed),-186.2,-18317.2,2.8,,0,,,runs/eco_skew_window_2.rst
