@@ -105,9 +105,11 @@ at -54 ps, but adds 229 cells, and its route did not close (trial 10).
 A whole sign-off run of trial 9's layout (``signoff run
 signoff/bartin_frm_skew_window.toml -j 4``, in a checkout of this branch with
 trial 4's patched RTL and synthesis, the build as the trial left it; not a
-clean ``make signoff``) gave, by the end of the session::
+clean ``make signoff``; stopped after 40 minutes with drc, clocks, mutants
+and the checks after them not reached) gave::
 
-  PASS  placement, size, grid, structure, design, crossings, lvs, corners, macros
+  PASS  placement, size, grid, structure, design, crossings, lvs, corners, macros,
+        routing (6 of 6), coverage
   PASS  equiv        6 of 6 items passed, 604 s
   PASS  rtl          6 of 6 items passed, 1415 s
   FAIL  frozen       fail placement: 111 changes: _26293_ (was 284.04 98.82 R0, is 283.986 98.82 R0) ...
