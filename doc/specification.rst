@@ -223,10 +223,14 @@ frame start is compared with W as the read side takes its copy of the write
 side's record, and a count past W is held at 255 in that copy. The decision's
 own compare with 120 then gives the result for W, and its zero test of the
 count is unchanged, so that part of the decision is the one of release 1.1.
-The fill compare of the active slices takes W + 2 from a register of the read
-side, so it compares two registered values as the compare with 122 did. W
-itself reaches the read side from the core copy in the top's ring node, on
-``core_clk``.
+The join's compare with W is made beside the copy: the read side registers,
+for each slice, whether its count is past W. At a join the reads of the active
+slices wait one word before their MFAS 0 frame start, so a fill of W + 2 is a
+count of W + 1, and the flag closes the join window where a fill of W + 2
+would. Since W is at most 120, a fill of 122 is a count past W as well, so the
+decision keeps its own compare with 122, and the registered flag only widens
+its flag that a window closes, by one gate. W itself reaches the
+read side from the core copy in the top's ring node, on ``core_clk``.
 
 Clocks and resets
 -----------------

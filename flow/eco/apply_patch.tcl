@@ -61,8 +61,12 @@ foreach item $patch_disconnect {
   touch [$iterm getNet]
   $iterm disconnect
 }
+# Places of the removed gates, where the gates that take their place in the patch stand
+set removed_places [dict create]
 foreach name $patch_remove {
   set inst [$block findInst $name]
+  set box [$inst getBBox]
+  dict set removed_places $name [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   foreach iterm [$inst getITerms] {
     if { [$iterm getSigType] ni { POWER GROUND } } {
       touch [$iterm getNet]
@@ -136,6 +140,21 @@ foreach inst $new_insts {
   dict set place [$inst getName] [list $start_x $start_y]
 }
 set anchored [dict create]
+# A gate of a cut stands at the place of the routed driver that it replaces, which the
+# frozen layout placed for that path's timing.
+if { ![info exists patch_anchors] } {
+  set patch_anchors {}
+}
+foreach item $patch_anchors {
+  lassign $item name old_name
+  set name [database_name $name]
+  if { ![dict exists $removed_places $old_name] } {
+    error "anchor $old_name of $name is not a removed gate"
+  }
+  dict set place $name [dict get $removed_places $old_name]
+  dict set anchored $name 1
+  puts $report "$name stands at the place of $old_name"
+}
 proc place_rounds { rounds } {
   for { set round 0 } { $round < $rounds } { incr round } {
     foreach inst $::new_insts {

@@ -599,6 +599,7 @@ class Patch:
         self.disconnect = []
         self.connect = []
         self.flops = []
+        self.anchors = []
         self.copied = {}
         self.count = 0
         self.pending_registers = []
@@ -836,9 +837,23 @@ def build_patch(old_model, new_model, settings, arguments):
     # Cuts: routed nets that the settings name, whose loads take the cone of a net of the
     # new netlist. The routed logic behind them stays, and no copy may take a net behind
     # them as an input, since it changes with them.
+    # A cut either takes a new net's cone ("new") or one gate ("gate") whose inputs are
+    # routed nets ("routed:NET") and new nets ("new:NET"), which widens or narrows a
+    # routed flag by a term of the new netlist that synthesis kept as a net of its own.
     cuts = settings.get("cuts", [])
     for cut in cuts:
-        for net, netlist in ((cut["routed"], old_model), (cut["new"], new_model)):
+        nets = [(cut["routed"], old_model)]
+        if "gate" in cut:
+            if cut["gate"]["master"] not in old_model.cells:
+                raise SystemExit("cut gate %s is not in the libraries" % cut["gate"]["master"])
+            for pin, source in cut["gate"]["pins"].items():
+                side, net = source.split(":", 1)
+                if side not in ("routed", "new"):
+                    raise SystemExit("cut gate input %s names neither a routed nor a new net" % source)
+                nets.append((net, old_model if side == "routed" else new_model))
+        else:
+            nets.append((cut["new"], new_model))
+        for net, netlist in nets:
             if net not in netlist.drivers:
                 raise SystemExit("cut net %s has no driver" % net)
     behind = reaches(old_model, [cut["routed"] for cut in cuts])
@@ -849,7 +864,20 @@ def build_patch(old_model, new_model, settings, arguments):
         else:
             del by_value[value]
     for cut in cuts:
-        output = patch.net_for(cut["new"])
+        if "gate" in cut:
+            pins = {}
+            for pin, source in cut["gate"]["pins"].items():
+                side, net = source.split(":", 1)
+                pins[pin] = net if side == "routed" else patch.net_for(net)
+            output = patch.fresh("net")
+            patch.new_nets.append(output)
+            pins[cut["gate"]["output"]] = output
+            gate = patch.fresh("cut")
+            patch.instances[gate] = (cut["gate"]["master"], pins)
+            # The gate stands where the routed net's driver stood, if the sweep removes it.
+            patch.anchors.append([gate, old_model.drivers[cut["routed"]][0]])
+        else:
+            output = patch.net_for(cut["new"])
         patch.move_loads(cut["routed"], output)
     patch.finish_registers()
 
@@ -923,6 +951,7 @@ def build_patch(old_model, new_model, settings, arguments):
         "connect": patch.connect,
         "remove": removed,
         "flops": patch.flops,
+        "anchors": [anchor for anchor in patch.anchors if anchor[1] in gone],
         "registers": {"added": added, "changed": changed},
         "clock_gates": [pairs[gate] for gate in changed_gates],
     }
@@ -1102,6 +1131,8 @@ def write_tcl(patch, path):
         for flop in patch["flops"]:
             handle.write("  [list %s [list %s]] \\\n" % (tcl_word(flop["name"]), " ".join(tcl_word(name) for name in flop["siblings"])))
         handle.write("]\n")
+        handle.write("set patch_anchors [list %s]\n" % " ".join(
+            "[list %s %s]" % (tcl_word(gate), tcl_word(old)) for gate, old in patch["anchors"]))
 
 
 if __name__ == "__main__":
