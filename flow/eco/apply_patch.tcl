@@ -1,14 +1,9 @@
-# Functional ECO on the routed top: the netlist patch, placed and routed
+# Functional ECO on the routed top, first stage: the netlist patch, placed and routed
 # The start cells stay where they are. New cells are placed where their pins pull them
 # and legalized with every start cell locked; the touched nets are routed again.
 
-proc setting { name } {
-  if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } {
-    error "setting $name is missing"
-  }
-  return [string trim $::env($name)]
-}
-
+source $::env(PROJECT_ROOT)/flow/eco/eco_common.tcl
+eco_libraries
 read_db [setting DATABASE]
 source [setting PATCH]
 set block [ord::get_db_block]
@@ -16,7 +11,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set report [open [setting REPORT] w]
 
-# Filler cells make way, and go back after routing.
+# Filler cells make way; the second stage (finish_patch.tcl) puts them back.
 set fillers 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getType] eq "CORE_SPACER" || [string match DECAP* [[$inst getMaster] getName]] } {
@@ -30,17 +25,6 @@ global_route -start_incremental
 
 # Nets whose pins change, routed again at the end
 set touched [dict create]
-proc touch { net } {
-  if { $net ne "NULL" } {
-    dict set ::touched [$net getName] 1
-  }
-}
-
-# The database keeps the brackets of a register's name escaped, as its netlist had it,
-# so that the names in its DEF, netlist and parasitics agree.
-proc database_name { name } {
-  return [string map {"[" "\\[" "]" "\\]"} $name]
-}
 
 proc iterm_of { name pin } {
   set inst [[ord::get_db_block] findInst $name]
@@ -216,6 +200,80 @@ proc set_places {} {
 }
 set_places
 
+# A routed net that the patch gives several new loads, or loads far from its own, would
+# slow the frozen paths through it: the reset pipeline's outputs, say, reach the new
+# registers' resets. Such a net gets one new buffer beside its driver, which drives the
+# new loads on a net of the patch, so that the routed net gains one short load.
+set split_loads [setting SPLIT_LOADS]
+set split_distance [expr { round([setting SPLIT_DISTANCE] * $dbu) }]
+set new_loads [dict create]
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    if { [lsearch -exact $patch_nets [$net getName]] >= 0 } {
+      continue
+    }
+    dict lappend new_loads [$net getName] $iterm
+  }
+}
+set splits 0
+dict for { net_name loads } $new_loads {
+  set net [$block findNet $net_name]
+  set driver NULL
+  set bx1 ""
+  foreach iterm [$net getITerms] {
+    if { [dict exists $new_names [[$iterm getInst] getName]] } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+    set box [[$iterm getInst] getBBox]
+    if { $bx1 eq "" } {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx1 by1 bx2 by2
+    } else {
+      set bx1 [expr { min($bx1, [$box xMin]) }]
+      set by1 [expr { min($by1, [$box yMin]) }]
+      set bx2 [expr { max($bx2, [$box xMax]) }]
+      set by2 [expr { max($by2, [$box yMax]) }]
+    }
+  }
+  if { $driver eq "NULL" } {
+    continue
+  }
+  set far 0
+  foreach iterm $loads {
+    lassign [dict get $place [[$iterm getInst] getName]] x y
+    if { $x < $bx1 - $split_distance || $x > $bx2 + $split_distance || $y < $by1 - $split_distance || $y > $by2 + $split_distance } {
+      set far 1
+    }
+  }
+  if { [llength $loads] < $split_loads && !$far } {
+    continue
+  }
+  incr splits
+  set name eco_split_$splits
+  set split_net [odb::dbNet_create $block eco_split_net_$splits]
+  set buffer [odb::dbInst_create $block [$db findMaster [setting SPLIT_BUFFER]] $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $split_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  touch $net
+  touch $split_net
+  lappend new_insts $buffer
+  dict set new_names $name 1
+  dict set place $name [center [$driver getInst]]
+  dict set anchored $name 1
+}
+puts $report "routed nets whose new loads took a buffer beside their driver $splits"
+set_places
+
 # Clock, scan enable and chain of each new flop: from the nearest start flop on the same
 # clock net in the new netlist, which the flop then follows in that flop's chain
 proc distance { a b } {
@@ -322,13 +380,7 @@ puts $report [format "largest legalization move of a new cell %.1f um" [expr { d
 # and every start cell still locked in place, since the repair legalizes its neighbours.
 # The new flops stand beside the flops whose clock they share, which can be far from
 # the logic that they feed, so their nets get buffers as the frozen ones did.
-foreach library [setting LIBERTY] {
-  read_liberty $library
-}
-source [setting RC_SCRIPT]
-set ::clock_tree_built 1
-read_sdc [setting SDC]
-set_propagated_clock [all_clocks]
+eco_timing_modes
 set new_cells [dict create]
 foreach inst $new_insts {
   dict set new_cells [$inst getName] 1
@@ -442,8 +494,130 @@ proc violation_nets { path } {
   return [lsort -unique $names]
 }
 
+# Signal nets other than clocks whose wires come within a margin of a violation's box.
+# The router can then lay the violation's nets and their neighbours out again together,
+# where the violation's nets alone find no room between wires that stay.
+# The routing level of a layer; a cut layer stands half-way between its metals.
+proc layer_level { name } {
+  set layer [[[ord::get_db] getTech] findLayer $name]
+  if { $layer eq "NULL" } {
+    error "violation on an unknown layer $name"
+  }
+  if { [$layer getRoutingLevel] > 0 } {
+    return [$layer getRoutingLevel]
+  }
+  return [expr { [[$layer getLowerLayer] getRoutingLevel] + 0.5 }]
+}
+
+proc violation_boxes { path } {
+  set boxes {}
+  set file [open $path r]
+  set type ""
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {violation type:\s*(.*)$} $line -> type] } {
+      continue
+    }
+    if { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer] } {
+      if { $type ne "Outside Die" } {
+        lappend boxes [list $x1 $y1 $x2 $y2 [layer_level $layer]]
+      }
+    }
+  }
+  close $file
+  return $boxes
+}
+
+proc nets_near { boxes margin } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grown {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2 level
+    lappend grown [list [expr { round(($x1 - $margin) * $dbu) }] [expr { round(($y1 - $margin) * $dbu) }] \
+      [expr { round(($x2 + $margin) * $dbu) }] [expr { round(($y2 + $margin) * $dbu) }] $level]
+  }
+  set names {}
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" } {
+      continue
+    }
+    # The pins' box first, then the wire's shapes
+    set bx1 ""
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      if { $bx1 eq "" } {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx1 by1 bx2 by2
+      } else {
+        set bx1 [expr { min($bx1, [$box xMin]) }]
+        set by1 [expr { min($by1, [$box yMin]) }]
+        set bx2 [expr { max($bx2, [$box xMax]) }]
+        set by2 [expr { max($by2, [$box yMax]) }]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      if { $bx1 eq "" } {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx1 by1 bx2 by2
+      } else {
+        set bx1 [expr { min($bx1, [$box xMin]) }]
+        set by1 [expr { min($by1, [$box yMin]) }]
+        set bx2 [expr { max($bx2, [$box xMax]) }]
+        set by2 [expr { max($by2, [$box yMax]) }]
+      }
+    }
+    if { $bx1 eq "" } {
+      continue
+    }
+    set candidate 0
+    foreach box $grown {
+      lassign $box gx1 gy1 gx2 gy2
+      if { $bx1 <= $gx2 && $bx2 >= $gx1 && $by1 <= $gy2 && $by2 >= $gy1 } {
+        set candidate 1
+        break
+      }
+    }
+    if { !$candidate } {
+      continue
+    }
+    $itr begin [$net getWire]
+    set near 0
+    while { !$near && [$itr next $shape] } {
+      set sx1 [$shape xMin]
+      set sy1 [$shape yMin]
+      set sx2 [$shape xMax]
+      set sy2 [$shape yMax]
+      # A via counts on every layer; a wire on its own metal and the next ones
+      set level ""
+      if { ![$shape isVia] } {
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      foreach box $grown {
+        lassign $box gx1 gy1 gx2 gy2 box_level
+        if { $level ne "" && abs($level - $box_level) > 1 } {
+          continue
+        }
+        if { $sx1 <= $gx2 && $sx2 >= $gx1 && $sy1 <= $gy2 && $sy2 >= $gy1 } {
+          set near 1
+          break
+        }
+      }
+    }
+    if { $near } {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Each round takes the violations' nets and their neighbours within a margin that grows
+# round by round.
 for { set round 1 } { $round <= [setting REROUTE_ROUNDS] && $left > 0 } { incr round } {
   set names [violation_nets [setting DRC_REPORT]]
+  set margin [expr { [setting REROUTE_MARGIN] * $round }]
+  set near [nets_near [violation_boxes [setting DRC_REPORT]] $margin]
+  set names [lsort -unique [concat $names $near]]
   global_route -start_incremental
   set count 0
   foreach name $names {
@@ -461,50 +635,22 @@ for { set round 1 } { $round <= [setting REROUTE_ROUNDS] && $left > 0 } { incr r
   global_route -end_incremental
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc [setting DRC_REPORT]
   set left [mend_routes]
-  puts $report "round $round: $count nets of the violations routed again, violations after mending $left"
+  puts $report [format "round %d: %d nets of the violations and within %.1f um of them routed again, violations after mending %d" \
+    $round $count $margin $left]
 }
-# Setup repair of the new logic on extracted wires, the start cells and nets untouched,
-# with the routes made again after each round
-if { [setting ROUTED_REPAIR_ROUNDS] > 0 } {
-  set new_names [dict create]
-  foreach inst [$block getInsts] {
-    if { ![dict exists $start_places [$inst getName]] && ![[$inst getMaster] isFiller] } {
-      dict set new_names [$inst getName] 1
-    }
-  }
-  set new_net_names [dict create]
-  foreach name [dict keys $new_names] {
-    foreach iterm [[$block findInst $name] getITerms] {
-      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
-        dict set new_net_names [[$iterm getNet] getName] 1
-      }
-    }
-  }
-  set_dont_touch [get_cells *]
-  unset_dont_touch [get_cells [dict keys $new_names]]
-  set_dont_touch [get_nets *]
-  unset_dont_touch [get_nets [dict keys $new_net_names]]
-  foreach inst $locked {
-    $inst setPlacementStatus LOCKED
-  }
-  repair_routed_database [setting ROUTED_REPAIR_ROUNDS] [setting ROUTED_SETUP_MARGIN] 0 [setting RCX_RULES]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  unset_dont_touch [get_cells *]
-  unset_dont_touch [get_nets *]
-  set left [mend_routes]
-  puts $report "after the repair on extracted wires, violations after mending $left"
-}
-
 set touched_file [open [setting TOUCHED_NETS] w]
 puts $touched_file [join [lsort [dict keys $touched]] "\n"]
 close $touched_file
-puts $report "nets rerouted in all [dict size $touched]"
+puts $report "nets rerouted [dict size $touched]"
 
-filler_placement [setting FILL_CELLS]
-global_connect
-check_placement
+# The cells that the stage added, for the next stage
+set new_file [open [setting NEW_CELLS] w]
+foreach inst [$block getInsts] {
+  if { ![dict exists $start_places [$inst getName]] } {
+    puts $new_file [$inst getName]
+  }
+}
+close $new_file
 
 # No start cell may have moved.
 set moved_cells {}

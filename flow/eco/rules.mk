@@ -15,7 +15,6 @@ ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_RESULTS := $(TOP_LAYOUT)/results/asap7/bartin_frm/$(ECO_NAME)
 ECO_FINAL_DEF := $(ECO_RESULTS)/6_final.def
 ECO_NUM_CORES := 4
-ECO_ROUTED_REPAIR_ROUNDS ?= 0
 
 # The patched copy of the RTL, model and bench
 ECO_APPLIED := $(ECO_SOURCE)/applied
@@ -64,24 +63,41 @@ $(ECO_PATCH_TCL): $(ECO_NETLIST) $(TOP_RESULTS)/6_final.v $(ECO_SETTINGS) flow/e
 # top's flow does
 ECO_FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH_TCL) $(TOP_RESULTS)/6_final.odb flow/eco/apply_patch.tcl \
-  $(TOP_SDC) tools/layout_procs.tcl
+# Settings of both stages: the libraries of both corners and the constraints of the three
+# modes
+ECO_STAGE_ENV = PROJECT_ROOT=$(PROJECT_ROOT) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  LIBERTY='$(ASAP7_SS_LIBS) $(FRM_SLICE_LIB) $(TOP_SRAM_LIB)' RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+  LIBERTY_FAST='$(ASAP7_FF_LIBS) $(FRM_SLICE_FAST_LIB) $(TOP_SRAM_LIB)' SDC=$(abspath $(TOP_SDC)) \
+  SHIFT_SDC=$(PROJECT_ROOT)/constraints/bartin_frm.shift.sdc CAPTURE_SDC=$(PROJECT_ROOT)/constraints/bartin_frm.capture.sdc \
+  MAX_DISPLACEMENT_X=100 MAX_DISPLACEMENT_Y=40 DRC_REPORT=$(ECO_REPORTS)/route_drc.rpt \
+  REPORT=$(ECO_REPORTS)/eco.rpt NEW_CELLS=$(ECO_REPORTS)/new_cells.txt TOUCHED_NETS=$(ECO_REPORTS)/touched_nets_routed.txt
+ECO_STAGE_FILES := flow/eco/eco_common.tcl $(TOP_SDC) constraints/bartin_frm.shift.sdc constraints/bartin_frm.capture.sdc \
+  tools/layout_procs.tcl
+# First stage: the patch placed, repaired at SS and routed, without fill
+$(ECO_RESULTS)/6_0_routed.odb: $(ECO_PATCH_TCL) $(TOP_RESULTS)/6_final.odb flow/eco/apply_patch.tcl $(ECO_STAGE_FILES)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	env DATABASE=$(TOP_RESULTS)/6_final.odb PATCH=$(ECO_PATCH_TCL) REPORT=$(ECO_REPORTS)/eco.rpt \
-	  CONGESTION_REPORT=$(ECO_REPORTS)/congestion.rpt DRC_REPORT=$(ECO_REPORTS)/route_drc.rpt \
-	  TOUCHED_NETS=$(ECO_REPORTS)/touched_nets.txt \
-	  PROJECT_ROOT=$(PROJECT_ROOT) FILL_CELLS='$(ECO_FILL_CELLS)' MAX_DISPLACEMENT_X=100 MAX_DISPLACEMENT_Y=40 PLACE_DENSITY=0.70 PLACE_PADDING=1 REROUTE_ROUNDS=3 \
-	  ROUTED_REPAIR_ROUNDS=$(ECO_ROUTED_REPAIR_ROUNDS) ROUTED_SETUP_MARGIN=5 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  LIBERTY='$(ASAP7_SS_LIBS) $(FRM_SLICE_LIB) $(TOP_SRAM_LIB)' RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
-	  SDC=$(abspath $(TOP_SDC)) SIGNOFF_ROLE=slow SETUP_MARGIN=0.02 OUT_DATABASE=$@.part \
+	env $(ECO_STAGE_ENV) DATABASE=$(TOP_RESULTS)/6_final.odb PATCH=$(ECO_PATCH_TCL) \
+	  CONGESTION_REPORT=$(ECO_REPORTS)/congestion.rpt \
+	  PLACE_DENSITY=0.70 PLACE_PADDING=1 REROUTE_ROUNDS=5 REROUTE_MARGIN=0.5 \
+	  SPLIT_LOADS=3 SPLIT_DISTANCE=20 SPLIT_BUFFER=BUFx2_ASAP7_75t_R \
+	  SIGNOFF_ROLE=slow SETUP_MARGIN=0.02 OUT_DATABASE=$@.part \
 	  $(pnr_run) flow/eco/apply_patch.tcl > $(ECO_REPORTS)/eco.log 2>&1 \
 	  || { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
+	mv $@.part $@
+# Second stage: hold at both corners in every mode and the limits on extracted wires,
+# then fill
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_routed.odb flow/eco/finish_patch.tcl $(ECO_STAGE_FILES)
+	env $(ECO_STAGE_ENV) DATABASE=$< TOUCHED_NETS_ALL=$(ECO_REPORTS)/touched_nets.txt FILL_CELLS='$(ECO_FILL_CELLS)' \
+	  HOLD_MARGIN_NEW=15 HOLD_MARGIN_START=3 HOLD_PASSES=2 HOLD_SETUP_KEEP=50 HOLD_CELL=HB3xp67_ASAP7_75t_R \
+	  HOLD_MAX_BUFFERS=100 ROUTED_REPAIR_ROUNDS=3 ROUTED_SETUP_MARGIN=10 LIMIT_REPAIR=1 SLEW_LIMIT=320 SLEW_MARGIN=2 LIMIT_REPORT=$(ECO_REPORTS)/limits.rpt OUT_DATABASE=$@.part \
+	  $(pnr_run) flow/eco/finish_patch.tcl > $(ECO_REPORTS)/eco_finish.log 2>&1 \
+	  || { tail -20 $(ECO_REPORTS)/eco_finish.log; exit 1; }
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	mv $@.part $@
 	@cat $(ECO_REPORTS)/eco.rpt
 
-$(ECO_RESULTS)/6_1_fill.odb: NUM_CORES = $(ECO_NUM_CORES)
+$(ECO_RESULTS)/6_0_routed.odb $(ECO_RESULTS)/6_1_fill.odb: NUM_CORES = $(ECO_NUM_CORES)
 
 eco-$(ECO_NAME): $(ECO_RESULTS)/6_1_fill.odb
 	rm -f $(ECO_RESULTS)/6_final.*
