@@ -113,3 +113,65 @@ passes on it. The cut pair is now ``_12196_`` and ``_12399_``, and
 ``_12195_`` and ``_12398_``. The patch adds 824 cells (38 flops), removes 252
 and reuses 306 routed nets proven equal; it equals the new netlist on all seven
 sets of random values.
+
+Trial 6: the frozen flag widened by one gate
+--------------------------------------------
+
+Trial 5's patch did not route, because its cut at ``over`` copied the new cone
+of the flag, about 200 gates of the decision, into the read control. The RTL
+now keeps the frozen join compare with a fill of 122 and widens the flag by the
+registered compare of trial 5, which synthesis keeps as a net of its own
+(``u_skew_read.join_within``, true while no active slice of a join reaches
+W + 2). Since W is at most 120, a fill of 122 reaches W + 2 as well, so in every
+reachable state the flag is the one of trial 5, and the bench of the change
+passes on it. The two cuts no longer copy a cone: each gives the loads of the
+routed flag one gate, a NAND2 of the routed complement (``_12195_``) and
+``join_within`` for ``over`` in place of its inverter (``_28622_``), and an
+AND2 of the same two for the complement's other load, so the frozen decision
+and its compare stay and the window's term adds one gate to the flag.
+
+The register ``advanced`` (a read went in the last cycle) takes the routed net
+``net9976`` as its input, which carries the decision's ``advance``: it has
+equal values on three sets of 32,768 random values, and the settings name it
+(``equal``), since its support is too large for the exhaustive proof; sign-off's
+equivalence check proves it. Copying the cone instead took 94 more cells.
+
+The patch adds 656 cells (38 flops), removes 237 and reuses 205 routed nets
+proven equal; it equals the new netlist on all seven sets of random values.
+Of the cells, about 350 are the 16 registered join compares (the fill with and
+without a read, against W + 2), 146 the compare of the 64 count copies with W
+and their hold at 255, 102 the read data of the ring node, 47 the three copies
+of W with their write and handshake logic, and the rest the term of the flag.
+
+Its layout (trial 13 of the layout record) was not finished: the session that
+ran it ended during the detailed route. The estimate after the repair was
+-71 ps at SS, on a frozen path through the new NAND2 (``read_address[28]`` to
+``clockgate$_14/ENA``); the incremental global route left an overflow of 767
+on 1,480 nets, and the detailed route had fallen from 9,403 violations to 167
+when it stopped.
+
+Trial 7: a count flag registered beside the count copy
+------------------------------------------------------
+
+Most of trial 6's cells are the registered join compares, which compare each
+slice's fill with and without the cycle's read. At a join the reads of the
+active slices wait one word before their MFAS 0 frame start, so a slice's fill
+there is its count of words written after that frame start plus one, and a
+fill of W + 2 is a count of W + 1. The read side takes a copy of each count
+already, and compares it with W as it does, to hold a count past W at 255; trial
+7 registers that compare's result beside the copy (``count_reached``, a flop a
+slice), and ``join_within`` becomes the absence of a staying slice of a join
+whose flag is set. The frozen compare with 122 stays, and so do the two cuts of
+trial 6. Since W is at most 120, a fill of 122 is a count past W as well.
+
+The first draw flagged a count that had reached W, not passed it: the bench's
+``skew_window`` run caught it with 5 errors (the join window closed one word
+early, at W = 16 and at W = 120), and the flag now takes a count past W. On the
+corrected RTL the bench passes all 17 runs, coverage passes and sign-off's
+mutant draw kills both mutants (``signoff run
+signoff/bartin_frm_skew_window.toml --only lock,design,bench,coverage,mutants``).
+
+The patch adds 323 cells (29 flops: 8 count flags, and the three copies of W),
+removes 235 and reuses 136 routed nets proven equal; it equals the new netlist
+on all seven sets of random values. It needs no ``equal`` setting, since no new
+register takes the decision's ``advance``.

@@ -76,6 +76,57 @@ and fills again. They decided the placement and routing of the stage.
      - 49 after mending, 0 after one round of rerouting 61 nets; no start
        cell moved; routed setup at SS -186.2 ps, hold at FF +2.8 ps in
        functional and shift mode
+   * - 13
+     - trial 6 (656 cells)
+     - as 12
+     - -71 ps, on a frozen path through the new NAND2
+     - not finished: 167 violations when the session ended
+   * - 14
+     - trial 7 (323 cells)
+     - as 12, the NAND2 at the place of the inverter it replaces
+     - -19.1 ps, on a frozen reset path
+     - 19 after mending; rounds of the violations' nets left 3, 4 and 10
+       (shorts on M6 over pair 3), so extraction refused the layout
+   * - 15
+     - trial 7
+     - as 14; each round also takes the nets within 0.5 um a round of the
+       violations
+     - as 14
+     - 0 after three rounds (312, 389 and 1,414 nets); routed setup at SS
+       -72.7 ps on frozen reset paths, hold at FF +4.1 ps (functional), +2.5
+       ps (shift)
+   * - 16
+     - trial 7
+     - as 15; a routed net that gains three or more new loads, or loads
+       20 um from its own, drives them through a new buffer beside its
+       driver (165 buffers)
+     - as 14
+     - 0 after mending, no round needed; routed setup at SS +1.5 ps, hold
+       -27.3 ps at SS and -18.5 ps at FF in shift mode (sign-off: setup
+       +12.9 ps, hold -30.5 ps, one pin over the slew limit)
+   * - 17
+     - trial 7
+     - as 16, both corners loaded; a second step on the routed database
+       repairs hold and the limits
+     - -6.1 ps
+     - first runs stopped on faults of the new step (below); with the limit
+       repair on every changed net it sized or added 231 cells and left 49
+       violations
+   * - 18
+     - trial 7
+     - as 17, the limit repair only on the nets over the limits less 2%
+     - -6.1 ps
+     - 0 after mending; one hold buffer, 23 cells of the limit repair;
+       routed setup at SS -20.7 ps on a new path from ``cfg_window`` to the
+       count compare
+   * - 19
+     - trial 7
+     - as 18, with three rounds of setup repair of the new cells on
+       extracted wires in the second step
+     - -6.1 ps
+     - 0 after mending; 133 cells of the setup repair, no hold buffer
+       needed, 3 cells of the limit repair; routed setup at SS +1.0 ps, hold
+       +4.2 ps at FF and +14.0 ps at SS in every mode
 
 The cause of trials 3 to 7 is the room at the read control. Between SRAM pairs
 3 and 4 (x 244 to 347 um, y 63 to 104 um) the frozen layout holds 3,256 um2 of
@@ -144,6 +195,53 @@ The causes found, and what the stage does now:
   capture modes, and the frozen path into ``u_ring_node.u_port.data[9]``,
   +1.03 ps in release 1.1, now misses by 0.79 ps at FF since the ECO routed
   nets round it again. The stage repairs no hold.
+
+Trials 13 to 19 took the netlist patch of trial 7 (a count flag registered
+beside the count copy, 323 cells) and mended the stage where each trial
+showed a cause:
+
+- Routing (trials 14 and 15): every violation left lay in the column of SRAM
+  pair 3 (x 224 to 241 um), mostly shorts on M6, where the frozen layout's
+  wires already take 91 to 100% of the tracks. Routing only the nets of the
+  violations again moved them about (3, 4 and 10 left). A round now also
+  takes the nets whose wires come within 0.5 um a round of a violation, on
+  its metal and the next ones; trial 15 closed in the third round (1,414
+  nets).
+- Frozen setup (trial 15): -72.7 ps at SS, 57 endpoints, all on frozen paths
+  from the reset pipeline (``u_reset_pipe_top.stage_n[3]``) to the read
+  side's registers. The patch had given the register's output net 11 new
+  loads and the inverter after it 12, for the synchronous resets of the new
+  and changed registers, which took the register's delay from 46 to 76 ps and
+  the inverter's from 17 to 40 ps. A routed net that gains three or more new
+  loads, or loads 20 um from its own pins, now drives them through one new
+  buffer beside its driver (165 nets in trial 16), and the setup at SS came to
+  +1.5 ps. With fewer wires over pair 3 the route closed without a round.
+- Hold (trial 16): the new path from the held copy of W to the core copy
+  missed by 27.3 ps at SS and 18.5 ps at FF in shift mode (sign-off's timing
+  of the same layout: -30.5 and -20.2 ps, in shift and capture), since the
+  core copy's clock arrives 91 ps after the held copy's and the repair at SS
+  had made that path fast. The second step times hold at both corners in
+  functional, shift and capture mode on extracted wires, and gives each
+  endpoint below 15 ps (new cells) or 3 ps (start cells) a hold buffer beside
+  its cell, where setup keeps 50 ps.
+- Slew (trial 16): sign-off found one pin over the limit, the scan input of
+  the new flop ``u_ring_node.skew_window[6]`` (0.322 ns against 0.32), on the
+  frozen flop's scan output that now reaches it. The second step buffers the
+  nets over the slew or capacitance limit less 2%, and only those: on every
+  changed net the repair also cut long wires and edges over the blocks, and
+  its 231 cells did not route clean (trial 17).
+- Faults of the new step, each found by a run that stopped (trial 17): the
+  margin of the start cells was missed by a name mismatch, so 845 frozen
+  endpoints were chosen (the step now stops above 100); the tool adds a
+  suffix to the name given to an inserted net; a hold buffer beside the
+  driver drove a long wire at 718 ps of slew, so it now stands beside the
+  endpoint.
+- New setup path (trial 18): with both corners loaded the first step's repair
+  sized the new logic differently, and the path from the core copy of W
+  (``u_ring_node.cfg_window[3]``, clocked 112 ps after the read side's
+  registers) through the count compare to ``seen_start_count[56]`` missed by
+  20.7 ps. Three rounds of setup repair of the new cells on extracted wires
+  in the second step took it to +1.0 ps (trial 19).
 
 Trial 9's layout, and its centre between SRAM pairs 3 and 4, where the read
 control stands:

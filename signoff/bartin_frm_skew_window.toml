@@ -108,21 +108,23 @@ reason = "lockup latches where a top scan chain passes from one clock tree to th
 macro_mw.fakeregfile_128x64 = 1.5       # the specification's figure for each SRAM in the drop analysis
 
 # Goals of the ECO: no start cell moves; the ceilings of added and removed cells and of
-# rerouted nets are those of the first layout that routed clean (trial 9 of the ECO's
-# layout record: 595 cells of the netlist patch and 231 of its repair added, 252 removed,
-# 1,859 nets routed again), with a tenth in hand for a patch that keeps the same cut.
+# rerouted nets are those of the first layout that passed every check that a development
+# build can run (trial 19 of the ECO's layout record: 323 cells of the netlist patch and
+# 328 of the stage's buffers and repairs added, 235 removed, 5,579 nets whose wires
+# differ from the start layout, of which the stage routed 1,390 again and the router
+# moved the rest aside), with a tenth in hand.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 910
+max = 720
 
 [[goal]]
 figure = "cells_removed"
-max = 280
+max = 260
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2050
+max = 6150
