@@ -329,11 +329,14 @@ above with the active slices counted as arrived, and it closes at the latest
 when an active or arrived slice has written more than W words after its
 MFAS 0 frame-start word. For an active slice the read side sees this as a fill
 of more than W + 1 words, since the slice is stopped just before its frame
-start. Arrived candidates join the active set at that frame start, the others
+start. Until the read side has seen that frame-start word, which can come
+late when the inputs pause, the slice has written nothing after it, and the
+window stays open. Arrived candidates join the active set at that frame start, the others
 raise SKEW_ERROR and try again at the next MFAS 0 frame start. While the inputs
 are valid in every cycle, the read side sees the active slices stopped with one
-word written after their frame start, so a candidate joins if its frame start
-is at most W words behind theirs or at most W − 1 words ahead. At W = 0 no
+word written after their frame start, so for W of 1 or more a candidate joins
+if its frame start is at most W words behind theirs or at most W − 1 words
+ahead. At W = 0 no
 candidate can join while the active slices run at full rate. The active
 slices keep running through a join, delayed by at most the window: while every
 active input is valid in every cycle, the reads, and with them the dense

@@ -225,9 +225,12 @@ own compare with 120 then gives the result for W, and its zero test of the
 count is unchanged, so that part of the decision is the one of release 1.1.
 The join's compare with W is made beside the copy: the read side registers,
 for each slice, whether its count is past W. At a join the reads of the active
-slices wait one word before their MFAS 0 frame start, so a fill of W + 2 is a
-count of W + 1, and the flag closes the join window where a fill of W + 2
-would. Since W is at most 120, a fill of 122 is a count past W as well, so the
+slices wait one word before their MFAS 0 frame start, so once that frame start
+is seen a fill of W + 2 is a count of W + 1, and the flag closes the join
+window where a fill of W + 2 would. Before it is seen, the copy still holds the
+previous frame start, whose count stopped at 255 a frame of 956 words later,
+so a count of 255 sets no flag. A count seen during a join stays below 122.
+Since W is at most 120, a fill of 122 is a count past W as well, so the
 decision keeps its own compare with 122, and the registered flag only widens
 its flag that a window closes, by one gate. W itself reaches the
 read side from the core copy in the top's ring node, on ``core_clk``.
