@@ -108,18 +108,18 @@ reason = "lockup latches where a top scan chain passes from one clock tree to th
 macro_mw.fakeregfile_128x64 = 1.5       # the specification's figure for each SRAM in the drop analysis
 
 # Goals of the ECO: no start cell moves; the ceilings of added and removed cells and of
-# rerouted nets are those of the first layout that passed every check that a development
-# build can run (trial 19 of the ECO's layout record: 323 cells of the netlist patch and
-# 328 of the stage's buffers and repairs added, 235 removed, 5,579 nets whose wires
-# differ from the start layout, of which the stage routed 1,390 again and the router
-# moved the rest aside), with a tenth in hand.
+# rerouted nets are those of the first layout of the final patch that passed sign-off's
+# timing (trial 24 of the ECO's layout record: 343 cells of the netlist patch and 375 of
+# the stage's buffers and repairs added, 235 removed, 6,138 nets whose wires differ from
+# the start layout, of which the stage routed 3,054 again and the router moved the rest
+# aside), with a tenth in hand.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 720
+max = 790
 
 [[goal]]
 figure = "cells_removed"
@@ -127,4 +127,4 @@ max = 260
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6150
+max = 6750

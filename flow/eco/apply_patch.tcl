@@ -527,6 +527,30 @@ proc violation_boxes { path } {
   return $boxes
 }
 
+# A start net whose driver has little setup slack keeps its wires when it is only a
+# neighbour of a violation: routed again round a crowded column, such a net can come
+# back longer and make a frozen path miss.
+proc critical_net { net } {
+  if { ![info exists ::critical_cache] } {
+    set ::critical_cache [dict create]
+  }
+  set name [$net getName]
+  if { [dict exists $::critical_cache $name] } {
+    return [dict get $::critical_cache $name]
+  }
+  set critical 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+      if { $slack ne "" && $slack < [setting REROUTE_KEEP_SLACK] } {
+        set critical 1
+      }
+    }
+  }
+  dict set ::critical_cache $name $critical
+  return $critical
+}
+
 proc nets_near { boxes margin } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -604,7 +628,7 @@ proc nets_near { boxes margin } {
         }
       }
     }
-    if { $near } {
+    if { $near && ![critical_net $net] } {
       lappend names [$net getName]
     }
   }
@@ -616,6 +640,8 @@ proc nets_near { boxes margin } {
 for { set round 1 } { $round <= [setting REROUTE_ROUNDS] && $left > 0 } { incr round } {
   set names [violation_nets [setting DRC_REPORT]]
   set margin [expr { [setting REROUTE_MARGIN] * $round }]
+  extract_parasitics -for_timing -ext_model_file [setting RCX_RULES]
+  set ::critical_cache [dict create]
   set near [nets_near [violation_boxes [setting DRC_REPORT]] $margin]
   set names [lsort -unique [concat $names $near]]
   global_route -start_incremental
@@ -635,8 +661,12 @@ for { set round 1 } { $round <= [setting REROUTE_ROUNDS] && $left > 0 } { incr r
   global_route -end_incremental
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc [setting DRC_REPORT]
   set left [mend_routes]
-  puts $report [format "round %d: %d nets of the violations and within %.1f um of them routed again, violations after mending %d" \
-    $round $count $margin $left]
+  set kept 0
+  dict for { name critical } $::critical_cache {
+    incr kept $critical
+  }
+  puts $report [format "round %d: %d nets of the violations and within %.1f um of them routed again, %d neighbours kept for their slack, violations after mending %d" \
+    $round $count $margin $kept $left]
 }
 set touched_file [open [setting TOUCHED_NETS] w]
 puts $touched_file [join [lsort [dict keys $touched]] "\n"]

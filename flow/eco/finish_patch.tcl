@@ -38,10 +38,15 @@ foreach inst [$block getInsts] {
 }
 puts $report "second stage: [dict size $new_names] new cells, [dict size $start_places] start cells"
 
-# Setup of the new logic on extracted wires at the slow corner: the new cells may be
-# sized and their nets buffered, the start cells and nets stay untouched and in place,
-# and the routes are made again after each round.
-if { [setting ROUTED_REPAIR_ROUNDS] > 0 } {
+# Setup on extracted wires at the slow corner: the new cells may be sized, and their
+# nets and the start nets that the stage routed again may be buffered, since a reroute
+# round a crowded column can lengthen a frozen path. The start cells keep their size
+# and place, and the routes are made again after each round.
+proc setup_repair { rounds label } {
+  global block start_places touched locked report
+  if { $rounds <= 0 } {
+    return
+  }
   set own {}
   set own_nets [dict create]
   foreach inst [$block getInsts] {
@@ -60,12 +65,18 @@ if { [setting ROUTED_REPAIR_ROUNDS] > 0 } {
   }
   set_dont_touch [get_cells *]
   unset_dont_touch [get_cells $own]
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+      dict set own_nets $name 1
+    }
+  }
   set_dont_touch [get_nets *]
   unset_dont_touch [get_nets [dict keys $own_nets]]
   foreach inst $locked {
     $inst setPlacementStatus LOCKED
   }
-  repair_routed_database [setting ROUTED_REPAIR_ROUNDS] [setting ROUTED_SETUP_MARGIN] 0 [setting RCX_RULES]
+  repair_routed_database $rounds [setting ROUTED_SETUP_MARGIN] 0 [setting RCX_RULES]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -84,8 +95,9 @@ if { [setting ROUTED_REPAIR_ROUNDS] > 0 } {
     }
   }
   set left [mend_routes]
-  puts $report "setup repair on extracted wires: $changed cells added or sized, violations after mending $left"
+  puts $report "$label setup repair on extracted wires: $changed cells added or sized, violations after mending $left"
 }
+setup_repair [setting ROUTED_REPAIR_ROUNDS] first
 
 # Hold at both corners in every mode, on extracted wires. An endpoint of a new cell
 # below HOLD_MARGIN_NEW, or of a start cell below HOLD_MARGIN_START, gets one more hold
@@ -272,6 +284,9 @@ if { [setting LIMIT_REPAIR] } {
   puts $report "limit repair: $changed cells added or sized, violations after mending $left"
 }
 
+
+# The hold buffers and the limit repair route nets again, so setup gets a last look.
+setup_repair [setting FINAL_REPAIR_ROUNDS] last
 
 set touched_file [open [setting TOUCHED_NETS_ALL] w]
 puts $touched_file [join [lsort [dict keys $touched]] "\n"]

@@ -78,7 +78,7 @@ $(ECO_RESULTS)/6_0_routed.odb: $(ECO_PATCH_TCL) $(TOP_RESULTS)/6_final.odb flow/
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	env $(ECO_STAGE_ENV) DATABASE=$(TOP_RESULTS)/6_final.odb PATCH=$(ECO_PATCH_TCL) \
 	  CONGESTION_REPORT=$(ECO_REPORTS)/congestion.rpt \
-	  PLACE_DENSITY=0.70 PLACE_PADDING=1 REROUTE_ROUNDS=5 REROUTE_MARGIN=0.5 \
+	  PLACE_DENSITY=0.70 PLACE_PADDING=1 REROUTE_ROUNDS=5 REROUTE_MARGIN=0.5 REROUTE_KEEP_SLACK=40 \
 	  SPLIT_LOADS=3 SPLIT_DISTANCE=20 SPLIT_BUFFER=BUFx2_ASAP7_75t_R \
 	  SIGNOFF_ROLE=slow SETUP_MARGIN=0.02 OUT_DATABASE=$@.part \
 	  $(pnr_run) flow/eco/apply_patch.tcl > $(ECO_REPORTS)/eco.log 2>&1 \
@@ -88,8 +88,8 @@ $(ECO_RESULTS)/6_0_routed.odb: $(ECO_PATCH_TCL) $(TOP_RESULTS)/6_final.odb flow/
 # then fill
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_routed.odb flow/eco/finish_patch.tcl $(ECO_STAGE_FILES)
 	env $(ECO_STAGE_ENV) DATABASE=$< TOUCHED_NETS_ALL=$(ECO_REPORTS)/touched_nets.txt FILL_CELLS='$(ECO_FILL_CELLS)' \
-	  HOLD_MARGIN_NEW=15 HOLD_MARGIN_START=3 HOLD_PASSES=2 HOLD_SETUP_KEEP=50 HOLD_CELL=HB3xp67_ASAP7_75t_R \
-	  HOLD_MAX_BUFFERS=100 ROUTED_REPAIR_ROUNDS=3 ROUTED_SETUP_MARGIN=10 LIMIT_REPAIR=1 SLEW_LIMIT=320 SLEW_MARGIN=2 LIMIT_REPORT=$(ECO_REPORTS)/limits.rpt OUT_DATABASE=$@.part \
+	  HOLD_MARGIN_NEW=15 HOLD_MARGIN_START=6 HOLD_PASSES=2 HOLD_SETUP_KEEP=50 HOLD_CELL=HB3xp67_ASAP7_75t_R \
+	  HOLD_MAX_BUFFERS=100 ROUTED_REPAIR_ROUNDS=3 FINAL_REPAIR_ROUNDS=2 ROUTED_SETUP_MARGIN=10 LIMIT_REPAIR=1 SLEW_LIMIT=320 SLEW_MARGIN=2 LIMIT_REPORT=$(ECO_REPORTS)/limits.rpt OUT_DATABASE=$@.part \
 	  $(pnr_run) flow/eco/finish_patch.tcl > $(ECO_REPORTS)/eco_finish.log 2>&1 \
 	  || { tail -20 $(ECO_REPORTS)/eco_finish.log; exit 1; }
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
