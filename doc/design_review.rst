@@ -408,6 +408,13 @@ hold a count past W at 255 in the read side's copy of the count, with the same
 outcome in every cycle, so that the netlist patch can keep the frozen
 decision. The bench of the change (``test=skew_window``) passes on both.
 
+The join's compare was later moved beside the count copy as a registered flag
+(runs/eco_skew_window_1.rst, trial 7), to keep the netlist patch small. A
+second reviewer, who had no part in the change either, worked that form with
+the same documents in a unit bench of eight write sides and the read side, and
+in a test added to a copy of the project bench (rows 44 to 46). Row 44 was
+fixed, and the skew_window run now holds the case.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 32 22
@@ -479,9 +486,48 @@ decision. The bench of the change (``test=skew_window``) passes on both.
        copies; in functional mode hold at FF holds (+0.6 ps at worst, on a
        frozen path).
      - serious
-     - Open. In sign-off's timing of that layout the held-to-core path misses
+     - Fixed. In sign-off's timing of trial 9 the held-to-core path missed
        hold by 12.5 to 21.9 ps in shift and capture modes, and 39 pins of new
-       gates reach 0.376 ns of slew against 0.32 ns at SS. The ECO's repair
-       covers setup at SS on placement parasitics only; hold and slew repair
-       on extracted wires are still to be added.
-     - runs/eco_skew_window_2.rst, trial 9
+       gates reached 0.376 ns of slew against 0.32 ns at SS. The stage's
+       second step now times hold at both corners in all three modes on
+       extracted wires and buffers each new endpoint below 15 ps, and buffers
+       the nets over the slew or capacitance limit less 2%. In the whole
+       sign-off run of trial 19 no pin is over a limit and the worst hold is
+       +0.3 ps (a frozen path); the new crossing nets over partition 3 run on
+       M6 with no repeater and within the slew limit. On the fixed patch
+       (trial 24) sign-off's electrical check passes and the worst hold is
+       +1.7 ps.
+     - runs/eco_skew_window_2.rst, trials 16 to 24
+   * - 44
+     - A join that opens before the read side has seen a staying slice's
+       MFAS 0 frame start, after a pause of its input. The count flag was set
+       by the count of the slice's previous frame start, which has stopped at
+       255, so the window closed in its first cycle and every candidate raised
+       SKEW_ERROR, at any W. Release 1.1 keeps the window open. Shown in the
+       reviewer's unit bench (common gaps of 10 to 50% refused a candidate 20
+       words behind in 3 to 10 of 20 seeds) and in a top-level test with one
+       idle cycle in four (seeds 1 and 6 of 6 failed).
+     - serious
+     - Fixed: a count of 255 sets no flag, since a count seen during a join
+       stays below 122. *Bartin-FRM specification*, section Skew and fill.
+     - ``test=skew_window``, its first case: every input held for 8 cycles
+       just before slice 4's frame start; it fails on the read side of trial
+       7 and passes on the fixed one
+   * - 45
+     - No project bench run joins at W = 1, loads a new W while a join window
+       is open, or resets the core during a join.
+     - minor
+     - Worked in the reviewer's unit bench only, where each closes at the
+       cycle the interface gives (a new W from the second edge after the
+       load; no event from an abandoned window). Not added to the project
+       bench.
+     - the reviewer's unit bench
+   * - 46
+     - The specification and the RTL comment gave "a fill of W + 2 is a count
+       of W + 1" with no condition, while the interface says that the fill at
+       the stop can be 0; and "at most W words behind" read as if W = 0
+       admits a candidate at the same skew.
+     - minor
+     - Fixed in *Bartin-FRM specification*, section Skew and fill, and
+       *Bartin-FRM interface*, section Active set and alignment.
+     - this document

@@ -175,3 +175,21 @@ The patch adds 323 cells (29 flops: 8 count flags, and the three copies of W),
 removes 235 and reuses 136 routed nets proven equal; it equals the new netlist
 on all seven sets of random values. It needs no ``equal`` setting, since no new
 register takes the decision's ``advance``.
+
+Trial 8: a stale count sets no flag
+-----------------------------------
+
+The review of trial 7 (*Bartin-FRM design review*, row 44) found a join that
+opens before the read side has seen a staying slice's MFAS 0 frame start,
+after a pause of its input. The read side's copy then still holds the slice's
+previous frame start, whose count has stopped at 255 a frame of 956 words
+later, so the flag was set at any W, the window closed in its first cycle, and
+every candidate raised SKEW_ERROR; release 1.1 keeps the window open. A count
+seen during a join stays below 122, so trial 8 lets a count of 255 set no flag.
+The skew_window run now starts with that case (every input held for 8 cycles
+just before slice 4's frame start of frame 259): it fails on trial 7's read
+side with 2 errors and passes on trial 8's, and the bench (17 runs), coverage
+and the mutant draw pass.
+
+The patch adds 343 cells (29 flops), removes 235 and reuses 148 routed nets
+proven equal; the [frozen] table is unchanged.

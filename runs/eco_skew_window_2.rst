@@ -127,6 +127,46 @@ and fills again. They decided the placement and routing of the stage.
      - 0 after mending; 133 cells of the setup repair, no hold buffer
        needed, 3 cells of the limit repair; routed setup at SS +1.0 ps, hold
        +4.2 ps at FF and +14.0 ps at SS in every mode
+   * - 20
+     - trial 8 (343 cells)
+     - as 19
+     - -6.1 ps
+     - 19 after mending; rounds at 0.5 and 1.0 um left 1,034 and then 0
+       (1,357 nets); routed setup at SS -27.9 ps on the frozen path to the
+       port ``dense_data[805]``, whose nets the second round had routed again
+   * - 21
+     - trial 8
+     - as 20; the setup repair may also buffer the start nets that the stage
+       routed again
+     - -6.1 ps
+     - 0 after mending; routed setup at SS -19.3 ps (sign-off -10.2 ps, on
+       the frozen path ``u_rotate.pointer[1]`` to ``rotate_data[826]``), hold
+       -0.6 ps at FF in sign-off on the frozen path into
+       ``u_ring_node.u_port.data[9]``
+   * - 22
+     - trial 8
+     - as 21, six rounds of setup repair
+     - -6.1 ps
+     - routed setup at SS -27.6 ps: more rounds routed more nets again and
+       lost what the first rounds gained
+   * - 23
+     - trial 8
+     - as 21; a rerouting round keeps the wires of a neighbour whose driver
+       has under 40 ps of setup slack; hold buffers also at start endpoints
+       below 6 ps
+     - -6.1 ps
+     - rounds at 0.5 and 1.0 um left 1,084 and then 0 (1,637 nets, 31
+       neighbours kept); 88 hold buffers; sign-off setup -1.5 ps (frozen path
+       ``u_group_west.lane_count[2]`` to ``u_merge.lane_data[599]``), hold
+       +1.73 ps, no pin over a limit, no start cell moved, 709 cells added,
+       6,027 nets rerouted
+   * - 24
+     - trial 8
+     - as 23, two more rounds of setup repair after the hold buffers and the
+       limit repair
+     - -6.1 ps
+     - routed setup at SS -7.1 ps in the stage's own timing (trial 23:
+       -10.2 ps)
 
 The cause of trials 3 to 7 is the room at the read control. Between SRAM pairs
 3 and 4 (x 244 to 347 um, y 63 to 104 um) the frozen layout holds 3,256 um2 of
@@ -242,6 +282,21 @@ showed a cause:
   registers) through the count compare to ``seen_start_count[56]`` missed by
   20.7 ps. Three rounds of setup repair of the new cells on extracted wires
   in the second step took it to +1.0 ps (trial 19).
+
+Trials 20 to 24 took the fixed patch of trial 8 (343 cells). Its first route
+left 19 violations in the column of pair 3, as trial 14's had, and only a
+second, wider round closed them, routing some 1,400 to 1,600 nets of the
+column again. Those wires come back longer on frozen paths that cross the
+column: the dense output port path of trial 20 (-27.9 ps), the rotation path of
+trial 21 and the merge path of trials 23 and 24. The mending steps, each
+justified by the path it shows, are to let the setup repair buffer the start
+nets that the stage routed again (trial 21), to keep the wires of critical
+neighbours out of the rounds (trial 23), to give frozen endpoints below 6 ps
+of hold a buffer (trial 23, since sign-off read the frozen path into
+``u_ring_node.u_port.data[9]`` 4 to 5 ps lower than the stage's timing), and
+to repair setup once more after the hold buffers (trial 24). More repair
+rounds alone did not help (trial 22). The stage's own timing reads setup 7 to
+13 ps lower than sign-off's on these layouts.
 
 Trial 9's layout, and its centre between SRAM pairs 3 and 4, where the read
 control stands:

@@ -34,3 +34,10 @@ release_4,both,2026-12-21,sign-off PASS both levels (clean make signoff; release
 eco_skew_window trial 9,bartin_frm_skew_window,2026-12-21,ECO routed (595-cell patch; setup missed),-175.9,-17322.7,0.6,326,0,60917,71.7,runs/eco_skew_window_2.rst
 eco_skew_window trial 10,bartin_frm_skew_window,2026-12-21,ECO detailed route (824-cell patch; not closed),,,,474,,,,runs/eco_skew_window_2.rst
 eco_skew_window trial 12,bartin_frm_skew_window,2026-12-21,ECO routed (595-cell patch; mended stage; setup missed),-186.2,-18317.2,2.8,,0,,,runs/eco_skew_window_2.rst
+eco_skew_window trial 15,bartin_frm_skew_window,2026-12-22,ECO routed (323-cell patch; wider rerouting rounds; frozen reset paths slowed),-72.7,-1929.9,4.1,,0,,,runs/eco_skew_window_2.rst
+eco_skew_window trial 16,bartin_frm_skew_window,2026-12-22,ECO routed (323-cell patch; split buffers; shift hold missed),1.5,0,-27.3,,0,,,runs/eco_skew_window_2.rst
+eco_skew_window trial 19,bartin_frm_skew_window,2026-12-22,ECO routed (323-cell patch; second step; sign-off run 28 checks passed),13.9,0,0.3,,0,,,runs/eco_skew_window_2.rst
+eco_skew_window trial 21,bartin_frm_skew_window,2026-12-22,ECO routed (343-cell patch of trial 8; sign-off slack -10.2 ps setup and -0.6 ps hold),-10.2,,-0.6,,0,,,runs/eco_skew_window_2.rst
+eco_skew_window trial 23,bartin_frm_skew_window,2026-12-22,ECO routed (343-cell patch; critical neighbours kept; sign-off slack),-1.5,,1.73,,0,,,runs/eco_skew_window_2.rst
+eco_skew_window trial 24,bartin_frm_skew_window,2026-12-22,ECO routed (343-cell patch; last setup repair; sign-off slack electrical frozen PASS),1.3,,1.73,,0,,,runs/eco_skew_window_2.rst
+release_5,all three,2026-12-22,release candidate of 1.2 (d7f2d1b): frozen levels PASS; ECO sign-off failed slack only,-9.5,,-0.42,,0,,,runs/release_5.rst

@@ -43,20 +43,35 @@ sections Top node registers and Active set and alignment), made as an ECO on
 release 1.1's routed top: the RTL, model and bench change is `eco/skew_window.patch`,
 `make eco-skew_window` applies it to a copy, synthesizes it with the top's own
 settings, builds a netlist patch on the frozen top's final netlist
-(`flow/eco/netlist_patch.py`) and places and routes it on the frozen top's
-`6_final.odb` (`flow/eco/apply_patch.tcl`), and `signoff/bartin_frm_skew_window.toml`
-is its sign-off configuration with a `[frozen]` table. The frozen design stays as
-it is. The change passes the bench of release 1.1 and a new run of its own in
-sign-off's bench check. The patch cuts into the frozen read decision at one
-flag, which sign-off's equivalence checks prove on the routed ECO. That ECO
-routes clean but misses setup at SS by 175.9 ps on the read side's clock gate
-enables, and its first sign-off run also fails on the frozen placement, the
-parasitics, slew and hold, with the causes found and two of them mended in the
-stage since; a version with the new compare registered ahead of the decision
-did not yet route clean (runs/eco_skew_window_1.rst and
-runs/eco_skew_window_2.rst). On this commit
-`make signoff` therefore still gives release 1.1's levels, whose flow is
-unchanged, but its steps of the ECO fail until the ECO closes.
+(`flow/eco/netlist_patch.py`), and places, routes and repairs it on the frozen
+top's `6_final.odb` in two steps (`flow/eco/apply_patch.tcl`, then
+`flow/eco/finish_patch.tcl` for setup, hold and limits on extracted wires, and
+fill). `signoff/bartin_frm_skew_window.toml` is its sign-off configuration with a
+`[frozen]` table. The frozen design stays as it is, and its top's `6_final.odb`
+rebuilds with release 1.1's MD5 sum. The patch cuts the frozen read decision's
+flag that a window closes with one gate, widened by a flag registered beside
+each slice's count copy, and adds 343 cells.
+
+The layout of an earlier form of the patch (323 cells, trial 19 of
+runs/eco_skew_window_2.rst) passed 28 checks of a whole sign-off run on a
+development build, with setup +13.9 ps and hold +0.3 ps, every limit met, no
+start cell moved and equivalence proven; only the levels and record checks,
+which need the release run, and the old goal of rerouted nets failed. An
+independent review of that form then found that a join opening before a staying
+slice's frame start is seen closed at once (*Bartin-FRM design review*, row
+44). The fix costs 20 cells, but the layout of the fixed patch needs the
+rerouting rounds over SRAM pair 3 again, whose wires make frozen paths that
+cross the column slower. The stage now keeps critical neighbours out of those
+rounds, lets its setup repair buffer the start nets that it routed again, and
+gives thin frozen hold endpoints a buffer. With that, sign-off's slack, limits
+and frozen checks pass on the fixed patch's layout (trial 24: setup +1.3 ps,
+hold +1.7 ps, no start cell moved, 718 cells added), but no whole sign-off run
+of that layout has been made yet. The one release candidate run so far,
+runs/release_5.rst (commit d7f2d1b, before those steps), rebuilt the frozen
+top with release 1.1's MD5 sum, gave SIGNOFF PASS at both frozen levels with
+release_4's figures, and failed the ECO's sign-off on slack alone (29 checks
+passed). On this commit `make signoff` gives release 1.1's levels, whose flow
+is unchanged, and the ECO as trial 24 built it.
 
 The ECO is also the routed test of the room at the centre pairs. The nets that
 it reroutes across SRAM pair 3, 90 of them, run on M6 over partition 3 with no
@@ -129,7 +144,7 @@ the cause.
 | project checks | all pass on release_4 (measurements, channels, the centre pairs' columns, scan shift, phase bench on netlists, four-state, flow and floorplan targets, hand-off) |
 | hand-off views | `make handoff`, checked, for both levels |
 | release check | `signoff run --release` passes at both levels on release_4's build |
-| SKEW_WINDOW ECO (release 1.2) | change specified, reviewed (rows 36 to 43) and passing the bench; ECO built and routed clean, setup at SS missed by 175.9 ps; no sign-off run yet |
+| SKEW_WINDOW ECO (release 1.2) | change specified, reviewed twice (rows 36 to 46, one serious fault found and fixed) and passing the bench, coverage and mutants; the fixed 343-cell patch routes clean with no start cell moved and passes sign-off's slack, electrical and frozen checks (trial 24, setup +1.3 ps, hold +1.7 ps); the release candidate run release_5 (before the last stage changes) failed only the ECO's slack; release 1.2 is not made |
 | open items | `signoff/pending`: the top's global-route margin (no target of the specification), two equivalent mutants, one reset fault that the frozen bench cannot reach, the SKEW_WINDOW ECO |
 
 ## Hand-off views
