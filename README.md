@@ -73,16 +73,20 @@ release_4's figures, and failed the ECO's sign-off on slack alone (29 checks
 passed). On this commit `make signoff` gives release 1.1's levels, whose flow
 is unchanged, and the ECO as trial 24 built it.
 
-The ECO is also the routed test of the room at the centre pairs. The nets that
-it reroutes across SRAM pair 3, 90 of them, run on M6 over partition 3 with no
-repeater, and the columns of pairs 3 and 4 stay at 62.2% and 59.6% of their
-tracks after it (59.2% and 59.4% before, counted on the routed wires). The room
-does not extend to the read control between the two pairs, which is 77% filled
-with cells: a patch of the read decision of 1,276 cells did not route there in
-five trials, and one of 595 cells routed only after a second round on the nets
-of its last violations. An ECO that reaches the read decision must therefore be
-kept small, by cutting into the frozen decision where the frozen netlist has
-the changed signal as a net of its own.
+The ECO is also the routed test of the room at the centre pairs. On trial 24's
+layout (runs/eco_skew_window_2.rst), 640 of the nets that the stage routed again
+cross the column of SRAM pair 3, 601 of them on M6 over partition 3, 12 on M4
+and 27 on M2, with no repeater over the partition and no pin over the slew
+limit; 33 of them are new nets of the patch. Pair 4's column is crossed by 8.
+The columns therefore carry an ECO's wires, but only after a rerouting round
+that reaches well beyond the patch: the fixed patch's first route left 19
+violations in pair 3's column, and closing them routed some 1,600 nets of the
+column again, which slowed frozen paths across it until the stage kept the
+critical ones out. The read control between the two pairs, 77% filled with
+cells, did not take a patch of 1,276 cells in five trials. An ECO that reaches
+the read decision must be kept small, by cutting into the frozen decision where
+the frozen netlist has the changed signal as a net of its own. The columns'
+demand after the ECO (check-columns) has not been measured on trial 24.
 
 RTL freeze holds: the outline is 591.4 by 104.5 um for the die and 69.27 by
 58.87 um for each partition (specification, section RTL freeze).
