@@ -111,8 +111,8 @@ run named in each row gives what it measured.
      - minor
      - The read pointers and the decision sit at the centre, write pointers
        reach it through a register, and addresses go out a cycle early.
-     - setup of the top's sign-off run, still to come. At placement with
-       ideal clocks the top has +26.1 ps (place_bartin_frm_1).
+     - setup of the top's sign-off run: +32.1 ps at SS, on a path of the slot
+       masks, not of the read advance (release_4)
    * - 11
      - The top may come to about 30,000 instances, and its centre did not fit
        between the SRAM pairs of slices 3 and 4.
@@ -176,7 +176,8 @@ run named in each row gives what it measured.
        the gate and the spine mismatch (8 to 64 ps over the corners). The half
        range widens the setup and hold uncertainty of the crossing paths among
        the three clocks only. The top's pin skew is checked against the range.
-     - clock-skew check, which waits for the top's clock tree
+     - clock-skew check of the routed top (``make check-clock-skew``): 43.0 ps
+       at the worst crossing pair, against a limit of 100 (release_4)
    * - 19
      - OMFI arrives at frame word 717, after the slot masks of the frame need
        it.
@@ -206,9 +207,8 @@ run named in each row gives what it measured.
        pulse. Each level has capture-mode constraints, which time the
        ring-to-core paths on ``scan_clk`` with no exception.
      - scan shift simulation through every chain of the routed partition,
-       which passes. Sign-off's timing checks of the routed partition in
-       capture mode pass at SS, TT and FF. The top's capture timing waits for
-       its routed sign-off run.
+       which passes. Sign-off's timing checks of the routed partition and of
+       the routed top pass in capture mode at SS, TT and FF (release_4).
 
 Review of the top's floorplan after the routed passes
 -----------------------------------------------------

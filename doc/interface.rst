@@ -244,16 +244,20 @@ The framer has three states.
      - SYNC
    * - PRESYNC
      - that word does not
-     - HUNT
+     - HUNT; the hunt resumes with the next 32-byte word
    * - SYNC
      - 5 consecutive frames have an errored FAS (any of the 6 bytes wrong)
-     - HUNT (out of frame)
+     - HUNT (out of frame); the hunt resumes with the next 32-byte word
    * - any
      - no input word arrives for 64 consecutive cycles (loss of input)
      - HUNT (out of frame, when it leaves SYNC)
 
-Multiframe alignment is gained in SYNC when two consecutive frames carry MFAS
-values m and m+1 (mod 256), and lost after 5 consecutive frames whose MFAS is
+A frame start is judged once the 32-byte word after the one that holds it is
+in. After a loss of input the hunt starts again with the last whole 32-byte
+word before the gap.
+
+Multiframe alignment is gained in SYNC when two consecutive frames that the
+slice passes on carry MFAS values m and m+1 (mod 256), and lost after 5 consecutive frames whose MFAS is
 not the expected value (the expected value keeps counting from the locked
 sequence). It is also lost whenever the framer leaves SYNC.
 
@@ -316,9 +320,11 @@ candidate arrives when it writes its MFAS 0 frame start with the window's OMFI.
 The window closes when every candidate has arrived, or when any arrived slice
 has written more than W words after its MFAS 0 frame-start word. The arrived
 slices form the active set, and each is read from its MFAS 0 frame-start
-address. Every candidate that has not arrived raises SKEW_ERROR. The skew that
-the block supports is therefore W words, at most 120 (about 107 ns at one word
-a cycle). A candidate that has written more than W words after its MFAS 0
+address. Every slice that is still a candidate when the window closes and has
+not arrived raises SKEW_ERROR. The skew that the block supports is therefore W
+words, at most 120 (about 107 ns at one word a cycle). An input gap of a slice
+that is d words behind another active slice adds to the skew, and a gap longer
+than about 125 − d cycles makes that slice starve. A candidate that has written more than W words after its MFAS 0
 frame-start word has not arrived, and a slice whose MFAS 0 frame start is first
 seen in the cycle in which another arrived slice passes W words does not
 arrive either.
@@ -374,7 +380,7 @@ counts the common frame position, MFAS and predicted OMFI of the words it
 reads. When it reads a frame-start position it checks, for each active slice,
 that the slice's newest frame start is at the address being read and carries
 the expected MFAS and predicted OMFI. A slice that fails leaves the active set
-with MISALIGN.
+with MISALIGN, and its word of that read is not put out.
 
 A slice starves when its buffer is empty while another active slice has a fill
 of 125 words as seen by the read side. Every empty active slice then leaves the
@@ -391,7 +397,8 @@ OMFI) has slot-map bit 20s + t set. The keep decision never depends on the data.
 A newly applied slot map takes effect at the first frame start with predicted
 OMFI 0 that the read side reads after the apply. If no slice is active it takes
 effect at once. A second apply before the first has taken effect replaces the
-pending map.
+pending map. Every apply carries a new map in this sense, even one that leaves
+the map unchanged. With REALIGN, the map of the same apply takes effect at once.
 
 Dense output
 ~~~~~~~~~~~~
@@ -475,7 +482,7 @@ Top node registers (hop 0)
      - SLICE_ENABLE
      - RW
      - 0x00FF
-     - bit s enables slice s
+     - bit s enables slice s. Bits 15:8 are not written and read 0.
    * - 0x02
      - CONTROL
      - W

@@ -710,8 +710,9 @@ The top's M5 straps stop 0.5 um short of each partition, so that the data
 pins on its north and south edges keep their M5 tracks.
 
 The top is fed on M9 only under the chip's bumps, never over every strap. There
-are 73 bumps of 16 um on a 40 um square lattice for each rail, with every VSS
-bump at the centre of a square of VDD bumps. The lattice is centred on the die,
+are 73 bumps of 16 um in all, 45 VDD and 28 VSS. Each rail's bumps stand on a
+40 um square lattice, with every VSS bump at the centre of a square of VDD
+bumps. The lattice is centred on the die,
 which puts VDD bumps in three rows (y = 12.2, 52.2 and 92.2 um) and VSS bumps
 in two (32.2 and 72.2 um), so each rail has a row in the north band. Every M9
 strap of the bump's rail under a bump takes three feed points along the bump's
@@ -1352,11 +1353,9 @@ Every partition crosses between ``div2_clk`` and ``core_clk`` in the gearbox
 and the output FIFO, and into ``div4_clk`` for the overhead. The three clocks
 must stay matched over the block's length while meeting the insertion-delay
 cap. The one-gate lag of the divided clocks is designed in and constrained at
-the partition's pins. The partition's own tree meets its budget, and the
-top's insertion-delay and skew figures wait for the top's clock tree.
-
-Capture-mode timing of the ring-to-core paths remains open, because there are
-no capture-mode constraints yet.
+the partition's pins. Insertion delay and skew are measured flat across both
+levels after routing, and capture-mode timing of the ring-to-core paths is
+part of sign-off at both levels.
 
 Answers to the second review
 ----------------------------
@@ -1400,4 +1399,5 @@ divider's gates take their test enable from ``scan_mode``, so they pass every
 ``scan_clk`` pulse in capture as in shift, and no domain depends on the
 divider counter's state. The ring and core trees both carry ``scan_clk`` in
 capture but are not balanced against each other, so the paths between them
-need a capture-mode timing check. That check is still open.
+need a capture-mode timing check. Both levels have capture-mode constraints,
+and sign-off times these paths in capture mode.
