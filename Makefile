@@ -70,9 +70,9 @@ help:
 	@echo "  crossing-table-doc         doc/crossing_table.rst from the signed-off layouts"
 	@echo "  handoff                    views of both levels in build/handoff, and their checks"
 	@echo "  check-handoff-bad          every hand-off check on a bad input"
-	@echo "  eco-skew_window            the SKEW_WINDOW ECO on the top's final database: patch, layout, views"
-	@echo "  signoff-bartin_frm_skew_window  the whole sign-off run of the ECO's layout"
-	@echo "  checks-skew_window         the project's checks on the ECO's layout"
+	@echo "  eco-source                 the SKEW_WINDOW patch applied to a copy of the RTL, model and bench"
+	@echo "  eco-skew_window            the SKEW_WINDOW ECO's layout stage, for release 1.1's routed top only"
+	@echo "                             (commit e19504b); outside make signoff"
 	@echo "  ci                         the checks of every landing, as .ci/run calls them"
 	@echo "  signoff                    every level from a clean checkout to its sign-off, and every check"
 

@@ -49,20 +49,13 @@ ci:
 # that do not wait on each other run side by side, in lanes of their own: the
 # partition's sign-off beside the top's layout, the partition's checks (scan shift,
 # four-state, flow settings, floorplan and scan targets) beside the top's sign-off,
-# and the hand-off and scan shift beside the measurements. The SKEW_WINDOW ECO runs on
-# the top's final database beside the top's sign-off, its own sign-off beside the top's
-# checks, and the same checks on its layout last. A run that renews the record of every
-# level takes SIGNOFF_FLAGS=--record.
+# and the hand-off and scan shift beside the measurements. A run that renews the record
+# of every level takes SIGNOFF_FLAGS=--record.
 SIGNOFF_PHASE_1 := gds-frm_slice+views-frm_slice
 SIGNOFF_PHASE_2 := signoff-frm_slice gds-bartin_frm
-SIGNOFF_PHASE_3 := signoff-bartin_frm scan-frm_slice+scan-bad-frm_slice+check-xstate+ci-frm_slice \
-  eco-skew_window
+SIGNOFF_PHASE_3 := signoff-bartin_frm scan-frm_slice+scan-bad-frm_slice+check-xstate+ci-frm_slice
 SIGNOFF_PHASE_4 := check-measurements+check-measurements-bad \
-  scan-bartin_frm+scan-bad-bartin_frm+handoff+check-handoff-bad phase-netlist+phase-netlist-wrong \
-  signoff-bartin_frm_skew_window
-SIGNOFF_PHASE_5 := check-measurements-skew_window+check-measurements-bad-skew_window \
-  scan-skew_window+scan-bad-skew_window+scan-chains-bad-skew_window+check-xstate-skew_window+check-xstate-bad-skew_window+handoff-skew_window+check-handoff-bad-skew_window \
-  phase-netlist-skew_window+phase-netlist-wrong-skew_window
+  scan-bartin_frm+scan-bad-bartin_frm+handoff+check-handoff-bad phase-netlist+phase-netlist-wrong
 
 # $(call run_lanes,LANE LANE ...): each lane (its steps joined by +) runs its steps in order,
 # the lanes side by side; each lane's report follows once all have ended.
@@ -80,8 +73,7 @@ step_result = ^\(PASS\|FAIL\) [a-z0-9_-]* ([0-9]* s)$$
 signoff:
 	@mkdir -p $(CI_OUT); \
 	{ $(call run_lanes,$(SIGNOFF_PHASE_1)); $(call run_lanes,$(SIGNOFF_PHASE_2)); \
-	  $(call run_lanes,$(SIGNOFF_PHASE_3)); $(call run_lanes,$(SIGNOFF_PHASE_4)); \
-	  $(call run_lanes,$(SIGNOFF_PHASE_5)); } | tee $(CI_OUT)/signoff_run.txt; \
+	  $(call run_lanes,$(SIGNOFF_PHASE_3)); $(call run_lanes,$(SIGNOFF_PHASE_4)); } | tee $(CI_OUT)/signoff_run.txt; \
 	passed=$$(grep '$(step_result)' $(CI_OUT)/signoff_run.txt | grep -c '^PASS'); \
 	failed=$$(grep '$(step_result)' $(CI_OUT)/signoff_run.txt | grep -c '^FAIL'); \
 	echo "Sign-off run: $$passed steps passed, $$failed failed"; test $$failed -eq 0 -a $$passed -gt 0

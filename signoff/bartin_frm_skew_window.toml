@@ -107,24 +107,25 @@ reason = "lockup latches where a top scan chain passes from one clock tree to th
 [power]
 macro_mw.fakeregfile_128x64 = 1.5       # the specification's figure for each SRAM in the drop analysis
 
-# Goals of the ECO: no start cell moves; the ceilings of added and removed cells and of
-# rerouted nets are those of the first layout of the final patch that passed sign-off's
-# timing (trial 24 of the ECO's layout record: 343 cells of the netlist patch and 375 of
-# the stage's buffers and repairs added, 235 removed, 6,138 nets whose wires differ from
-# the start layout, of which the stage routed 3,054 again and the router moved the rest
-# aside), with a tenth in hand.
+# Goals of the ECO
+# No start cell moves. The other ceilings were set from the first layout of the patch
+# that routed clean (trial 9 of the ECO's layout record: 595 cells of the netlist patch
+# and 231 of its repair added, 252 removed, 1,859 nets routed again by the stage), with
+# a tenth in hand, and they stay fixed for every later trial. Sign-off's nets_rerouted
+# counts every net whose wires differ from the start layout, the nets that the router
+# moves aside included, so it is never below the stage's own count.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 790
+max = 910
 
 [[goal]]
 figure = "cells_removed"
-max = 260
+max = 280
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6750
+max = 2050
