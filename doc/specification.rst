@@ -87,10 +87,14 @@ to ``core_clk``) and the overhead path into the checker (``div2_clk`` to
 node crosses between ``ring_clk`` and ``div4_clk`` by a four-phase request and
 acknowledge through bit synchronizers.
 
-FIFO_DEPTH is 6, the largest of the 2 to 6 entries that the requirements allow
-and the one that brings the partition nearest its planned size (see Size). It
-is set in ``frm_slice`` and never overridden from the top, so all eight copies
-are one hardened partition.
+FIFO_DEPTH is 2, the depth that the function needs. The write side writes at
+most one 32-byte word a ``div2_clk`` cycle, and the read side takes every
+entry from the core edge after its write and drains it in two ``core_clk``
+cycles, so an entry is rewritten no earlier than two ``div2_clk`` cycles after
+its write, by which time both its halves have been read. No more than two
+entries ever hold data, and a deeper FIFO would only add flops and clock load.
+The depth is set in ``frm_slice`` and never overridden from the top, so all
+eight copies are one hardened partition.
 
 Data flows from south to north inside the partition. The input register sits
 at the south edge above the ``in_data`` pins, the framer and aligner in the

@@ -24,7 +24,7 @@ module frm_slice (
   output logic [9:0]   scan_out
 );
 
-  localparam int FIFO_DEPTH = 6;
+  localparam int FIFO_DEPTH = 2;
 
   logic         slice_rst_n;
 

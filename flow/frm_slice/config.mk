@@ -25,10 +25,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/frm_slice/parasitics.tcl
 
 # Floorplan
-# Scan, clock tree and repair grow the synthesized area by 1.316 (routed: 1,678 um2
-# to 2,209 um2 without fill), and the routed core must end at 58%, so the core is
-# sized for 58 / 1.316 = 44.1% after synthesis, in the shape of the plan's 84 x 71 um.
-export CORE_UTILIZATION = 44.1
+# Scan, clock tree and repair grow the synthesized area by 1.33 to 1.37, the more the
+# more hold buffers the repair needs: cores sized for 42.4, 42.7 and 43.0% after
+# synthesis routed at 57.1, 57.0 and 58.9%. The routed core must end at 58%, so the
+# core is sized for 42.7%, in the shape of the plan's 84 x 71 um.
+export CORE_UTILIZATION = 42.7
 export CORE_ASPECT_RATIO = 0.845
 export CORE_MARGIN = 1.08
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/frm_slice/floorplan.tcl

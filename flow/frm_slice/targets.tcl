@@ -2,7 +2,7 @@
 
 # Final routed utilization, and the growth from synthesized cells to routed ones
 set targets(utilization) 58.0
-set targets(growth) 1.316
+set targets(growth) 1.345
 
 set targets(top_layer) M5
 
