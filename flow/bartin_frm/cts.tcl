@@ -169,7 +169,11 @@ proc build_spine { clock net row } {
     }
   }
   set pins [lsort -real -index 0 $pins]
-  set y [expr { $::band_y + $row * $::row_height }]
+
+  # Rows count from the first one clear of the partitions' halo, which need not
+  # start on the partitions' top edge.
+  set first_row [expr { ceil(($::band_y + $::env(TOP_MACRO_HALO)) / $::row_height - 1e-6) }]
+  set y [expr { ($first_row + $row - 1) * $::row_height }]
 
   set level $pins
   foreach name {pair half root} cell {BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} {
