@@ -78,6 +78,7 @@ module skew_read (
   logic [7:0]      full;
   logic [7:0]      join_over;
   logic [7:0]      over_limit;
+  logic [7:0]      mfas_zero;
   logic [7:0]      zero_start;
   logic [7:0]      candidate;
   logic [7:0]      check_ok;
@@ -107,6 +108,7 @@ module skew_read (
   logic [7:0]      late;
   logic [7:0]      joiners;
   logic            all_arrived;
+  logic            waiting;
   logic            abandon;
   logic            close;
   logic            window_next;
@@ -141,7 +143,8 @@ module skew_read (
       full[s] = fill[s] >= FULL_FILL;
       join_over[s] = fill[s] >= JOIN_FILL;
       over_limit[s] = seen_start_count[s] > SKEW_LIMIT;
-      zero_start[s] = seen_start_mfas[s] == 8'd0 && seen_start_omfi_valid[s] && !over_limit[s];
+      mfas_zero[s] = seen_start_mfas[s] == 8'd0;
+      zero_start[s] = mfas_zero[s] && seen_start_omfi_valid[s] && !over_limit[s];
       candidate[s] = cfg_enable[s] && seen_locked[s] && !active[s];
       check_ok[s] = seen_start_address[s] == read_address[s] + 7'd1
                     && seen_start_mfas[s] == read_mfas
@@ -211,10 +214,14 @@ module skew_read (
   end
 
   // closing
+  // A join waits until every staying slice shows its MFAS 0 frame start, which a pause
+  // of its input can hold back. Until then no arrival is kept, so a candidate arrives only
+  // if it is still within the window once the staying slices have reached the join.
   assign joiners = candidate & arrived_now & ~late & ~seen_omfi_mismatch;
   assign all_arrived = (candidate & ~arrived_now) == 8'd0;
+  assign waiting = joining && (staying & ~mfas_zero) != 8'd0;
   assign abandon = window_on && (joining ? fed == 8'd0 : (candidate & arrived_now) == 8'd0);
-  assign close = window_on && !abandon && (all_arrived || over);
+  assign close = window_on && !abandon && ((all_arrived && !waiting) || over);
   assign window_next = window_on && !close && !abandon;
   assign align_load = close && !joining && joiners != 8'd0;
   assign align_omfi = window_omfi;
@@ -298,7 +305,7 @@ module skew_read (
       window <= window_next;
       window_join <= joining;
       window_omfi_held <= window_omfi;
-      arrived <= window_next ? arrived_now : 8'd0;
+      arrived <= window_next && !waiting ? arrived_now : 8'd0;
     end
   end
 
