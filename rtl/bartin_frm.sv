@@ -746,6 +746,7 @@ module bartin_frm (
   // so the lane order is checked apart from the rotate step's own pointer.
   logic [2:0] check_lane;
   logic [2:0] check_words;
+  logic [6:0] check_out_of_reset;
 
   always_comb begin
     check_words = 3'd0;
@@ -762,15 +763,23 @@ module bartin_frm (
     end
   end
 
+  // bit k: the top was out of reset k + 1 edges ago
+  always_ff @(posedge clk_core) begin
+    check_out_of_reset <= {check_out_of_reset[5:0], rst_top_n};
+  end
+
   // A word kept at the read address register (edge 0) is in the lane after the words of
   // the lower kept slices, counted from check_lane, at the dense output register (edge 6).
   // The checks also wait for the reset port, since gate-level runs start every register
   // at random, the reset pipe included, and judge nothing before the reset has acted.
-  assert property (@(posedge clk_core) disable iff (!rst_n || rst_top_n !== 1'b1)
+  // They judge no edge whose look-back of 4 or 7 edges reaches a cycle in reset. A pulse
+  // of rst_n of one or two cycles holds the top in reset for only 3 or 4 edges, and the
+  // words of the reads before it are gone from the pipeline.
+  assert property (@(posedge clk_core) disable iff (!rst_n || rst_top_n !== 1'b1 || check_out_of_reset[3:0] !== 4'hF)
     dense_valid == 8'(({8'((9'd1 << $countones($past(keep, 4))) - 9'd1), 8'((9'd1 << $countones($past(keep, 4))) - 9'd1)} << check_lane) >> 8));
 
   for (genvar s = 0; s < 8; s++) begin : g_check
-    assert property (@(posedge clk_core) disable iff (!rst_n || rst_top_n !== 1'b1)
+    assert property (@(posedge clk_core) disable iff (!rst_n || rst_top_n !== 1'b1 || check_out_of_reset !== 7'h7F)
       $past(keep[s], 4) |-> $past(read_enable[s], 7)
         && dense_lanes[check_lane + 3'($countones($past(keep, 4) & 8'((1 << s) - 1)))] == $past(read_data[s], 4));
   end
