@@ -1225,7 +1225,13 @@ reference model. Its runs are the following.
        mid-traffic
    * - ``test=skew``
      - a skew of 120 words aligns, and 128 and 130 words are refused for the
-       late slice with SKEW_ERROR
+       late slice with SKEW_ERROR. Then two joins at the MFAS 0 frame start of
+       frame 259, every frame starting at byte 25 of its 32-byte word, with
+       slice 7 a candidate 112 or 118 words ahead of slices 0 to 6. Just after
+       the input word that holds the last byte before their frame start, the
+       inputs of slices 0 to 6 pause for 60 cycles, or that of slice 3 alone
+       for 14. Slice 7 raises SKEW_ERROR, no active slice starves or leaves,
+       and the dense output goes on.
    * - ``test=relock``
      - slice 2 loses frame alignment, slice 5 starves when its input stops,
        and slice 6 fails the frame-start check on a wrong MFAS. A false FAS
@@ -1236,13 +1242,17 @@ reference model. Its runs are the following.
        a transfer in the first cycle after each release. A write whose header
        comes at ring edge 1 or 2 after a ring release is lost and the rest of
        its packet passes the ring unchanged, and one at edge 3 is served. The
-       core reset is held for the 16-cycle minimum, and the dense output
-       matches the model up to edge 8 after the fall and is idle from edge 9.
+       core reset is held for 16 cycles, and the dense output matches the
+       model up to edge 8 after the fall and is idle from edge 9.
        The input words up to the release of the core reset carry a FAS and are
        dropped, so every slice finds frame 0 of the new stream and has passed
        8 frames at frame 8. Then both resets together, the ring release moved
        one ring cycle at a time across the end of the core reset, and every
-       node, the top's included, reads the same CORE_RESET_SEEN.
+       node, the top's included, reads the same CORE_RESET_SEEN. Last, pulses
+       of ``rst_n`` one and two cycles wide in mid-traffic, with every slice
+       active and the design's latency assertions on. Each is seen by every
+       node as CORE_RESET_SEEN and followed by the automatic reload and a new
+       alignment, checked as after the long core reset.
    * - ``test=ring``
      - every node, hop addressing, protocol errors and requests that meet
    * - ``test=snapshots``

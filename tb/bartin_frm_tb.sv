@@ -79,6 +79,7 @@ module bartin_frm_tb;
   longint ring_edge = 0;
   int release_edges = 0;
   int fall_edges = 0;
+  int since_fall = 0;
   int ring_reset_edges = 0;
 
   // ports
@@ -147,8 +148,11 @@ module bartin_frm_tb;
     forever #5 ring_clk = ~ring_clk;
   end
 
+  // core_reset restarts since_fall at the fall of rst_n. It counts on through the rise,
+  // so that edge 9 after the fall is found after a short pulse too.
   always @(posedge core_clk) begin
     cycle++;
+    since_fall++;
     if (rst_n) begin
       release_edges++;
       fall_edges = 0;
@@ -293,7 +297,7 @@ module bartin_frm_tb;
 
   // the dense output is idle from edge 9 after the fall of rst_n to edge 10 after its rise
   function automatic bit dense_in_reset();
-    return rst_n ? release_edges <= 10 : fall_edges >= 9;
+    return since_fall >= 9 && (!rst_n || release_edges <= 10);
   endfunction
 
   always @(negedge core_clk) begin
@@ -321,7 +325,7 @@ module bartin_frm_tb;
       end
       lane = (lane + count) % 8;
       words_out += count;
-      if (!rst_n) words_in_fall += count;
+      if (since_fall <= 8) words_in_fall += count;
       if (count > 0) last_word_cycle = cycle;
       sb.step();
       if (flow_expected && sb.running && cycle - last_word_cycle > 600 && !stall_reported) begin
@@ -722,26 +726,31 @@ module bartin_frm_tb;
     while (!(sb.running && sb.position >= 200 && sb.position < 500)) @(negedge core_clk);
   endtask
 
-  // Core reset held for 'hold' cycles. The slices in 'junk_slices' get valid junk until
-  // edge 10 and 'stream' from edge 11, its frames at byte 5s mod 32 of their 32-byte words.
-  // The monitor goes on checking the dense output against the model through edge 8 after
-  // the fall. With 'ring_phase' the release comes just after a rising edge of ring_clk.
+  // everything in flight is gone from edge 9 after the fall, which a pulse of rst_n
+  // shorter than 9 cycles reaches only after its rise
+  function automatic void drop_at_reset();
+    if (since_fall == 9) begin
+      sb.reset();
+      lane = 0;
+    end
+  endfunction
+
+  // Core reset held for 'hold' cycles, any width from one. The slices in 'junk_slices' get
+  // valid junk until edge 10 and 'stream' from edge 11, its frames at byte 5s mod 32 of
+  // their 32-byte words. The monitor goes on checking the dense output against the model
+  // through edge 8 after the fall. With 'ring_phase' the release comes just after a rising
+  // edge of ring_clk.
   task automatic core_reset(int hold, logic [7:0] junk_slices = '0, frm_stream stream = null, bit ring_phase = 0);
-    if (hold < 16) sb.error($sformatf("rst_n held for %0d cycles, below the 16-cycle minimum", hold));
     @(negedge core_clk);
     rst_n = 1'b0;
+    since_fall = 0;
     flow_expected = 0;
     words_in_fall = 0;
     stop_all_inputs();
     for (int k = 0; k < hold; k++) begin
       for (int s = 0; s < SLICES; s++) if (junk_slices[s]) junk_until[s] = cycle + 2;
       @(negedge core_clk);
-
-      // everything in flight is gone from edge 9
-      if (fall_edges == 9) begin
-        sb.reset();
-        lane = 0;
-      end
+      drop_at_reset();
     end
     if (ring_phase) begin
       @(posedge ring_clk);
@@ -754,7 +763,10 @@ module bartin_frm_tb;
         junk_until[s] = cycle + 10;
         start_stream(s, stream, 5 * s, 10);
       end
-    while (release_edges < 10) @(negedge core_clk);
+    while (release_edges < 10) begin
+      @(negedge core_clk);
+      drop_at_reset();
+    end
     lane = 0;
     words_out = 0;
     last_word_cycle = cycle;
@@ -1124,7 +1136,8 @@ module bartin_frm_tb;
     expect_top(REG_ACTIVE, 16'h01FF, "ACTIVE");
   endtask
 
-  // skew of 120 words aligns; 128 and 130 words are refused for the late slice
+  // Skew of 120 words aligns, and 128 and 130 words are refused for the late slice. Then
+  // joins at MFAS 0 where active inputs pause just before their frame start.
   task automatic test_skew();
     int late [3] = '{7, 5, 2};
     int skews [3] = '{120, 128, 130};
@@ -1152,6 +1165,71 @@ module bartin_frm_tb;
       expect_top(REG_SKEW_ERROR, {8'h00, ~expected}, "SKEW_ERROR");
       expect_top(REG_ALIGN_COUNT, 1, "ALIGN_COUNT");
     end
+    join_after_pause(8'h7F, 60, 112);
+    join_after_pause(8'h08, 14, 118);
+  endtask
+
+  // Inputs of 'slices' idle for 'length' cycles from the cycle after the lowest of them
+  // sends the word that holds the last byte before frame 'frame'. The driver reads
+  // drive_start on falling edges, so it is changed on rising edges to take effect in a
+  // known cycle.
+  task automatic pause_before_frame(logic [7:0] slices, int frame, int length);
+    int first;
+    longint last_word;
+    first = 0;
+    while (!slices[first]) first++;
+    last_word = (longint'(frame) * FRAME_WORDS * 16 - 1 + drive_prefix[first]) / 16;
+    if (drive_index[first] > last_word)
+      sb.error($sformatf("test sequence late: input of slice %0d already past frame %0d", first, frame));
+    do @(posedge core_clk); while (drive_index[first] <= last_word);
+    for (int s = 0; s < SLICES; s++) if (slices[s]) drive_start[s] = NEVER;
+    repeat (length) @(posedge core_clk);
+    for (int s = 0; s < SLICES; s++) if (slices[s]) drive_start[s] = 0;
+  endtask
+
+  // Slices 0 to 6 align with slice 7 disabled, which then becomes a candidate whose
+  // MFAS 0 frame start leads theirs by 'lead' words. Every frame starts at byte 25 of
+  // its 32-byte input word. The inputs of 'paused' stop for 'length' cycles just before
+  // the active slices' frame start of frame 259, so slice 7 is more than 120 words past
+  // its own when theirs reaches the read side. It must raise SKEW_ERROR, and no active
+  // slice may starve or leave.
+  task automatic join_after_pause(logic [7:0] paused, int length, int lead);
+    frm_stream stream;
+    int offsets [SLICES];
+    int delays [SLICES];
+    int joins;
+    int leaves;
+    string what;
+    what = $sformatf("inputs %02h paused %0d cycles at a join, candidate %0d words ahead", paused, length, lead);
+    core_reset(40);
+    apply_config(8'h7F, '1);
+    stream = new_stream($urandom_range(19, 0));
+    for (int s = 0; s < SLICES; s++) begin
+      offsets[s] = 25;
+      delays[s] = s == 7 ? 0 : lead;
+    end
+    start_all(stream, offsets, delays);
+    wait_read(stream, 3, 0, 6000);
+    expect_event("align", 3, 8'h7F, "alignment of slices 0 to 6");
+    apply_config(8'hFF, '1);
+
+    wait_read(stream, 258, 0, 260000);
+    snapshot(9'h001);
+    expect_top(REG_SKEW_ERROR, 16'h0000, "SKEW_ERROR before the join");
+    joins = sb.count("join");
+    leaves = sb.count("leave");
+    pause_before_frame(paused, 259, length);
+
+    wait_read(stream, 259, 300, 1500);
+    if (sb.count("join") != joins || sb.count("leave") != leaves || sb.active !== 8'h7F)
+      sb.error($sformatf("%s: %0d joins, %0d leaves, active set %02h", what, sb.count("join") - joins,
+                         sb.count("leave") - leaves, sb.active));
+    snapshot(9'h001);
+    expect_top(REG_ACTIVE, 16'h017F, $sformatf("ACTIVE, %s", what));
+    expect_top(REG_SKEW_ERROR, 16'h0080, $sformatf("SKEW_ERROR, %s", what));
+    expect_top(REG_LEFT, 16'h0000, $sformatf("LEFT, %s", what));
+    reg_expect(0, REG_EVENTS, 16'h0000, 16'h0005, $sformatf("EVENTS, %s", what));
+    expect_top(REG_ALIGN_COUNT, 1, $sformatf("ALIGN_COUNT, %s", what));
   endtask
 
   // Slice 2 goes out of frame, slice 5 starves when its input stops and slice 6
@@ -1267,7 +1345,8 @@ module bartin_frm_tb;
     expect_top(REG_MISALIGN, 16'h0000, "MISALIGN while the inputs were sub-rated");
   endtask
 
-  // ring reset alone, then core reset alone, each in mid-traffic, then both together
+  // ring reset alone, then core reset alone, each in mid-traffic, then both together,
+  // then pulses of rst_n one and two cycles wide
   task automatic test_resets();
     frm_stream stream;
     frm_stream second;
@@ -1329,24 +1408,35 @@ module bartin_frm_tb;
       end
     join
     junk_fas = 0;
-    $display("BENCH NOTE dense words checked from the fall of rst_n to edge 8: %0d", words_in_fall);
-    if (words_in_fall == 0) sb.error("no dense word between the fall of rst_n and edge 8, so nothing was checked there");
-    sb.next_stream = second;
-    sb.apply(8'hBF, second_map);
-    flow_expected = 1;
-    wait_read(second, 3, 0, 6000);
-    expect_event("align", 3, 8'hBF, "alignment after the core reset");
-    wait_read(second, 4, 400, 3000);
-    snapshot(ALL_NODES);
-    reg_read_nodes(SLICE_NODES, REG_OFFSET, values);
-    for (int s = 0; s < SLICES; s++)
-      if (values[s + 1] !== 16'((5 * s) % 32)) sb.error($sformatf("slice %0d OFFSET %h, frame started at byte %0d of the word at release edge 11", s, values[s + 1], (5 * s) % 32));
-    expect_top(REG_ALIGN_COUNT, 1, "ALIGN_COUNT cleared by the core reset");
+    realign_after_reset(second, 8'hBF, second_map, "the core reset");
     expect_top(REG_STATUS, STATUS_CORE_RESET_SEEN | STATUS_RING_RESET_SEEN | STATUS_CONFIG_VALID, "STATUS after both resets");
     reg_read_nodes(SLICE_NODES, REG_STATUS, values);
     for (int h = 1; h < 9; h++)
       if (values[h] !== (STATUS_CORE_RESET_SEEN | STATUS_RING_RESET_SEEN))
         sb.error($sformatf("slice node %0d STATUS %h after both resets", h, values[h]));
+
+    resets_together();
+    reset_pulses();
+  endtask
+
+  // After core_reset with every slice on 'stream' from release edge 11: words were
+  // checked up to edge 8 after the fall, the automatic reload brings 'enable' and
+  // 'slot_map', and every slice finds frame 0 of the stream at its offset.
+  task automatic realign_after_reset(frm_stream stream, logic [7:0] enable, logic [159:0] slot_map, string what);
+    logic [15:0] values [9];
+    $display("BENCH NOTE dense words checked from the fall of rst_n to edge 8: %0d", words_in_fall);
+    if (words_in_fall == 0) sb.error("no dense word between the fall of rst_n and edge 8, so nothing was checked there");
+    sb.next_stream = stream;
+    sb.apply(enable, slot_map);
+    flow_expected = 1;
+    wait_read(stream, 3, 0, 6000);
+    expect_event("align", 3, enable, $sformatf("alignment after %s", what));
+    wait_read(stream, 4, 400, 3000);
+    snapshot(ALL_NODES);
+    reg_read_nodes(SLICE_NODES, REG_OFFSET, values);
+    for (int s = 0; s < SLICES; s++)
+      if (values[s + 1] !== 16'((5 * s) % 32)) sb.error($sformatf("slice %0d OFFSET %h, frame started at byte %0d of the word at release edge 11", s, values[s + 1], (5 * s) % 32));
+    expect_top(REG_ALIGN_COUNT, 1, $sformatf("ALIGN_COUNT cleared by %s", what));
     check_word_counter();
 
     // every slice found frame 0 and passed frames 1 to 8
@@ -1354,9 +1444,54 @@ module bartin_frm_tb;
     snapshot(SLICE_NODES);
     reg_read_nodes(SLICE_NODES, REG_FRAME_COUNT, values);
     for (int s = 0; s < SLICES; s++)
-      if (values[s + 1] !== 16'd8) sb.error($sformatf("slice %0d FRAME_COUNT %0d in frame 8 after the core reset, expected 8", s, values[s + 1]));
+      if (values[s + 1] !== 16'd8) sb.error($sformatf("slice %0d FRAME_COUNT %0d in frame 8 after %s, expected 8", s, values[s + 1], what));
+  endtask
 
-    resets_together();
+  // Pulses of rst_n one and two core cycles wide in mid-traffic, every slice active and
+  // every input valid in every cycle. Each pulse must pass the design's own assertions,
+  // reach every ring node as CORE_RESET_SEEN and reload the configuration.
+  task automatic reset_pulses();
+    frm_stream stream;
+    int offsets [SLICES];
+    int delays [SLICES];
+    logic [15:0] values [9];
+    ring_request_t requests[$];
+    logic [15:0] data[$];
+    wait_config_valid();
+    stream = new_stream($urandom_range(19, 0));
+    for (int s = 0; s < SLICES; s++) begin
+      offsets[s] = $urandom_range(31, 0);
+      delays[s] = $urandom_range(60, 0);
+    end
+    sb.apply(8'hFF, '1);
+    start_all(stream, offsets, delays);
+    wait_read(stream, 3, 0, 6000);
+    expect_event("align", 3, 8'hFF, "alignment before the rst_n pulses");
+
+    for (int width = 1; width <= 2; width++) begin
+      frm_stream next;
+      logic [159:0] slot_map;
+      slot_map = random_map(70);
+      write_config(8'hFF, slot_map);
+      requests.delete();
+      for (int h = 0; h < 9; h++) requests.push_back(request(1, h, REG_STATUS, STATUS_CORE_RESET_SEEN));
+      ring_access(requests, data);
+      reg_read_nodes(ALL_NODES, REG_STATUS, values);
+      for (int h = 0; h < 9; h++)
+        if ((values[h] & STATUS_CORE_RESET_SEEN) != 0) sb.error($sformatf("node %0d STATUS %h after clearing CORE_RESET_SEEN", h, values[h]));
+      next = new_stream($urandom_range(19, 0));
+      wait_mid_frame();
+      junk_fas = 1;
+      core_reset(width, 8'hFF, next);
+      junk_fas = 0;
+      realign_after_reset(next, 8'hFF, slot_map, $sformatf("an rst_n pulse of %0d cycles", width));
+      reg_read_nodes(ALL_NODES, REG_STATUS, values);
+      for (int h = 0; h < 9; h++)
+        if ((values[h] & (STATUS_CORE_RESET_SEEN | STATUS_CORE_IN_RESET)) !== STATUS_CORE_RESET_SEEN)
+          sb.error($sformatf("node %0d STATUS %h after an rst_n pulse of %0d cycles", h, values[h], width));
+      if ((values[0] & STATUS_CONFIG_VALID) == 0) sb.error($sformatf("top node STATUS %h without CONFIG_VALID after an rst_n pulse", values[0]));
+      stream = next;
+    end
   endtask
 
   // Ring resets with a write to hop 0 whose header comes at ring edge 1, 2 or 3 after
@@ -2294,6 +2429,7 @@ module bartin_frm_tb;
     sb = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     case (test_name)
+      "skew": limit_ns = 600000.0;
       "omfi": limit_ns = 300000.0;
       "relock": limit_ns = 560000.0;
       "offsets": limit_ns = 160000.0;
