@@ -10,8 +10,9 @@ target was relaxed. Rows 1 to 15 come from the first review and rows 16 to 21
 from the second. Rows 22 to 25 come from a review of the top's floorplan after
 its first routed passes, and rows 26 to 35 from a review of the routing strips
 beside the centre pairs in release 1.1, and rows 36 to 43 from a review of the
-SKEW_WINDOW change of release 1.2. Both levels are routed, and the
-run named in each row gives what it measured.
+SKEW_WINDOW change of release 1.2, and rows 44 to 46 from a second review of
+that change. Row 47 is a fault of release 1.1's join, repaired in both. Both
+levels are routed, and the run named in each row gives what it measured.
 
 .. list-table::
    :header-rows: 1
@@ -531,3 +532,17 @@ fixed, and the skew_window run now holds the case.
      - Fixed in *Bartin-FRM specification*, section Skew and fill, and
        *Bartin-FRM interface*, section Active set and alignment.
      - this document
+   * - 47
+     - A candidate 100 to 119 words ahead of the active slices, with their
+       inputs paused for up to 60 cycles just before their MFAS 0 frame start
+       (at byte 16 to 31 of its 32-byte word), arrived at once and closed the
+       join window before the read side had seen any active slice's frame
+       start. It was read alone, and every active slice starved (LEFT 0x7F).
+       A pause of one active input for 14 to 30 cycles made that slice starve
+       in the same way. Release 1.1 and the SKEW_WINDOW patch behaved alike.
+     - serious
+     - Fixed: a join window closes on arrivals only once every active slice's
+       MFAS 0 frame start is seen, and keeps no arrival before that.
+       *Bartin-FRM interface*, section Active set and alignment.
+     - ``test=skew``, its join cases after a pause of all seven active inputs
+       and of slice 3 alone; both fail on release 1.1's read side

@@ -239,6 +239,15 @@ decision keeps its own compare with 122, and the registered flag only widens
 its flag that a window closes, by one gate. W itself reaches the
 read side from the core copy in the top's ring node, on ``core_clk``.
 
+A join window takes a staying slice's MFAS 0 frame start as seen when the read
+side's copy of its frame-start record shows MFAS 0, which happens in the same
+cycle as a seen fill of 1. Until every staying slice shows it, the window keeps
+no arrival and does not close on arrivals, so a candidate ahead of the active
+slices is judged by the words it has written once they reach the join, not
+before a pause of their inputs. The term comes from registers and meets the
+close condition beside the registered arrival flags, ahead of the fill
+compares, so the read decision gains no logic level.
+
 Clocks and resets
 -----------------
 
