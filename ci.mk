@@ -48,14 +48,15 @@ ci:
 # does not measure. Every step runs, and the count closes the run as in ci. Steps
 # that do not wait on each other run side by side, in lanes of their own: the
 # partition's sign-off beside the top's layout, the partition's checks (scan shift,
-# four-state, flow settings, floorplan and scan targets) beside the top's sign-off,
-# and the hand-off and scan shift beside the measurements. The SKEW_WINDOW ECO runs on
+# flow settings, floorplan and scan targets) and the four-state check of both levels'
+# routed netlists beside the top's sign-off, and the hand-off and scan shift beside
+# the measurements. The SKEW_WINDOW ECO runs on
 # the top's final database beside the top's sign-off, its own sign-off beside the top's
 # checks, and the same checks on its layout last. A run that renews the record of every
 # level takes SIGNOFF_FLAGS=--record.
 SIGNOFF_PHASE_1 := gds-frm_slice+views-frm_slice
 SIGNOFF_PHASE_2 := signoff-frm_slice gds-bartin_frm
-SIGNOFF_PHASE_3 := signoff-bartin_frm scan-frm_slice+scan-bad-frm_slice+check-xstate+ci-frm_slice \
+SIGNOFF_PHASE_3 := signoff-bartin_frm scan-frm_slice+scan-bad-frm_slice+check-xstate+check-xstate-netlist-bad+ci-frm_slice \
   eco-skew_window
 SIGNOFF_PHASE_4 := check-measurements+check-measurements-bad \
   scan-bartin_frm+scan-bad-bartin_frm+handoff+check-handoff-bad phase-netlist+phase-netlist-wrong \

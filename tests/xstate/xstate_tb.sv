@@ -10,7 +10,7 @@ module xstate_tb;
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic ring_rst_n;
   logic core_checked = 1'b0;
   logic ring_checked = 1'b0;
   int   cycles;
@@ -71,10 +71,12 @@ module xstate_tb;
 
   // Resets
   // Both are held for 20 ring periods, about 225 core cycles, and released between
-  // clock edges. With +no_ring_reset the ring domain never sees its reset.
+  // clock edges. With +no_ring_reset the ring domain never sees its reset. Its pin goes
+  // from X straight to 1 then, because a netlist's asynchronous reset flops take even a
+  // pulse of no width at time 0.
   initial begin
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 8000;
-    if ($test$plusargs("no_ring_reset")) ring_rst_n = 1'b1;
+    ring_rst_n = $test$plusargs("no_ring_reset");
     #(20 * RING_PERIOD + 1.3);
     ring_rst_n = 1'b1;
     #0.9;

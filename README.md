@@ -18,9 +18,10 @@ a123fb7 on a clean clone, the partition `frm_slice` and the top level
 checks passed), and every project check passes on the same layouts: insertion delay, skew, the crossing table, SLVT share, flat timing in
 all three modes at SS and FF, the partitions' views and the top's models against
 flat timing, channels, the centre pairs' columns, scan shift through all 100
-chains at both levels, the phase bench on the routed netlists at SS and FF, the
-four-state reset check and the hand-off views. `signoff run --release` passes at
-both levels on that build.
+chains at both levels, the phase bench on the routed netlists at SS and FF and
+the hand-off views. The four-state reset check of that run read the RTL and the
+synthesized netlists of both levels, not the routed ones. `signoff run --release`
+passes at both levels on that build.
 
 One weakness of the routing margin stays listed in `signoff/pending`, although
 the specification sets no target for it. The top's global route ends with 17
@@ -145,7 +146,7 @@ the cause.
 | constraints by level and mode | functional, shift and capture; pass sign-off at both levels |
 | frm_slice layout, views and sign-off | SIGNOFF PASS (release_4) |
 | bartin_frm layout and sign-off | SIGNOFF PASS (release_4), with ECO stages on the routed database for slew, hold and late outputs |
-| project checks | all pass on release_4 (measurements, channels, the centre pairs' columns, scan shift, phase bench on netlists, four-state, flow and floorplan targets, hand-off) |
+| project checks | all pass on release_4 (measurements, channels, the centre pairs' columns, scan shift, phase bench on netlists, four-state on the RTL and the synthesized netlists, flow and floorplan targets, hand-off); the four-state check has not run on release_4's routed netlists |
 | hand-off views | `make handoff`, checked, for both levels |
 | release check | `signoff run --release` passes at both levels on release_4's build |
 | SKEW_WINDOW ECO (release 1.2) | change specified, reviewed twice (rows 36 to 46, one serious fault found and fixed) and passing the bench, coverage and mutants; the fixed 343-cell patch routes clean with no start cell moved and passes sign-off's slack, electrical and frozen checks (trial 24, setup +1.3 ps, hold +1.7 ps); the release candidate run release_5 (before the last stage changes) failed only the ECO's slack; release 1.2 is not made |
@@ -192,8 +193,9 @@ folder with room before a large run.
 
 `make signoff` runs in five phases, with independent steps side by side: the
 partition to GDS and views; the partition's sign-off beside the top's layout;
-the top's sign-off beside the partition's scan, four-state, flow and floorplan
-checks and the SKEW_WINDOW ECO on the top's final database; the measurements,
+the top's sign-off beside the partition's scan, flow and floorplan checks, the
+four-state check of both levels and the SKEW_WINDOW ECO on the top's final
+database; the measurements,
 the top's scan shift, the hand-off and the phase bench on the routed netlists
 beside the ECO's sign-off; and the same checks on the ECO's layout. The release run release_4 took 2 h 29 min, most of it
 the top's sign-off run and the phase bench.
@@ -202,5 +204,22 @@ the top's sign-off run and the phase bench.
 the lock, design and bench checks of the ECO's configuration with its patch applied,
 the partition flow with its constraint, floorplan and scan checks, equivalence
 of the placed partition with the RTL, early sign-off runs of both levels, the
-divided-clock phase test and the four-state reset test, each check with a
-failing case. It ends with a count of passed and failed steps.
+divided-clock phase test and the four-state reset test on the RTL, each check
+with a failing case. It ends with a count of passed and failed steps.
+
+The four-state reset check (`make check-xstate`) simulates bartin_frm from
+unknown state, without cell delays, and fails if `dense_valid`, `dense_oh`,
+`dense_first` or `ring_out` is unknown once reset has acted. It runs on the RTL
+and then on the routed netlists of both levels: the top's final netlist of the
+layout flow (`6_final.v`) with the partition's routed netlist in its eight
+instances, so scan flops, clock-tree and hold buffers and the top's ECO stages
+start from X as well. `scan_mode`, `scan_en` and `scan_in` are held at 0. A
+missing netlist fails the check, so it can pass only after both levels are
+routed. `make ci` runs the RTL step and the failing cases that need no
+netlist (a ring domain that is never reset, and a missing netlist), and `make
+check-xstate-netlist-bad` fails the netlist step when the ring domain is never
+reset. On the layouts of a development build of commit e19504b (about 146,000
+cells with the partitions) the netlist step passed in 2 s, with 8,000 core
+cycles and 33,200 dense words, as on the RTL. On the SKEW_WINDOW ECO's layout
+the check reads the ECO's synthesized top netlist with the partition's routed
+netlist.
