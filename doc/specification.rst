@@ -723,11 +723,11 @@ The top's M5 straps stop 0.5 um short of each partition, so that the data
 pins on its north and south edges keep their M5 tracks.
 
 The top is fed on M9 only under the chip's bumps, never over every strap. There
-are 73 bumps of 16 um in all, 45 VDD and 28 VSS. Each rail's bumps stand on a
+are 65 bumps of 16 um in all, 39 VDD and 26 VSS. Each rail's bumps stand on a
 40 um square lattice, with every VSS bump at the centre of a square of VDD
-bumps. The lattice is centred on the die,
-which puts VDD bumps in three rows (y = 12.2, 52.2 and 92.2 um) and VSS bumps
-in two (32.2 and 72.2 um), so each rail has a row in the north band. Every M9
+bumps. The lattice is centred on the die, which puts VDD bumps in three rows
+(y = 9.1, 49.1 and 89.1 um) and VSS bumps in two (29.1 and 69.1 um), so each
+rail has a row in the north band. Every M9
 strap of the bump's rail under a bump takes three feed points along the bump's
 height, kept to the strap where it ends under the pad. The positions are given
 in *Bartin-FRM integration notes*, section Power.

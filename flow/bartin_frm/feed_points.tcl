@@ -70,8 +70,8 @@ for { set column 0 } { $column < $columns } { incr column } {
 # Sources for sign-off, and the bump list
 file mkdir [file dirname $::env(TOP_FEED_POINTS)]
 set out [open $::env(TOP_FEED_POINTS) w]
-puts $out [format "# %d bumps of %.1f um on a %.1f um lattice for each rail; three points on each M9 strap under a pad" \
-  [llength $bumps] $pad $pitch]
+puts $out [format "# %d bumps of %.1f um in all, %d VDD and %d VSS, each rail's on a %.1f um lattice; three points on each M9 strap under a pad" \
+  [llength $bumps] $pad [llength [lsearch -all -index 0 $bumps VDD]] [llength [lsearch -all -index 0 $bumps VSS]] $pitch]
 puts $out "\[power\]"
 foreach net_name {VDD VSS} {
   puts $out "sources.$net_name = \["
