@@ -1245,7 +1245,11 @@ reference model. Its runs are the following.
        the input word that holds the last byte before their frame start, the
        inputs of slices 0 to 6 pause for 60 cycles, or that of slice 3 alone
        for 14. Slice 7 raises SKEW_ERROR, no active slice starves or leaves,
-       and the dense output goes on.
+       and the dense output goes on. Last, slice 7 joins 40 words behind
+       slices 0 to 6 at full rate with a stop of the dense output of at most
+       43 cycles, and each alignment of slices 0 to 6 puts out its first word
+       at most 2 cycles later, counted from its last frame start, than the
+       one at 120 words of skew.
    * - ``test=relock``
      - slice 2 loses frame alignment, slice 5 starves when its input stops,
        and slice 6 fails the frame-start check on a wrong MFAS. A false FAS

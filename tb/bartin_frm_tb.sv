@@ -289,6 +289,11 @@ module bartin_frm_tb;
   longint last_word_cycle = 0;
   bit stall_reported = 0;
 
+  // last stop of the dense output: its length and the read that ended it
+  int idle_cycles = 0;
+  int stop_length = 0;
+  longint stop_index = -1;
+
   function automatic logic [7:0] lane_run(int first_lane, int count);
     logic [15:0] run;
     run = ((16'd1 << count) - 16'd1) << first_lane;
@@ -318,6 +323,14 @@ module bartin_frm_tb;
         sb.error($sformatf("markers on idle lanes: valid %b oh %b first %b", dense_valid, dense_oh, dense_first));
       for (int k = 0; k < 8; k++)
         if (dense_valid[k] && $isunknown(dense_data[128*k +: 128])) sb.error($sformatf("X on dense lane %0d", k));
+      if (count == 0) idle_cycles++;
+      else begin
+        if (idle_cycles > 0 && sb.running) begin
+          stop_length = idle_cycles;
+          stop_index = sb.read_index();
+        end
+        idle_cycles = 0;
+      end
       for (int k = 0; k < count; k++) begin
         int at;
         at = (lane + k) % 8;
@@ -822,6 +835,22 @@ module bartin_frm_tb;
       sb.error($sformatf("WORDS %0d outside the %0d to %0d words seen around the snapshot", counted, earlier, after));
   endtask
 
+  // cycle in which a slice's input sends the first byte of a frame, while it has been valid
+  // in every cycle since its start
+  function automatic longint frame_sent(int slice, int frame);
+    return drive_start[slice] + (longint'(frame) * FRAME_WORDS * 16 + drive_prefix[slice]) / 16;
+  endfunction
+
+  // cycles from the last input frame start of the alignment at 'frame' to its first dense word
+  function automatic longint align_delay(logic [7:0] slices, int frame);
+    sb_event_t aligned;
+    longint last_sent;
+    aligned = sb.last("align");
+    last_sent = 0;
+    for (int s = 0; s < SLICES; s++) if (slices[s] && frame_sent(s, frame) > last_sent) last_sent = frame_sent(s, frame);
+    return aligned.cycle - last_sent;
+  endfunction
+
   // ---------------------------------------------------------------- tests
 
   // Every byte offset: four epochs of eight slices, each epoch after a loss of input.
@@ -1137,10 +1166,12 @@ module bartin_frm_tb;
   endtask
 
   // Skew of 120 words aligns, and 128 and 130 words are refused for the late slice. Then
-  // joins at MFAS 0 where active inputs pause just before their frame start.
+  // joins at MFAS 0 where active inputs pause just before their frame start, and one at
+  // full rate of a candidate behind the active slices.
   task automatic test_skew();
     int late [3] = '{7, 5, 2};
     int skews [3] = '{120, 128, 130};
+    longint settle;
     for (int phase = 0; phase < 3; phase++) begin
       frm_stream stream;
       int offsets [SLICES];
@@ -1159,14 +1190,33 @@ module bartin_frm_tb;
       start_all(stream, offsets, delays);
       wait_read(stream, 3, 0, 6000);
       expect_event("align", 3, expected, $sformatf("alignment with %0d words of skew", skews[phase]));
+      if (phase == 0) begin
+        settle = align_delay(expected, 3);
+        $display("BENCH NOTE first dense word %0d cycles after the last frame start at a skew of 120 words", settle);
+      end
       wait_read(stream, 4, 300, 3000);
       snapshot(9'h001);
       expect_top(REG_ACTIVE, {8'h01, expected}, "ACTIVE");
       expect_top(REG_SKEW_ERROR, {8'h00, ~expected}, "SKEW_ERROR");
       expect_top(REG_ALIGN_COUNT, 1, "ALIGN_COUNT");
     end
-    join_after_pause(8'h7F, 60, 112);
-    join_after_pause(8'h08, 14, 118);
+    join_after_pause(8'h7F, 60, 112, settle);
+    join_after_pause(8'h08, 14, 118, settle);
+    join_behind(40, settle);
+  endtask
+
+  // An alignment window closes as soon as every candidate has arrived, so the first dense
+  // word follows the last frame start by the same count of cycles at any skew. 'settle' is
+  // that count at a skew of 120 words, where the last slice arrives as the first reaches W.
+  // Frame starts at another byte of the 32-byte word may shift it by a cycle or two, and a
+  // window held open until W would add about 120 at a small skew.
+  task automatic check_align_delay(logic [7:0] slices, longint settle, string what);
+    longint delay;
+    delay = align_delay(slices, 3);
+    $display("BENCH NOTE %s: first dense word %0d cycles after the last frame start", what, delay);
+    if (delay > settle + 2)
+      sb.error($sformatf("%s: first dense word %0d cycles after the last frame start, more than the %0d + 2 at a skew of 120",
+                         what, delay, settle));
   endtask
 
   // Inputs of 'slices' idle for 'length' cycles from the cycle after the lowest of them
@@ -1193,7 +1243,7 @@ module bartin_frm_tb;
   // the active slices' frame start of frame 259, so slice 7 is more than 120 words past
   // its own when theirs reaches the read side. It must raise SKEW_ERROR, and no active
   // slice may starve or leave.
-  task automatic join_after_pause(logic [7:0] paused, int length, int lead);
+  task automatic join_after_pause(logic [7:0] paused, int length, int lead, longint settle);
     frm_stream stream;
     int offsets [SLICES];
     int delays [SLICES];
@@ -1211,6 +1261,7 @@ module bartin_frm_tb;
     start_all(stream, offsets, delays);
     wait_read(stream, 3, 0, 6000);
     expect_event("align", 3, 8'h7F, "alignment of slices 0 to 6");
+    check_align_delay(8'h7F, settle, "alignment of slices 0 to 6");
     apply_config(8'hFF, '1);
 
     wait_read(stream, 258, 0, 260000);
@@ -1221,6 +1272,7 @@ module bartin_frm_tb;
     pause_before_frame(paused, 259, length);
 
     wait_read(stream, 259, 300, 1500);
+    $display("BENCH NOTE %s: the dense output stopped for %0d cycles", what, stop_length);
     if (sb.count("join") != joins || sb.count("leave") != leaves || sb.active !== 8'h7F)
       sb.error($sformatf("%s: %0d joins, %0d leaves, active set %02h", what, sb.count("join") - joins,
                          sb.count("leave") - leaves, sb.active));
@@ -1230,6 +1282,55 @@ module bartin_frm_tb;
     expect_top(REG_LEFT, 16'h0000, $sformatf("LEFT, %s", what));
     reg_expect(0, REG_EVENTS, 16'h0000, 16'h0005, $sformatf("EVENTS, %s", what));
     expect_top(REG_ALIGN_COUNT, 1, $sformatf("ALIGN_COUNT, %s", what));
+  endtask
+
+  // Slices 0 to 6 align with slice 7 disabled, which then becomes a candidate whose MFAS 0
+  // frame start comes 'lag' words after theirs. Gaps common to every input first drain the
+  // fills to their lowest, whatever the alignment left, and every input is then valid in
+  // every cycle. The join window closes when slice 7 arrives, so the reads stop at frame
+  // 259 for about 'lag' cycles.
+  task automatic join_behind(int lag, longint settle);
+    frm_stream stream;
+    int offsets [SLICES];
+    int delays [SLICES];
+    longint behind;
+    string what;
+    what = $sformatf("join of slice 7 %0d words behind at full rate", lag);
+    core_reset(40);
+    apply_config(8'h7F, '1);
+    stream = new_stream($urandom_range(19, 0));
+    for (int s = 0; s < SLICES; s++) begin
+      offsets[s] = 25;
+      delays[s] = s == 7 ? lag : 0;
+    end
+    start_all(stream, offsets, delays);
+    wait_read(stream, 3, 0, 6000);
+    expect_event("align", 3, 8'h7F, "alignment of slices 0 to 6");
+    check_align_delay(8'h7F, settle, "alignment of slices 0 to 6");
+
+    // the lag of slice 7 in words, which the common gaps keep
+    behind = frame_sent(7, 3) - frame_sent(0, 3);
+    apply_config(8'hFF, '1);
+    set_gaps(16, 1, 1);
+    wait_read(stream, 8, 0, 8000);
+    set_gaps(1, 0);
+
+    // The read side stops before the frame start with a seen fill of 0 or more and sees
+    // slice 7 arrive once the fills have grown by 'behind' words and the frame-start word,
+    // so the stop is at most behind + 2 cycles. The third cycle covers a frame start of
+    // slice 7 seen a cycle after theirs. A window closed by the fills alone stops the reads
+    // for W + 2 or W + 3 cycles.
+    sb.may_join = 8'h80;
+    wait_read(stream, 259, 300, 260000);
+    expect_event("join", 259, 8'h80, what);
+    $display("BENCH NOTE %s: the dense output stopped for %0d cycles", what, stop_length);
+    if (stop_index != longint'(259) * FRAME_WORDS || stop_length > behind + 3)
+      sb.error($sformatf("%s: the dense output stopped for %0d cycles before frame %0d word %0d, expected at most %0d before the join",
+                         what, stop_length, stop_index / FRAME_WORDS, stop_index % FRAME_WORDS, behind + 3));
+    snapshot(9'h001);
+    expect_top(REG_ACTIVE, 16'h01FF, $sformatf("ACTIVE, %s", what));
+    expect_top(REG_SKEW_ERROR, 16'h0000, $sformatf("SKEW_ERROR, %s", what));
+    expect_top(REG_ALIGN_COUNT, 2, $sformatf("ALIGN_COUNT, %s", what));
   endtask
 
   // Slice 2 goes out of frame, slice 5 starves when its input stops and slice 6
@@ -2429,7 +2530,7 @@ module bartin_frm_tb;
     sb = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     case (test_name)
-      "skew": limit_ns = 600000.0;
+      "skew": limit_ns = 840000.0;
       "omfi": limit_ns = 300000.0;
       "relock": limit_ns = 560000.0;
       "offsets": limit_ns = 160000.0;
