@@ -209,7 +209,7 @@ proc scan_loads { net port } {
         lappend loads $iterm
       } elseif { [regexp {^D[HL]Lx} [$master getName]] && $pin eq "D" } {
         lappend loads $iterm
-      } elseif { [regexp {^(BUF|INV)} [$master getName]] } {
+      } elseif { [regexp {^(BUF|INV|CKINV|HB)} [$master getName]] } {
         lappend nets [output_net [$iterm getInst]]
       }
     }

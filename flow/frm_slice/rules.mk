@@ -232,7 +232,7 @@ $(SLICE_SETTINGS): flow/frm_slice/config.mk
 	$(SLICE_FLOW) $(addprefix print-,$(SLICE_CHECKED_SETTINGS)) \
 	  | sed -n 's/^\([A-Z_]*\): \(.*\)$$/set settings(\1) {\2}/p' > $@
 
-slice_check = env DEF=$(SLICE_PLACE_DEF) LEFS='$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS)' \
+slice_check = env DEF=$(if $(3),$(3),$(SLICE_PLACE_DEF)) LEFS='$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS)' \
   TARGETS=$(PROJECT_ROOT)/flow/frm_slice/targets.tcl SETTINGS=$(1) \
   $(openroad_run) scripts/check_floorplan.tcl > $(2) 2>&1
 
@@ -240,9 +240,16 @@ check-floorplan-frm_slice: $(SLICE_SETTINGS)
 	$(call slice_check,$(SLICE_SETTINGS),$(SLICE_REPORTS)/floorplan_check.rpt); \
 	  status=$$?; grep -e '^PASS' -e '^FAIL' -e '^CHECK' $(SLICE_REPORTS)/floorplan_check.rpt; exit $$status
 
-# The check must fail on flow settings that break the targets.
-check-floorplan-bad-frm_slice:
+# The check must fail on flow settings that break the targets, and on a chain cut in
+# the placed DEF.
+check-floorplan-bad-frm_slice: $(SLICE_SETTINGS)
 	$(call slice_check,tests/cases/frm_slice_bad_settings.tcl,$(SLICE_REPORTS)/floorplan_check_bad.rpt); \
 	  status=$$?; grep -e '^PASS' -e '^FAIL' -e '^CHECK' $(SLICE_REPORTS)/floorplan_check_bad.rpt; \
 	  test $$status -ne 0 && grep -q '^FAIL' $(SLICE_REPORTS)/floorplan_check_bad.rpt \
 	  && echo "Bad settings rejected, as they must be"
+	sed -f tests/cases/frm_slice_broken_chain.sed $(SLICE_PLACE_DEF) > $(SLICE_REPORTS)/broken_chain.def
+	cmp -s $(SLICE_PLACE_DEF) $(SLICE_REPORTS)/broken_chain.def && { echo "No scan input to cut"; exit 1; }; \
+	$(call slice_check,$(SLICE_SETTINGS),$(SLICE_REPORTS)/floorplan_check_broken_chain.rpt,$(SLICE_REPORTS)/broken_chain.def); \
+	  status=$$?; grep -e '^FAIL' -e 'does not reach' $(SLICE_REPORTS)/floorplan_check_broken_chain.rpt; \
+	  test $$status -ne 0 && grep -q '^FAIL scan_coverage' $(SLICE_REPORTS)/floorplan_check_broken_chain.rpt \
+	  && echo "Broken chain rejected, as it must be"
