@@ -519,11 +519,11 @@ and ``ring_out`` on its east edge), and returns over the band to ``ring_out``.
 Floorplan
 ---------
 
-The outline is 591.4 by 104.5 um (5.7:1), on the partition of 69.27 by
-58.87 um that passes its sign-off. From south to north it holds a south
-channel of 4.32 um, one row of eight partitions and a north band of 41.31 um,
-so 4.32 + 58.87 + 41.31 = 104.5 um. Along the row the partitions stand at a
-pitch of 73.44 um with channels of 4.17 um, plus a margin of about 4 um at each
+The outline is 533.1 by 98.3 um (5.4:1), on the partition of 62.05 by
+52.77 um that passes its sign-off. From south to north it holds a south
+channel of 4.32 um, one row of eight partitions and a north band of 41.19 um,
+so 4.32 + 52.77 + 41.19 = 98.28 um. Along the row the partitions stand at a
+pitch of 66.10 um with channels of 4.04 um, plus a margin of about 4 um at each
 end. The floorplan script derives the exact outline from the partition's
 abstract.
 
@@ -532,13 +532,10 @@ RTL freeze
 
 The RTL is frozen, as the README states, with this outline. The partition's
 routed cells without fill (registers, logic, clock gates, clock tree, hold
-buffers and taps) take 2,213.8 um\ :sup:`2` of its 67.1 by 56.7 um core
-(3,802.8 um\ :sup:`2`), which is 58.2%, in the partition built by
-``make gds-frm_slice`` for signoff_frm_slice_2, and 2,216.9 um\ :sup:`2`
-(58.3%) in release_4, the release run of version 1.1, whose repair also pads
-the ring-to-core paths for scan capture. The core margin brings the
-partition to 69.27 by 58.87 um, and the die of 591.4 by 104.5 um follows from
-eight of them and the SRAM band. A later RTL change needs a reason from a
+buffers and taps) take 1,724.6 um\ :sup:`2` of its 59.9 by 50.5 um core
+(3,023.6 um\ :sup:`2`), which is 57.0%, in release_6. The core margin brings
+the partition to 62.05 by 52.77 um, and the die of 533.1 by 98.3 um follows
+from eight of them and the SRAM band. A later RTL change needs a reason from a
 report, a review row or a failing test, and its commit names it.
 
 Partition size
@@ -548,10 +545,11 @@ Each partition's core is sized so that its routed utilization (cells, taps,
 clock tree and repair buffers, without fill) is the specification's 58%. The
 plan took about 2,700 um\ :sup:`2` of synthesized area and a growth of 1.28
 after synthesis (scan flops about +10%, clock tree, repair and hold buffers
-+8% to +24%), for a partition of 84 by 71 um. Synthesis gave much less area,
-and the first placement sized the core from it at the planned growth. The first
-routed pass then measured the growth, and the core was resized from it to a
-partition of 70.4 by 59.9 um.
++8% to +24%), for a partition of 84 by 71 um. Synthesis gave much less area.
+The growth measured on routed passes sets the core: with the two-entry output
+FIFO it is 1.33 to 1.37, the more the more hold buffers the repair needs, and
+cores sized for 42.4, 42.7 and 43.0% after synthesis routed at 57.1, 57.0 and
+58.9%. The flow sizes the core for 42.7%.
 
 .. list-table:: Partition size
    :header-rows: 1
@@ -563,38 +561,30 @@ partition of 70.4 by 59.9 um.
      - run
    * - synthesized area
      - 2,700 um\ :sup:`2`
-     - 1,678.5 um\ :sup:`2`
-     - place_frm_slice_1
+     - 1,294.4 um\ :sup:`2`
+     - release_6
    * - area without fill, routed
      - 3,456 um\ :sup:`2`
-     - 2,260.7 um\ :sup:`2`
-     - first routed pass of frm_slice
+     - 1,724.6 um\ :sup:`2`
+     - release_6
    * - growth over synthesized area
      - 1.28
-     - 1.35
-     - first routed pass of frm_slice
+     - 1.33
+     - release_6
    * - partition outline
      - 84 x 71 um
-     - 70.4 x 59.9 um
-     - place_bartin_frm_1
+     - 62.05 x 52.77 um
+     - release_6
    * - routed utilization
      - 58%
-     - 57.6%
-     - sign-off of frm_slice, first whole run
-   * - partition outline, resized from the growth of 1.32
-     - 84 x 71 um
-     - 69.3 x 58.9 um
-     - route_frm_slice_3
-   * - routed utilization, resized partition
-     - 58%
-     - 58.2%
-     - signoff_frm_slice_1
+     - 57.0%
+     - release_6
 
 Channels and the north band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partitions stand in one row above the south channel, slice 0 at the west,
-all in R0, with channels of 4.2 um and never more than 10 um between them.
+all in R0, with channels of 4.0 um and never more than 10 um between them.
 The south channel holds the top's input port buffers and the ``core_clk``
 entry. ``fec_data_N`` pins sit directly below partition N, and its ``in_data``
 pins directly above them.
@@ -1106,18 +1096,19 @@ paths, which are below.
 Size
 ----
 
-The slice partition came out at less than half of its planned size. Synthesis
-gives ``frm_slice`` 9,228 instances with FIFO_DEPTH at 6, against the plan's
-22,000. Its 3,776 flops match the planned 3,800, so the gap lies in the
-combinational logic. The plan allowed about 18,000 logic cells, and synthesis
-maps the FAS search, the two-stage byte shift, the BIP-8 trees and the FIFO
-read mux into about 5,300. ASAP7's complex AO and OA cells absorb much of that
-logic, and the shift is a tree of muxes between registered stages. No function
-was cut and none was padded to reach the planned count.
+The slice partition came out at about a third of its planned size. Synthesis
+gives ``frm_slice`` 7,724 instances with FIFO_DEPTH at 2, against the plan's
+22,000. Its 2,744 registers are those of the planned 3,800 less the FIFO
+entries that the function does not need, so the gap lies in the combinational
+logic. The plan allowed about 18,000 logic cells, and synthesis maps the FAS
+search, the two-stage byte shift, the BIP-8 trees and the FIFO read mux into
+about 5,000. ASAP7's complex AO and OA cells absorb much of that logic, and the
+shift is a tree of muxes between registered stages. No function was cut and
+none was padded to reach the planned count.
 
-A deeper FIFO adds instances, so FIFO_DEPTH was set to 6, the largest that the
-requirements allow. The sweep below ran flow synthesis on the RTL of that time,
-which is why its figure at 6 entries differs from the final count.
+Each FIFO entry costs about 300 to 470 instances, as the sweep below shows. It
+ran flow synthesis on an earlier RTL, so its figure at 2 entries differs from
+the final count.
 
 .. list-table:: ``frm_slice`` instances by FIFO_DEPTH (flow synthesis, depth sweep)
    :header-rows: 1
@@ -1138,8 +1129,8 @@ which is why its figure at 6 entries differs from the final count.
 
 The top's own logic came out larger than planned, though smaller than the
 30,000 instances that *Bartin-FRM design review* (finding 11) allowed for. The
-whole block at synthesis is 8 x 9,221 + 24,779 = 98,547 instances and 16 SRAMs,
-about half the first estimate of 195,000.
+whole block at synthesis is 8 x 7,724 + 24,793 = 86,585 instances and 16 SRAMs,
+less than half the first estimate of 195,000.
 
 The plan was corrected from the first synthesis with FIFO_DEPTH at 6, since the
 first estimate had counted the partition's logic cells before mapping. The
@@ -1158,18 +1149,18 @@ sign-off cell limit of each level is twice its corrected figure (18,400 for
    * - ``frm_slice`` synthesized instances
      - 22,000
      - 9,200
-     - 9,221
-     - release_4
+     - 7,724
+     - release_6
    * - ``bartin_frm`` synthesized instances, own logic
      - 19,000
      - 24,800
-     - 24,779
-     - release_4
+     - 24,793
+     - release_6
    * - instances in all, with 16 SRAMs
      - 195,000
      - 98,600
-     - 98,547
-     - release_4
+     - 86,585
+     - release_6
 
 .. list-table:: Other measured figures
    :header-rows: 1
@@ -1179,26 +1170,26 @@ sign-off cell limit of each level is twice its corrected figure (18,400 for
      - plan
      - measured
      - run
-   * - ``frm_slice`` flops
+   * - ``frm_slice`` registers
      - 3,800
-     - 3,776
-     - place_frm_slice_1
+     - 2,744
+     - release_6
    * - ``frm_slice`` clock gates
      -
-     - 157
-     - place_frm_slice_1
+     - 89
+     - release_6
    * - ``frm_slice`` synthesized area
      - 2,700 um\ :sup:`2`
-     - 1,678.5 um\ :sup:`2`
-     - place_frm_slice_1
+     - 1,294.4 um\ :sup:`2`
+     - release_6
    * - FIFO_DEPTH
      - 4
-     - 6
-     - place_frm_slice_1
+     - 2
+     - release_6
    * - ``bartin_frm`` registers, own logic
      - 7,900
      - 8,294
-     - place_bartin_frm_1
+     - release_6
    * - SLVT share of the routed netlist, ``frm_slice``
      - at most 25%
      - 0.04%
