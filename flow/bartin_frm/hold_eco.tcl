@@ -13,15 +13,39 @@ set ::hold_eco_modes { func { slow fast } shift { shift_slow shift_fast } }
 
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
-proc hold_endpoints { margin } {
+# Output ports
+# A port's budget counts from the register nearest the mean clock arrival. In flat
+# timing that register lies inside a partition, 7 to 12 ps later than in the top's
+# own timing, so the chip sees an output's hold that much tighter than here, and
+# outputs take a margin of their own. An output port's buffer is the load that a
+# new buffer drives.
+proc hold_load { name } {
+  set port [get_ports -quiet $name]
+  if { $port eq "" } {
+    return $name
+  }
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] 0]
+  if { $driver eq "" || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]] } {
+    puts "Hold ECO: $name left, no port buffer drives it"
+    return ""
+  }
+  return [get_full_name [lindex [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] 0]]
+}
+
+proc hold_endpoints { margin port_margin } {
   set endpoints {}
   foreach { mode scenes } $::hold_eco_modes {
     set_mode $mode
     foreach path [find_timing_paths -path_delay min -scenes $scenes -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max $margin] {
+        -endpoint_path_count 1 -slack_max [expr { max($margin, $port_margin) }]] {
       set end [get_full_name [get_property $path endpoint]]
-      if { [lsearch -exact $endpoints $end] < 0 } {
-        lappend endpoints $end
+      set limit [expr { [get_ports -quiet $end] eq "" ? $margin : $port_margin }]
+      if { [get_property $path slack] >= $limit } {
+        continue
+      }
+      set load [hold_load $end]
+      if { $load ne "" && [lsearch -exact $endpoints $load] < 0 } {
+        lappend endpoints $load
       }
     }
   }
@@ -41,7 +65,7 @@ proc setup_slack { name } {
   return $worst
 }
 
-set endpoints [hold_endpoints $::env(TOP_HOLD_ECO_MARGIN)]
+set endpoints [hold_endpoints $::env(TOP_HOLD_ECO_MARGIN) $::env(TOP_HOLD_ECO_PORT_MARGIN)]
 set chosen {}
 foreach name $endpoints {
   if { [setup_slack $name] >= $::env(TOP_HOLD_ECO_SETUP_KEEP) } {
@@ -50,7 +74,7 @@ foreach name $endpoints {
     puts "Hold ECO: $name left, its setup slack is under $::env(TOP_HOLD_ECO_SETUP_KEEP) ps"
   }
 }
-puts "Hold ECO: [llength $chosen] of [llength $endpoints] endpoints below $::env(TOP_HOLD_ECO_MARGIN) ps get a buffer"
+puts "Hold ECO: [llength $chosen] of [llength $endpoints] endpoints below $::env(TOP_HOLD_ECO_MARGIN) ps, or $::env(TOP_HOLD_ECO_PORT_MARGIN) ps at outputs, get a buffer"
 
 # The buffer starts at the net's driving cell, or at the endpoint's cell where a
 # port drives the net, and detailed placement finds it a site.
@@ -71,4 +95,4 @@ global_route -end_incremental
 detailed_route -droute_end_iter 64 -verbose 0
 
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-puts "Hold ECO: [llength [hold_endpoints 0]] endpoints still below 0 ps"
+puts "Hold ECO: [llength [hold_endpoints 0 0]] endpoints still below 0 ps"

@@ -47,10 +47,13 @@ TOP_FLOW = $(orfs_make) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/bartin_frm/config.mk 
   TOP_FEED_POINTS=$(TOP_BUILD)/feed_points.toml TOP_REPORTS=$(TOP_REPORTS) \
   DONT_USE_CELLS='$(TOP_PNR_DONT_USE)' \
   PRE_FILLCELL_TCL=$(PROJECT_ROOT)/flow/bartin_frm/fill_eco.tcl TOP_PORT_ECO_MARGIN=5 TOP_PORT_ECO_MAX_DRIVE=8 \
+  TOP_HOLD_ECO_PORT_MARGIN=17 \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # The ECOs on the routed database run in the hook ahead of the fill cells. Their
 # settings stand here rather than in config.mk, which is an input of the floorplan.
+# Outputs keep 17 ps of hold in the top's own timing: the 5 ps of every endpoint and
+# up to 12 ps by which flat timing refers their budget to a later register.
 
 # A new netlist, SDC or partition view restarts the flow at its first stage.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(FRM_SLICE_LEF) $(FRM_SLICE_LIB) $(FRM_SLICE_FAST_LIB)
