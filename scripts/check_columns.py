@@ -7,7 +7,8 @@ cut. At a cut, the demand of a horizontal layer is the number of guide
 rectangles of that layer with xmin < x < xmax. Its free tracks are the TRACKS Y
 of that layer in the die that no blocking shape of the layer covers at x. The
 blocking shapes are the macros' OBS and PIN shapes from the LEFs, the special
-nets' wires and vias, and the DEF's layer blockages. A shape covers a track when
+nets' wires and vias (defined in the DEF or in the technology LEF), and the DEF's
+layer blockages. A shape covers a track when
 xmin <= x <= xmax and the track's centre line lies in ymin <= y <= ymax, with no
 allowance for the wire's width or spacing. The DEF's regular wiring is not read
 (global routing leaves none).
@@ -77,6 +78,30 @@ def read_lef(path, layers):
     if not macros:
         fail(f"no MACRO in {path}")
     return macros
+
+
+# Technology LEF: the fixed vias, which a DEF's special nets may use without defining them
+def read_lef_vias(path, layers):
+    vias = {}
+    via = None
+    layer = None
+    for line in read(path).splitlines():
+        words = line.replace(";", " ").split()
+        if words[:1] == ["VIA"] and len(words) > 1:
+            via = vias.setdefault(words[1], [])
+        elif words[:1] == ["END"] and via is not None:
+            via = None
+        elif via is None or not words:
+            continue
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT" and layer in layers:
+            via.append((layer, *[float(word) for word in words[1:] if word != "MASK"][-4:]))
+        elif words[0] == "POLYGON" and layer in layers:
+            fail(f"via POLYGON on {layer} in {path} is not read")
+    if not vias:
+        fail(f"no VIA in {path}")
+    return vias
 
 
 def place(box, width, height, orient):
@@ -164,7 +189,7 @@ def special_shapes(text, layers, vias):
     return shapes
 
 
-def read_def(path, layers, lefs):
+def read_def(path, layers, lefs, lef_vias):
     text = read(path)
     units = re.search(r"^UNITS DISTANCE MICRONS\s+(\d+)", text, re.M)
     die = re.search(r"^DIEAREA\s+(.*?);", text, re.M)
@@ -218,7 +243,10 @@ def read_def(path, layers, lefs):
                 x1, y1, x2, y2 = map(int, (x1, y1, x2, y2))
                 shapes.append((layer.group(1), min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
 
-    shapes += special_shapes(text, layers, via_shapes(text, layers))
+    vias = {name: [(layer, *[round(value * units) for value in box]) for layer, *box in via]
+            for name, via in lef_vias.items()}
+    vias.update(via_shapes(text, layers))
+    shapes += special_shapes(text, layers, vias)
     return units, die, sorted(gcells), tracks, instances, shapes
 
 
@@ -256,6 +284,7 @@ def main():
     parser.add_argument("--guide", required=True)
     parser.add_argument("--partition-lef", required=True)
     parser.add_argument("--sram-lef", required=True)
+    parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--pairs", nargs="+", default=["3", "4"])
     parser.add_argument("--layers", nargs="+", default=["M2", "M4", "M6"])
     parser.add_argument("--limit", type=float, default=0.90)
@@ -267,7 +296,8 @@ def main():
     layers = args.layers
     partition_lef = read_lef(args.partition_lef, layers)
     sram_lef = read_lef(args.sram_lef, layers)
-    units, die, gcells, tracks, instances, shapes = read_def(args.def_path, layers, [partition_lef, sram_lef])
+    units, die, gcells, tracks, instances, shapes = read_def(args.def_path, layers, [partition_lef, sram_lef],
+                                                             read_lef_vias(args.tech_lef, layers))
     partitions = [box for box in instances.values() if box[0] in partition_lef]
 
     columns = []

@@ -292,7 +292,7 @@ check-channels-bad:
 COLUMNS := $(MEASURE)/columns
 TOP_GRT_DEF := $(TOP_RESULTS)/5_1_grt.odb.def
 column_check = python3 scripts/check_columns.py --def $(1) --guide $(2) --partition-lef $(FRM_SLICE_LEF) \
-  --sram-lef $(TOP_SRAM_LEF) --pairs 3 4 --layers M2 M4 M6 --limit 0.90 --report $(3)
+  --sram-lef $(TOP_SRAM_LEF) --tech-lef $(ASAP7_TECH_LEF) --pairs 3 4 --layers M2 M4 M6 --limit 0.90 --report $(3)
 
 # The route stage writes this DEF. Written again from the saved database, it reruns no stage.
 $(TOP_GRT_DEF): NUM_CORES = $(TOP_NUM_CORES)
