@@ -80,21 +80,21 @@ levels are routed, and the run named in each row gives what it measured.
      - The divided clocks are ``core_clk`` through clock gates, so ``core_clk``
        needs no matching delay. The budget is about 550 ps for ``core_clk``
        and 595 ps for the divided clocks.
-     - insertion-delay and clock-skew checks on the routed top
-       (gds_bartin_frm_3, flat at SS): ``core_clk`` 535.1 ps, ``div2_clk``
-       527.0 ps and ``div4_clk`` 538.7 ps at the latest flop; skew 50.7 ps for
-       ``core_clk`` in the top and across the hierarchy, and at most 30.0 ps
-       between ``core_clk`` and a divided clock at a crossing pair.
+     - insertion-delay and clock-skew checks on the routed top (release_7,
+       flat at SS): ``core_clk`` 498.5 ps at the latest sink (an SRAM clock
+       pin), ``div2_clk`` 518.4 ps and ``div4_clk`` 517.3 ps at the latest
+       flop; skew 46.4 ps for ``core_clk`` in the top and across the
+       hierarchy, and at most 42.6 ps between ``core_clk`` and a divided clock
+       at a crossing pair.
    * - 8
      - The partitions were sized from the area before scan. Scan flops and
        tree, repair and hold buffers would have taken a 74 by 63 um partition
        to 69% to 79%.
      - serious
      - Each partition is sized at its synthesized area times the growth
-       measured after routing (1.32, route_frm_slice_3), over 0.58. The
-       partition is 69.27 by 58.87 um in an outline of 591.4 by 104.5 um
-       (gds_bartin_frm_3).
-     - routed utilization 58.2% (signoff_frm_slice_2)
+       measured after routing (1.33, release_7), over 0.58. The partition is
+       62.05 by 52.77 um in an outline of 533.1 by 98.3 um (release_7).
+     - routed utilization 57.0% (release_7)
    * - 9
      - The IR split gave a partition budget it cannot use. A partition drops
        about 0.2%, while the top fed at points 50 um apart drops about 3%.
@@ -102,26 +102,25 @@ levels are routed, and the run named in each row gives what it measured.
      - 0.5% in a partition and 2.5% at the top. The top is fed under 16 um
        bumps on a 40 um lattice for each rail, with three feed points on
        every M9 strap under a bump.
-     - ir check of each level's sign-off run. The partition drops 0.18%
-       (signoff_frm_slice_2), the top 2.13% on VDD and 1.84% on VSS at the
-       SRAMs (gds_bartin_frm_3). On the 50 um lattice the top dropped 4.51%
-       (gds_bartin_frm_2).
+     - ir check of each level's sign-off run. The partition drops 0.30%, the
+       top 1.73% on VDD and 2.24% on VSS at the SRAMs (release_7). On the
+       50 um lattice the top dropped 4.51% (gds_bartin_frm_2).
    * - 10
      - Read advance was a second single-cycle loop across the band, about
        875 ps of 889.
      - minor
      - The read pointers and the decision sit at the centre, write pointers
        reach it through a register, and addresses go out a cycle early.
-     - setup of the top's sign-off run: +32.1 ps at SS, on a path of the slot
-       masks, not of the read advance (release_4)
+     - setup of the top's sign-off run: +29.8 ps at SS, on the fanout of the
+       top's last reset retiming register, and +44.2 ps on the read advance
+       (release_7)
    * - 11
      - The top may come to about 30,000 instances, and its centre did not fit
        between the SRAM pairs of slices 3 and 4.
      - minor
-     - Those pairs stand at the outer ends of their columns. With the narrower
-       partition this leaves 111.7 um at the centre (place_bartin_frm_1).
-       Synthesis counted 24,762 instances in the top.
-     - synthesis and placement of the top (place_bartin_frm_1)
+     - Those pairs stand at the outer ends of their columns, which leaves
+       94.7 um at the centre. Synthesis counts 24,793 instances in the top.
+     - synthesis and layout of the top (release_7)
    * - 12
      - After alignment the overhead of rows 2 and 4 is in the upper half of a
        32-byte word, where a lower-half BIP-8 mask covers the wrong bytes.
@@ -177,8 +176,8 @@ levels are routed, and the run named in each row gives what it measured.
        the gate and the spine mismatch (8 to 64 ps over the corners). The half
        range widens the setup and hold uncertainty of the crossing paths among
        the three clocks only. The top's pin skew is checked against the range.
-     - clock-skew check of the routed top (``make check-clock-skew``): 43.0 ps
-       at the worst crossing pair, against a limit of 100 (release_4)
+     - clock-skew check of the routed top (``make check-clock-skew``): 42.6 ps
+       at the worst crossing pair, against a limit of 100 (release_7)
    * - 19
      - OMFI arrives at frame word 717, after the slot masks of the frame need
        it.
@@ -209,7 +208,7 @@ levels are routed, and the run named in each row gives what it measured.
        ring-to-core paths on ``scan_clk`` with no exception.
      - scan shift simulation through every chain of the routed partition,
        which passes. Sign-off's timing checks of the routed partition and of
-       the routed top pass in capture mode at SS, TT and FF (release_4).
+       the routed top pass in capture mode at SS, TT and FF (release_7).
 
 Review of the top's floorplan after the routed passes
 -----------------------------------------------------
@@ -240,14 +239,14 @@ flow scripts and the run records. Each was then checked on the design, in runs
      - serious
      - Holds. Placement counted 1,040 nets across pair 3. The dense pins moved
        between the centre pairs, which took the rotate's lanes 0, 1, 6 and 7
-       off the pairs (842 and 681 nets). The strip under the SRAMs grew to
-       5.93 um. Nets still routed round or over a partition get their buffers
-       on global-route parasitics before detailed routing, and a driver with no
-       stronger cell gets a buffer in the slew ECO. Group regions on the inner
-       side and a region for the ring node in the centre or to the west were
-       tried and raised the count, so they were not kept. The routing over
-       pair 3 still has little margin: a change of a few scan nets left 18
-       shorts there, 17 of them on M6.
+       off the pairs (842 and 681 nets). The strip under the SRAMs is
+       5.55 um high (release_7). Nets still routed round or over a partition
+       get their buffers on global-route parasitics before detailed routing,
+       and a driver with no stronger cell gets a buffer in the slew ECO. Group
+       regions on the inner side and a region for the ring node in the centre
+       or to the west were tried and raised the count, so they were not kept.
+       The routing over pair 3 still has little margin: a change of a few scan
+       nets left 18 shorts there, 17 of them on M6.
      - route_bartin_frm_5 (runs 19 to 26): no pin over a limit in run 25;
        release_2 routes with no violation; stitch_bartin_frm_1 does not
    * - 23
@@ -272,9 +271,9 @@ flow scripts and the run records. Each was then checked on the design, in runs
      - The macro grid's rounding came out of the band. The 5.0 um south
        channel rounds up to 6.48 um, which leaves 3.77 um under the SRAMs.
      - minor
-     - Holds. A 4.32 um south channel and a band of 41.16 um keep the outline
-       of 591.4 by 104.5 um and leave 5.93 um under each SRAM.
-     - route_bartin_frm_5, run 19 onwards
+     - Holds. A 4.32 um south channel and a band of 41.16 um give the outline
+       of 533.1 by 98.3 um and leave 5.55 um under each SRAM.
+     - route_bartin_frm_5, run 19 onwards; release_7
 
 Review of the routing strips beside the centre pairs
 ----------------------------------------------------
@@ -307,14 +306,16 @@ run E13, which the release run repeats.
      - moderate
      - Partly fixed. The keep-out reaches 3 um past each centre pair, the read
        control's region is wider and the global route is not timing-driven.
-       After the repair 15 tracks are over capacity in the whole top (8 in
-       pair 3's lower strip). The band at pair 3 carries 824 crossings on 980
-       tracks (84%), but M6 over the SRAMs is at 91% (95% at pair 4) and in
-       pair 3's upper strip at 100%, while M6 over partitions 3 and 4 is at
-       33%. An ECO that crosses a centre pair should therefore take M6 over the
-       partition, which row 28 shows needs no repeater. This stays listed as a
+       After the repair 7 tracks are over capacity in the whole top, all in
+       the strips of the centre pairs (2 in pair 3's lower strip, release_7).
+       The band at pair 3 carries 826 crossings on 956 free tracks (86%), but
+       M6 over the SRAMs is at 95% (93% at pair 4), while M6 over partitions
+       3 and 4 is at 20% and 39% (release_7, ``make check-columns``). An ECO that
+       crosses a centre pair should therefore take M6 over the partition,
+       which row 28 shows needs no repeater. This stays listed as a
        routing-margin weakness.
-     - route_bartin_frm_7 (E1, E13); check-columns
+     - route_bartin_frm_7 (E1, E13); check-columns; release_7, the
+       global-route log
    * - 27
      - The column measurement overstated the room at a pair. It added M6 over
        the partition and the south edge to the band, so it read 54.6% at pair 3
@@ -337,7 +338,8 @@ run E13, which the release run repeats.
      - Holds. The worst crossing data net reaches about 234 ps (a scan input of
        the rotate, 182 um). Nets into an SRAM peak at 83 ps (limit 227 ps) and
        into a partition pin at 56 ps (limit 308 ps).
-     - route_bartin_frm_7 (E1); release_4, sign-off's electrical check
+     - route_bartin_frm_7 (E1); release_7, sign-off's electrical check, with
+       no pin over a limit and the worst slew 145.6 ps at SS
    * - 29
      - Hold at the crossing nets' receivers, and the hand-placed clock cells
        that step round the keep-outs. The ring trunk repeater moves 4.9 um, on
@@ -347,7 +349,7 @@ run E13, which the release run repeats.
      - none found
      - Holds. Paths across a pair only get longer. Hold at the SRAM inputs is
        timed at FF by sign-off.
-     - release_4, sign-off's timing checks
+     - release_7, sign-off's timing checks
    * - 30
      - The ``div4_clk`` spine node between partitions 4 and 5 steps 7.8 um
        west, out of pair 4's keep-out, so its two pin branches are 28.9 and
@@ -357,20 +359,21 @@ run E13, which the release run repeats.
      - Not changed. The 2.5 ps lies well inside the divided clocks' lag window
        of 8 to 32 ps at FF, and the skew and crossing measurements of the
        release run include it.
-     - release_4, check-clock-skew and check-crossing-table
+     - release_7, check-clock-skew and check-crossing-table
    * - 31
      - IR drop of a strap that moves.
      - none found
      - No strap or via moves. The power nets of E1 and release_2 are the same.
-     - release_4, sign-off's IR check
+     - release_7, sign-off's IR check
    * - 32
      - Cells that must stand by the SRAMs. In release_2 the lower strips held
        662 cells at pair 3 and 534 at pair 4, among them 45 write registers and
        11 hold buffers. With the strips empty, the rows within 5 um of each pin
        wall are 86 to 90% used, which leaves 17 to 23 um\ :sup:`2` a wall.
      - none found
-     - Holds. The SRAM input drivers stand a median of 1.9 um from their pins.
-     - route_bartin_frm_7 (E1); release_4
+     - Holds. The SRAM input drivers stand a median of 1.8 um from their pins,
+       2.2 um at pair 3 and 2.0 um at pair 4.
+     - route_bartin_frm_7 (E1); release_7, its final layout
    * - 33
      - Taps in the blocked rows. The taps at x 224.53 um stay in every other
        row, and the blockages are drawn round them. Some blockages are drawn
@@ -385,7 +388,7 @@ run E13, which the release run repeats.
      - none found
      - Holds. No tree ends on a first stage in E1, where release_2's chain 83
        ended on ``u_ring_node.u_ready_sync.meta``.
-     - route_bartin_frm_7 (E1); release_4, sign-off's crossings check
+     - route_bartin_frm_7 (E1); release_7, sign-off's crossings check
    * - 35
      - The specification still put slice 3's and 4's write registers in the
        strip under their pairs.

@@ -9,18 +9,18 @@ eight hardened copies of the slice partition ``frm_slice`` and 16 SRAMs. Its
 behaviour at the ports and in the registers is given in *Bartin-FRM
 interface*, and its design in *Bartin-FRM specification*.
 
-Both levels, ``frm_slice`` and ``bartin_frm``, give SIGNOFF PASS in release_4,
-the release run of version 1.1. It is one clean ``make signoff
-SIGNOFF_FLAGS=--record`` of commit a123fb7 from an empty build, and every
-project check in it passes. The top's global route still ends with overflow
-against the layer reserves (17 tracks at the end, 15 after the repair's
-reroute), and detailed routing then closes with no violation. The
+Both levels, ``frm_slice`` and ``bartin_frm``, give SIGNOFF PASS in release_7,
+the release run of version 1.1.1. It is one clean ``make signoff
+SIGNOFF_FLAGS=--record`` of commit 608904b from an empty build, and every
+project check in it passes. The top's global route still ends
+with overflow against the layer reserves (18 tracks at the end, 7 after the
+repair's reroute), and detailed routing then closes with no violation. The
 specification sets no target for this overflow. It is a figure of the flow's
 routing margin and is listed in ``signoff/pending`` with the other open items.
 The README's table of targets lists what is met. Every figure below names the
-run that produced it, and all of them come from release_4. The partition's
-databases are those of release 1.0, so its own figures are the same as in
-release_1.
+run that produced it, and all of them come from release_7. Both levels were
+laid out anew for this release, so the partition's databases and its own
+figures are new as well.
 
 Hand-off views
 --------------
@@ -120,20 +120,20 @@ project's constraints use.
 Outline and pins
 ----------------
 
-The outline is 591.408 by 104.490 um (release_4), fixed at RTL freeze. From
+The outline is 533.088 by 98.280 um (release_7), fixed at RTL freeze. From
 south to north it holds a channel of 4.32 um, the row of eight partitions and
-the north band of 41.31 um with the SRAMs. Pins stand on M5 at the south edge
+the north band of 41.19 um with the SRAMs. Pins stand on M5 at the south edge
 and on M4 at the west edge. At the north edge they alternate between M5 and M7
-in port order, about 0.10 um apart, so each layer holds a pin about every
-0.20 um. Every pin keeps a free track of its own layer on both sides. The east
+in port order, about 0.09 um apart, so each layer holds a pin about every
+0.18 um. Every pin keeps a free track of its own layer on both sides. The east
 edge has no pin. The block routes signals up to M7 and its power mesh on M8
 and M9 over the whole area, so the chip cannot route across it.
 
 Positions are x from the south-west corner for the south and north edges and y
-for the west edge, in um, from the final DEF of release_4. The LEF gives every
+for the west edge, in um, from the final DEF of release_7. The LEF gives every
 pin exactly.
 
-.. list-table:: Pins of ``bartin_frm`` (release_4)
+.. list-table:: Pins of ``bartin_frm`` (release_7)
    :header-rows: 1
    :widths: 8 22 8 8 14 40
 
@@ -147,50 +147,50 @@ pin exactly.
      - ``fec_data_N``, ``fec_valid_N``
      - 1,032
      - M5
-     - below partition N, N = 0 from 5.3 to 72.3, then every 73.44
+     - below partition N, N = 0 from 29.8 to 66.2, then every 66.10
      - port buffer, then the input register at the south edge of
        partition N
    * - south
      - ``scan_in`` and ``scan_out`` bits 10N to 10N+9
      - 160
      - M5
-     - among the ``fec_data_N`` pins
+     - below partition N, N = 0 from 12.4 to 59.4, then every 66.10
      - the first and last flop of the chains of partition N, each
        ``scan_in`` bit through a port buffer beside its pin
    * - south
      - ``core_clk``, ``rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``
      - 5
      - M5
-     - 295.4 to 296.0
+     - 266.1 to 266.7
      - the clock root at the centre of the north band, except ``scan_en``,
        which drives the scan enable tree. Each has a port buffer.
    * - south
      - ``scan_in`` and ``scan_out`` bits 80 to 99
      - 40
      - M5
-     - 293.3 to 298.0
+     - 264.6 to 269.5
      - the top's own chains, each ``scan_in`` bit through a port buffer
    * - north
      - ``dense_data``, ``dense_valid``, ``dense_oh``, ``dense_first``
      - 1,048
      - M5, M7
-     - 242.0 to 349.1, between ``u_ram_3.u_bank_1`` and
+     - 220.4 to 313.3, between ``u_ram_3.u_bank_1`` and
        ``u_ram_4.u_bank_0``, lane 0 at the west
      - output registers beside the pins. In port order each lane's 128 data
        bits come first, then its valid, overhead and first bits, starting on
        M5. Each pin snaps to a track of its layer, so a pin can stand up to
-       0.44 um west of the one before it.
+       0.45 um west of the one before it.
    * - west
      - ``ring_clk``, ``ring_rst_n``
      - 2
      - M4
-     - 65.1, 67.1
+     - 59.1, 61.0
      - the ring tree and each ring node's reset synchronizer
    * - west
      - ``ring_in``, ``ring_out``
      - 18
      - M4
-     - 69.1 to 84.8, 86.8 to 102.5
+     - 63.0 to 78.7, 80.6 to 96.3
      - the top's ring node (``ring_in``), slice 7's ring node (``ring_out``)
 
 The budgets below are those of the constraints and the sign-off limits. Input
@@ -241,7 +241,7 @@ latency.
 Clocks
 ------
 
-``core_clk`` enters at x = 295.7 um on the south edge. A port buffer at the pin
+``core_clk`` enters at x = 266.6 um on the south edge. A port buffer at the pin
 drives it north in the channel between partitions 3 and 4 to the clock root at
 the centre of the north band, where a scan mux and the divider's two clock
 gates make ``div2_clk`` and ``div4_clk``. Three matched spines carry the three
@@ -282,39 +282,39 @@ and ``make check-clock-skew``, timed flat over both levels at SS.
      - FF
      - run
    * - ``core_clk`` mean arrival at the registers
-     - 459.9 ps
-     - 325.4 ps
-     - 249.7 ps
-     - release_4
-   * - ``ring_clk`` mean arrival at the registers
-     - 525.2 ps
-     - 378.0 ps
+     - 422.7 ps
      - 294.2 ps
-     - release_4
+     - 222.3 ps
+     - release_7
+   * - ``ring_clk`` mean arrival at the registers
+     - 473.9 ps
+     - 341.6 ps
+     - 266.5 ps
+     - release_7
    * - ``scan_clk`` mean arrival at the registers, shift and capture
-     - 529.9 ps
-     - 373.4 ps
-     - 284.5 ps
-     - release_4
+     - 455.7 ps
+     - 316.9 ps
+     - 238.9 ps
+     - release_7
    * - ``core_clk`` earliest and latest sink, nominal
-     - 442.7, 507.5 ps
+     - 414.8, 461.2 ps
      -
      -
-     - release_4
+     - release_7
    * - ``core_clk`` latest sink with 5% derate (limit 595 ps)
-     - 547.9 ps
+     - 498.5 ps
      -
      -
-     - release_4
+     - release_7
    * - ``ring_clk`` earliest and latest sink, nominal
-     - 497.7, 537.6 ps
+     - 459.7, 485.8 ps
      -
      -
-     - release_4
+     - release_7
 
-The latest ``core_clk`` sink is an SRAM clock pin (``u_ram_0.u_bank_1``), so
+The latest ``core_clk`` sink is an SRAM clock pin (``u_ram_0.u_bank_0``), so
 that figure rests on the SRAM's typical view. The latest partition flop, in
-``u_slice_3``, comes 44.7 ps earlier (462.8 ps nominal, 502.7 ps with the
+``u_slice_3``, comes 16.6 ps earlier (444.6 ps nominal, 482.7 ps with the
 derate). For flat timing, the partition's own latency from its clock pins is
 below.
 
@@ -328,20 +328,20 @@ below.
      - FF
      - run
    * - ``core_clk``
-     - 177.0 ps
-     - 124.9 ps
-     - 95.9 ps
-     - release_4
+     - 170.3 ps
+     - 120.3 ps
+     - 92.3 ps
+     - release_7
    * - ``ring_clk``
-     - 68.0 ps
-     - 48.1 ps
-     - 37.1 ps
-     - release_4
+     - 64.4 ps
+     - 45.5 ps
+     - 35.0 ps
+     - release_7
    * - ``scan_clk``, shift and capture
-     - 170.0 ps
-     - 118.1 ps
-     - 89.2 ps
-     - release_4
+     - 164.5 ps
+     - 115.2 ps
+     - 87.8 ps
+     - release_7
 
 Resets
 ------
@@ -422,68 +422,70 @@ capture give the same worst slacks.
      - FF
      - run
    * - ``frm_slice`` setup, functional
-     - 171.2 ps
-     - 315.8 ps
-     - 325.9 ps
-     - release_4
+     - 283.5 ps
+     - 323.4 ps
+     - 332.3 ps
+     - release_7
    * - ``frm_slice`` setup, shift and capture
-     - 4,591.1 ps
-     - 4,662.1 ps
-     - 4,699.7 ps
-     - release_4
+     - 4,601.4 ps
+     - 4,668.4 ps
+     - 4,704.0 ps
+     - release_7
    * - ``frm_slice`` hold, every mode
-     - 23.97 ps
-     - 14.32 ps
-     - 9.95 ps
-     - release_4
+     - 21.40 ps
+     - 12.55 ps
+     - 5.65 ps
+     - release_7
    * - ``bartin_frm`` setup, functional
-     - 32.1 ps
-     - 191.2 ps
-     - 255.5 ps
-     - release_4
+     - 29.8 ps
+     - 188.2 ps
+     - 256.0 ps
+     - release_7
    * - ``bartin_frm`` setup, shift and capture
-     - 4,343.5 ps
-     - 4,491.9 ps
-     - 4,572.6 ps
-     - release_4
+     - 4,193.3 ps
+     - 4,455.1 ps
+     - 4,603.2 ps
+     - release_7
    * - ``bartin_frm`` hold, functional
-     - 16.49 ps
-     - 7.80 ps
-     - 1.03 ps
-     - release_4
+     - 21.15 ps
+     - 10.83 ps
+     - 3.20 ps
+     - release_7
    * - ``bartin_frm`` hold, shift and capture
-     - 16.46 ps
-     - 7.80 ps
-     - 1.03 ps
-     - release_4
+     - 9.25 ps
+     - 7.19 ps
+     - 3.19 ps
+     - release_7
    * - both levels flat, setup, functional
-     - 8.3 ps
+     - 29.8 ps
      -
-     - 226.1 ps
-     - release_4
+     - 243.9 ps
+     - release_7
    * - both levels flat, setup, shift and capture
-     - 4,302.9 ps
+     - 4,132.2 ps
      -
-     - 4,571.4 ps
-     - release_4
+     - 4,569.1 ps
+     - release_7
    * - both levels flat, hold, functional
-     - 12.9 ps
+     - 21.2 ps
      -
-     - 1.0 ps
-     - release_4
+     - 3.2 ps
+     - release_7
    * - both levels flat, hold, shift and capture
-     - 12.9 ps
+     - 9.5 ps
      -
-     - 1.0 ps
-     - release_4
+     - 3.2 ps
+     - release_7
 
 The flat figures come from ``make check-flat-timing``, which times the netlists
-and parasitics of both sign-off runs at SS and FF. The worst hold path at FF,
-in sign-off and flat alike, stays inside the top's ring node, from
-``u_ring_node.held_slot_map[23]`` to the scan input of
-``u_ring_node.u_port.data[9]``. The closest ``core_clk`` path at FF ends at a
-write data pin of ``u_ram_7.u_bank_0`` (3.2 ps in sign-off, 4.0 ps flat), so it
-rests on the SRAM's typical view.
+and parasitics of both sign-off runs at SS and FF. The worst hold path at FF
+in functional mode, in sign-off and flat alike, runs from
+``u_skew_write_7.write_data[21]`` to a write data pin of ``u_ram_7.u_bank_0``
+(3.2 ps), so it rests on the SRAM's typical view. Flat timing finds the same
+path closest in shift and capture. There sign-off's closest hold path at FF
+(3.19 ps) runs instead from the port ``fec_data_3[23]`` to the partition pin
+``u_slice_3/in_data[23]``, where the top sees the partition only through its
+model.
 
 Crossing table
 --------------
@@ -493,7 +495,7 @@ block and need nothing from the chip. The hand-off's crossing table gives every
 path group with its launch and capture edges, endpoint count and worst setup
 and hold slack at SS, TT and FF, timed flat on the netlists and parasitics of
 the sign-off runs that it ships with. *Crossing table* is the same table timed
-on release_4. No path among these clocks has a multicycle exception or
+on release_7. No path among these clocks has a multicycle exception or
 a false path.
 
 .. list-table:: Closest path groups
@@ -504,11 +506,11 @@ a false path.
      - value
      - run
    * - every group, worst setup slack
-     - 8 ps, ``core_clk`` to ``core_clk`` at SS
-     - release_4
+     - 30 ps, ``core_clk`` to ``core_clk`` at SS
+     - release_7
    * - every group, worst hold slack
-     - 4 ps, ``core_clk`` to ``core_clk`` at FF
-     - release_4
+     - 3 ps, ``core_clk`` to ``core_clk`` at FF
+     - release_7
 
 Power
 -----
@@ -519,12 +521,12 @@ straps, to M5 straps over the SRAMs and to the top's own rows. The timing
 corners are SS at 0.63 V and 100 C, TT and FF, and the drop analysis runs at
 TT at 0.7 V.
 
-The block is fed on M9 only, under 73 bumps of 16 um. Each rail's bumps stand on
+The block is fed on M9 only, under 65 bumps of 16 um. Each rail's bumps stand on
 a 40 um square lattice, and every VSS bump sits at the centre of a square of
 VDD bumps. The flow centres the lattice on the die, so the positions move if
 the outline changes. The chip's bumps must land on these sites.
 
-.. list-table:: Bump sites, centres from the south-west corner (release_4)
+.. list-table:: Bump sites, centres from the south-west corner (release_7)
    :header-rows: 1
    :widths: 12 40 32 16
 
@@ -533,17 +535,17 @@ the outline changes. The chip's bumps must land on these sites.
      - y
      - bumps
    * - VDD
-     - 15.704 + 40i um, i = 0 to 14
-     - 12.245, 52.245 and 92.245 um
-     - 45
+     - 16.544 + 40i um, i = 0 to 12
+     - 9.140, 49.140 and 89.140 um
+     - 39
    * - VSS
-     - 35.704 + 40i um, i = 0 to 13
-     - 32.245 and 72.245 um
-     - 28
+     - 36.544 + 40i um, i = 0 to 12
+     - 29.140 and 69.140 um
+     - 26
 
 Each bump feeds the two M9 straps of its rail under its pad, at three points
 along the pad's height. After every new floorplan, ``make
-feed-points-bartin_frm`` writes these 270 VDD and 168 VSS feed points into
+feed-points-bartin_frm`` writes these 234 VDD and 156 VSS feed points into
 ``signoff/bartin_frm.feed_points.toml``, and the bump list into
 ``build/bartin_frm/feed_points.bumps.csv``.
 
@@ -560,12 +562,12 @@ own drop to the bumps comes on top of that.
      - run
    * - ``frm_slice``, from its M5 straps
      - 0.5%
-     - 0.17%
-     - release_4
+     - 0.30%
+     - release_7
    * - ``bartin_frm``, from the bumps to the partition pins and its own cells
      - 2.5%
-     - 2.13% VDD, 1.84% VSS
-     - release_4
+     - 1.73% VDD, 2.24% VSS
+     - release_7
 
 .. list-table:: Power at TT on the saturating workload
    :header-rows: 1
@@ -575,17 +577,17 @@ own drop to the bumps comes on top of that.
      - value
      - run
    * - ``bartin_frm``, whole block
-     - 201.4 mW
-     - release_4
+     - 196.4 mW
+     - release_7
    * - the 16 SRAMs in that figure, from their typical Liberty
      - 99.3 mW (6.2 mW each)
-     - release_4
+     - release_7
    * - SRAM power added in the drop analysis
      - 1.5 mW each
-     - release_4
+     - release_7
    * - ``frm_slice`` alone
-     - 5.6 mW
-     - release_4
+     - 5.2 mW
+     - release_7
 
 The drop analysis thus draws about 11 mA a rail from each SRAM.
 
@@ -608,22 +610,22 @@ longest chain has 415 flops, so a full load takes 415 cycles, 4.15 us at
      - chain
      - flops
      - run
-   * - 10s + k, s = 0 to 7, k = 0, 1, 3, 5, 6, 8
+   * - 10s + k, s = 0 to 7, k = 0 to 3 and 5 to 8
      - chain k of ``u_slice_s``
-     - 377
-     - release_4
-   * - 10s + k, s = 0 to 7, k = 2, 4, 7, 9
+     - 274
+     - release_7
+   * - 10s + k, s = 0 to 7, k = 4, 9
      - chain k of ``u_slice_s``
-     - 378
-     - release_4
+     - 275
+     - release_7
    * - 80 + k, k = 0 to 18 even
      - chain k of the top
      - 414
-     - release_4
+     - release_7
    * - 80 + k, k = 1 to 19 odd
      - chain k of the top
      - 415
-     - release_4
+     - release_7
 
 .. list-table:: Chains by level
    :header-rows: 1
@@ -636,19 +638,19 @@ longest chain has 415 flops, so a full load takes 415 cycles, 4.15 us at
      - run
    * - ``frm_slice``, each copy
      - 10
-     - 3,774
-     - 16 (3 on chains 0 and 1, 2 on chains 2 and 3, 1 on each other)
-     - release_4
+     - 2,742
+     - 13 (3 on chain 0, 2 on chain 1, 1 on each other)
+     - release_7
    * - ``bartin_frm``, own logic
      - 20
      - 8,290
-     - 6
-     - release_4
+     - 14
+     - release_7
    * - whole block
      - 100
-     - 38,482
-     - 134
-     - release_4
+     - 30,226
+     - 118
+     - release_7
 
 Register ring
 -------------
@@ -699,23 +701,25 @@ Estimates
        memory
    * - IR drop at the SRAMs
      - rests on the SRAM power above. The worst VDD drop is at
-       ``u_ram_4.u_bank_0``, and the worst VSS drop at the clock buffer of
-       ``u_ram_2.u_bank_1``.
+       ``u_ram_4.u_bank_0``, and the worst VSS drop at
+       ``u_ram_3.u_bank_1``.
    * - DRC and LVS of the SRAM sites
      - the block's GDS has no layout for the SRAMs
 
 Open items
 ----------
 
-The top's sign-off timing in release_4 finds no pin over the 320 ps slew
-limit in any mode or corner. Every ``scan_in`` bit and ``scan_mode`` drives a
-single port buffer beside its pin, and flat timing of both levels meets setup
-and hold in every mode (see Modes).
+The top's sign-off timing in release_7 finds no pin over the slew limit (320 ps
+at SS, 227 ps at TT and FF) in any mode. Every ``scan_in`` bit and
+``scan_mode`` drives a single port buffer beside its pin, and flat timing of
+both levels meets setup and hold in every mode (see Modes).
 
-The top's sign-off run of release_4 passes (SIGNOFF PASS, 29 checks), with
+The top's sign-off run of release_7 passes (SIGNOFF PASS, 29 checks), with
 the figures above. The items that remain open stand in ``signoff/pending``,
 each with its figure: the top's global-route overflow against the layer
 reserves, two equivalent partition mutants and a reset fault that the bench
-cannot reach. The scan stitch now keeps every tree of a chain from ending on a
-synchronizer's first stage at placement, so the scan ECO that mended this on
-the routed database in version 1.0 is gone and the item is closed.
+cannot reach. At the columns of the centre SRAM pairs the crossing wires take
+55.4% and 64.1% of the free tracks (``make check-columns``, release_7), but M6
+over the SRAMs is at 95 and 93% of its own, so an ECO that crosses a centre
+pair should take M6 over partitions 3 and 4. No scan chain ends on a
+synchronizer's first stage.

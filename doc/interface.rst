@@ -549,7 +549,8 @@ Top node registers (hop 0)
        write takes bits 6:0 of the data, and a value of 121 to 127 sets 120, so
        the register never holds more than 120. Bits 15:7 are not written and
        read 0. Taken into the core copy by the next apply. New in release
-       1.2; in release 1.1 the address has no register and W is 120.
+       1.2; in releases 1.1 and 1.1.1 the address has no register and W is
+       120.
    * - 0x10 to 0x19
      - SLOT_MAP_0 to SLOT_MAP_9
      - RW

@@ -428,39 +428,39 @@ the top each domain is held to 80 ps of skew, and across the hierarchy to
      - run
    * - insertion delay, ``core_clk``, latest sink
      - 595 ps
-     - 547.9 ps (``u_ram_0.u_bank_1`` clock pin)
-     - release_4
+     - 498.5 ps (``u_ram_0.u_bank_0`` clock pin)
+     - release_7
    * - insertion delay, ``div2_clk``, latest flop
      - 714 ps
-     - 524.3 ps
-     - release_4
+     - 518.4 ps
+     - release_7
    * - insertion delay, ``div4_clk``, latest flop
      - 714 ps
-     - 534.2 ps
-     - release_4
+     - 517.3 ps
+     - release_7
    * - clock latency of the tree inside ``frm_slice``
      - 200 ps budget
-     - 216.9 ps, over its share of the budget, within the limits above
-     - release_4
+     - 210.0 ps, over its share of the budget, within the limits above
+     - release_7
    * - divided clocks after ``core_clk`` at partition pins, SS
      - 15 to 64 ps
-     - 19.8 to 20.0 ps (``div2_clk``), 27.3 to 32.4 ps (``div4_clk``),
+     - 32.8 to 33.0 ps (``div2_clk``), 33.4 to 37.3 ps (``div4_clk``),
        placement parasitics
-     - release_4
+     - release_7
    * - skew between ``core_clk`` and a divided clock, worst crossing pair
      - 100 ps
-     - 43.0 ps (``core_clk`` to ``div4_clk``)
-     - release_4
+     - 42.6 ps (``core_clk`` to ``div4_clk``)
+     - release_7
    * - skew within the top, worst domain
      - 80 ps
-     - 60.0 ps (``core_clk``)
-     - release_4
+     - 46.4 ps (``core_clk``)
+     - release_7
    * - skew across the hierarchy
      - 100 ps
-     - 64.8 ps (``core_clk``)
-     - release_4
+     - 46.4 ps (``core_clk``)
+     - release_7
 
-The figures of release_4 come from ``make check-insertion-delay`` and
+The figures of release_7 come from ``make check-insertion-delay`` and
 ``make check-clock-skew``, flat at SS on both levels' final netlists and the
 parasitics of their sign-off runs. The lag of the divided clocks is the
 clock-tree step's report on placement parasitics, and the partition's tree
@@ -533,7 +533,7 @@ RTL freeze
 The RTL is frozen, as the README states, with this outline. The partition's
 routed cells without fill (registers, logic, clock gates, clock tree, hold
 buffers and taps) take 1,724.6 um\ :sup:`2` of its 59.9 by 50.5 um core
-(3,023.6 um\ :sup:`2`), which is 57.0%, in release_6. The core margin brings
+(3,023.6 um\ :sup:`2`), which is 57.0%, in release_7. The core margin brings
 the partition to 62.05 by 52.77 um, and the die of 533.1 by 98.3 um follows
 from eight of them and the SRAM band. A later RTL change needs a reason from a
 report, a review row or a failing test, and its commit names it.
@@ -562,23 +562,23 @@ cores sized for 42.4, 42.7 and 43.0% after synthesis routed at 57.1, 57.0 and
    * - synthesized area
      - 2,700 um\ :sup:`2`
      - 1,294.4 um\ :sup:`2`
-     - release_6
+     - release_7
    * - area without fill, routed
      - 3,456 um\ :sup:`2`
      - 1,724.6 um\ :sup:`2`
-     - release_6
+     - release_7
    * - growth over synthesized area
      - 1.28
      - 1.33
-     - release_6
+     - release_7
    * - partition outline
      - 84 x 71 um
      - 62.05 x 52.77 um
-     - release_6
+     - release_7
    * - routed utilization
      - 58%
      - 57.0%
-     - release_6
+     - release_7
 
 Channels and the north band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -589,11 +589,11 @@ The south channel holds the top's input port buffers and the ``core_clk``
 entry. ``fec_data_N`` pins sit directly below partition N, and its ``in_data``
 pins directly above them.
 
-The north band holds the 16 SRAMs. A ``fakeregfile_128x64`` is 8.36 by
-33.6 um, with every signal pin on M4 along one long edge. The SRAMs stand
-upright in the 41.3 um of the band, 1.77 um below the north edge, which leaves
-a strip of 5.93 um under them for the write registers. Each slice's pair, 16.72 um wide, is
-centred over its partition above its ``out_data`` pins, with ``u_bank_0`` at
+The north band holds the 16 SRAMs. A ``fakeregfile_128x64`` is 8.36 by 33.6 um,
+with every signal pin on M4 along one long edge. The SRAMs stand upright in the
+41.19 um of the band, 2.04 um below the north edge, which leaves a strip of
+5.55 um under them for the write registers. Each slice's pair, 16.72 um wide,
+is centred over its partition above its ``out_data`` pins, with ``u_bank_0`` at
 the west in R0, pins facing west, and ``u_bank_1`` at the east in MY, pins
 facing east. Their pin edges thus face outward, to rows on both sides of the
 pair that hold the write, address and read registers and the hold buffers that
@@ -602,7 +602,7 @@ partition's ``out_data`` pins, about 20 um apart.
 
 The pairs of slices 3 and 4 are the exception. They stand at the outer ends of
 their columns, slice 3's at the west end of partition 3 and slice 4's at the
-east end of partition 4, and leave 109.3 um free between them. The space holds
+east end of partition 4, and leave 94.7 um free between them. The space holds
 the clock root, where the middle channel meets the band, the read control, the
 merge and rotate steps and the dense output registers along the north edge.
 Each group step sits in a region midway between the pair of slice 2 (or 5) and
@@ -656,11 +656,11 @@ M7. M8 and M9 carry power. Pins are placed by interface.
        with the ``scan_in`` and ``scan_out`` bits of slice N's chains among
        them. ``core_clk``, ``rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``
        and the top's own chains at the middle.
-     - 1,237 over 591.4 um
+     - 1,237 over 516.5 um
    * - north
      - ``dense_data``, ``dense_valid``, ``dense_oh`` and ``dense_first``
        between the centre SRAM pairs, grouped by lane, lane 0 at the west
-     - 1,048 over 107.3 um
+     - 1,048 over 92.9 um
    * - west
      - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``
      - 20
@@ -678,11 +678,11 @@ M7. M8 and M9 carry power. Pins are placed by interface.
    * - south
      - ``in_data``, ``in_valid``, ``scan_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
-     - 151 over 69.3 um
+     - 151 over 60.5 um
    * - north
      - ``out_data``, ``out_valid``, ``out_sof``, ``out_locked``, ``rst_n``,
-       and ``core_clk``, ``div2_clk`` and ``div4_clk`` at the middle
-     - 135 over 69.3 um
+       and ``core_clk``, ``div2_clk`` and ``div4_clk`` among them
+     - 135 over 34.8 um
    * - west
      - ``ring_clk``, ``ring_rst_n``, ``ring_in``
      - 11
@@ -692,10 +692,10 @@ M7. M8 and M9 carry power. Pins are placed by interface.
 
 Pins are on M5 at the south edge, on M5 and M7 in turn at the north edge, and
 on M4 at the west edge. Each pin keeps the tracks on both sides of it free. The
-top's north edge has a pin every 0.10 um, so each of M5 (0.048 um pitch) and M7
-(0.064 um pitch) holds one every 0.20 um. The top's south pins that feed one
-partition pin stand directly below it, and every scan input and ``scan_mode``
-has a port buffer beside its pin.
+top's north edge has a pin about every 0.09 um, so each of M5 (0.048 um pitch)
+and M7 (0.064 um pitch) holds one about every 0.18 um. The top's south pins that
+feed one partition pin stand directly below it, and every scan input and
+``scan_mode`` has a port buffer beside its pin.
 
 Power grid
 ----------
@@ -751,19 +751,19 @@ and the 1.5 mW added for it at 0.7 V.
      - run
    * - ``frm_slice``
      - 0.5%
-     - 0.17%
-     - release_4
+     - 0.30%
+     - release_7
    * - ``bartin_frm``, VDD
      - 2.5%
-     - 2.13%, at ``u_ram_4.u_bank_0``
-     - release_4
+     - 1.73%, at ``u_ram_4.u_bank_0``
+     - release_7
    * - ``bartin_frm``, VSS
      - 2.5%
-     - 1.84%, at ``u_ram_2.u_bank_1``'s clock buffer
-     - release_4
+     - 2.24%, at ``u_ram_3.u_bank_1``
+     - release_7
 
-On the workload's activity a partition draws 5.6 mW (release_4). The whole block
-draws 201.4 mW at TT on the workload (release_4).
+On the workload's activity a partition draws 5.2 mW (release_7). The whole block
+draws 196.4 mW at TT on the workload (release_7).
 
 Test
 ----
@@ -784,12 +784,12 @@ chains.
      - run
    * - ``frm_slice``
      - 10
-     - 377 to 378, with 16 ``DLLx1`` lockup latches
-     - place_frm_slice_1
+     - 274 to 275, with 13 ``DLLx1`` lockup latches
+     - release_7
    * - ``bartin_frm``
      - 20
-     - 414 to 415, with lockup latches between clock trees
-     - place_bartin_frm_1
+     - 414 to 415, with 14 lockup latches between clock trees
+     - release_7
 
 A shift simulation passes a pattern through every chain of the routed
 partition. A second one shifts all 100 chains of the routed top at once, with
@@ -860,7 +860,7 @@ Budgets
    * - ring ports, both levels
      - 5.0 ns in and out
      - the specification's limit at the top, and between partitions, where a
-       hop crosses one 4.2 um channel, half of the 10 ns period on each side
+       hop crosses one 4.0 um channel, half of the 10 ns period on each side
    * - scan ports and data ports in shift mode, both levels
      - 2.0 ns in and out
      - from the tester, against the 10 ns ``scan_clk`` period
@@ -1001,53 +1001,53 @@ no paths is reported as empty.
      - FF hold
      - run
    * - ``core_clk`` to ``core_clk``
-     - 0.008
-     - 0.013
-     - 0.160
-     - 0.008
-     - 0.226
-     - 0.004
-     - release_4
-   * - ``core_clk`` to ``div2_clk``
-     - 0.149
-     - 0.111
-     - 0.306
-     - 0.069
-     - 0.324
-     - 0.049
-     - release_4
-   * - ``core_clk`` to ``div4_clk``
-     - 0.303
-     - 0.097
-     - 0.469
-     - 0.064
-     - 0.563
-     - 0.048
-     - release_4
-   * - ``div2_clk`` to ``core_clk``
-     - 0.326
-     - 0.091
-     - 0.511
-     - 0.050
-     - 0.610
-     - 0.027
-     - release_4
-   * - ``div2_clk`` to ``div2_clk``
-     - 0.290
-     - 0.024
-     - 0.329
-     - 0.014
-     - 0.349
-     - 0.010
-     - release_4
-   * - ``div2_clk`` to ``div4_clk``
-     - 1.072
-     - 0.059
-     - 1.129
      - 0.030
-     - 1.158
-     - 0.017
-     - release_4
+     - 0.021
+     - 0.168
+     - 0.011
+     - 0.244
+     - 0.003
+     - release_7
+   * - ``core_clk`` to ``div2_clk``
+     - 0.281
+     - 0.096
+     - 0.317
+     - 0.067
+     - 0.337
+     - 0.043
+     - release_7
+   * - ``core_clk`` to ``div4_clk``
+     - 0.348
+     - 0.110
+     - 0.497
+     - 0.077
+     - 0.577
+     - 0.058
+     - release_7
+   * - ``div2_clk`` to ``core_clk``
+     - 0.343
+     - 0.064
+     - 0.518
+     - 0.036
+     - 0.613
+     - 0.020
+     - release_7
+   * - ``div2_clk`` to ``div2_clk``
+     - 0.315
+     - 0.026
+     - 0.344
+     - 0.014
+     - 0.360
+     - 0.009
+     - release_7
+   * - ``div2_clk`` to ``div4_clk``
+     - 1.063
+     - 0.054
+     - 1.122
+     - 0.030
+     - 1.153
+     - 0.019
+     - release_7
    * - ``div4_clk`` to ``core_clk``
      - empty
      - empty
@@ -1055,7 +1055,7 @@ no paths is reported as empty.
      - empty
      - empty
      - empty
-     - release_4
+     - release_7
    * - ``div4_clk`` to ``div2_clk``
      - empty
      - empty
@@ -1063,17 +1063,17 @@ no paths is reported as empty.
      - empty
      - empty
      - empty
-     - release_4
+     - release_7
    * - ``div4_clk`` to ``div4_clk``
-     - 0.268
-     - 0.035
-     - 0.299
-     - 0.023
-     - 0.317
-     - 0.012
-     - release_4
+     - 0.276
+     - 0.040
+     - 0.305
+     - 0.022
+     - 0.322
+     - 0.011
+     - release_7
 
-The partition's first whole sign-off run gives the worst slacks over all its
+The partition's sign-off run in release_7 gives the worst slacks over all its
 paths, which are below.
 
 .. list-table:: Measured timing of ``frm_slice``
@@ -1086,12 +1086,12 @@ paths, which are below.
      - run
    * - setup slack at SS, worst path
      - 0 ps
-     - +279 ps
-     - sign-off of frm_slice, first whole run
-   * - hold slack, worst path (shift mode at FF)
+     - +283.5 ps
+     - release_7
+   * - hold slack, worst path (shift and capture modes at FF)
      - 0 ps
-     - +8.6 ps
-     - sign-off of frm_slice, first whole run
+     - +5.6 ps
+     - release_7
 
 Size
 ----
@@ -1150,17 +1150,17 @@ sign-off cell limit of each level is twice its corrected figure (18,400 for
      - 22,000
      - 9,200
      - 7,724
-     - release_6
+     - release_7
    * - ``bartin_frm`` synthesized instances, own logic
      - 19,000
      - 24,800
      - 24,793
-     - release_6
+     - release_7
    * - instances in all, with 16 SRAMs
      - 195,000
      - 98,600
      - 86,585
-     - release_6
+     - release_7
 
 .. list-table:: Other measured figures
    :header-rows: 1
@@ -1173,35 +1173,35 @@ sign-off cell limit of each level is twice its corrected figure (18,400 for
    * - ``frm_slice`` registers
      - 3,800
      - 2,744
-     - release_6
+     - release_7
    * - ``frm_slice`` clock gates
      -
      - 89
-     - release_6
+     - release_7
    * - ``frm_slice`` synthesized area
      - 2,700 um\ :sup:`2`
      - 1,294.4 um\ :sup:`2`
-     - release_6
+     - release_7
    * - FIFO_DEPTH
      - 4
      - 2
-     - release_6
+     - release_7
    * - ``bartin_frm`` registers, own logic
      - 7,900
      - 8,294
-     - release_6
+     - release_7
    * - SLVT share of the routed netlist, ``frm_slice``
      - at most 25%
-     - 0.04%
-     - release_4, check-slvt-share
+     - 0.10%
+     - release_7, check-slvt-share
    * - SLVT share of the routed netlist, ``bartin_frm``
      - at most 25%
-     - 5.20%
-     - release_4, check-slvt-share
+     - 3.98%
+     - release_7, check-slvt-share
    * - dense throughput, saturating workload
      - at least 842 Gb/s
      - 1152 Gb/s
-     - bench, test=workload
+     - release_7, test=workload
 
 Verification
 ------------
@@ -1304,23 +1304,23 @@ in 16, the fills drain, and slice 2 rejoins at frame 515.
      - measured
      - run
    * - runs passing
-     - 11 of 11, 14.8 s together
-     - bench, all eleven tests
+     - 11 of 11, 9.9 s together
+     - release_7, the top's sign-off
    * - mutants caught, all modules, ``bartin_frm``
      - 30 of 30
-     - bench, mutant check of the top
+     - release_7, the top's sign-off
    * - mutants caught, control logic, ``bartin_frm``
      - 20 of 20
-     - bench, mutant check of the top
+     - release_7, the top's sign-off
    * - mutants caught, all modules, ``frm_slice``
      - 28 of 30
-     - bench, mutant check of the partition
+     - release_7, the partition's sign-off
    * - mutants caught, control logic, ``frm_slice``
      - 20 of 20
-     - bench, mutant check of the partition
+     - release_7, the partition's sign-off
    * - line and branch coverage
      - 100%
-     - bench, all eleven tests
+     - release_7, both sign-offs
 
 Both draws pass their bars. The partition's draw leaves two survivors. We
 found no test that can catch them, and by the reasoning below neither changes
@@ -1349,22 +1349,22 @@ which is kept with the tests.
 Risks
 -----
 
-The compaction draws words from all eight slices along the 601.8 um of a block
-only 104.2 um tall. Its only single-cycle loop is the 3-bit lane pointer and
+The compaction draws words from all eight slices along the 533.1 um of a block
+only 98.3 um tall. Its only single-cycle loop is the 3-bit lane pointer and
 its adder at the centre, because the counts arrive a cycle ahead. But that
 pointer selects the rotation of 1024 bits, so its fanout of about 3,000 mux
-selects across the centre is the part to watch. In the first placement of the
-top (place_bartin_frm_1, ideal clocks) the worst ``core_clk`` paths start
-instead at the read control's copies of the lock bits, with +26.1 ps of slack.
-If the routed top shows the select tree too slow, the pointer register is
-duplicated in the RTL for each group of lanes.
+selects across the centre is the part to watch. In the routed top of
+release_7 the pointer's paths to the rotate registers keep +49.2 ps of setup
+slack at SS, and the worst ``core_clk`` paths start instead at the top's last
+reset retiming register, with +29.8 ps. Should the select tree become too slow,
+the pointer register is duplicated in the RTL for each group of lanes.
 
 The latency from read address to dense output is fixed at 6 cycles, so wire
-transport cannot be pipelined away. In the floorplan of place_bartin_frm_1 the
-longest stages are the address from the centre to the outermost SRAM pairs
-(about 260 um), the read data from an outer pair to its group step (about
-110 um) and the group to the merge at the centre (about 150 um), each within
-one 889 ps cycle on M6 with repeaters. The SRAM's read takes 218 ps in its
+transport cannot be pipelined away. In the layout of release_7 the longest
+stages are the address from the centre to the outermost SRAM pairs (about
+230 um), the read data from an outer pair to its group step (about 150 um) and
+the group to the merge at the centre (about 80 um), each within one 889 ps
+cycle on M6 with repeaters. The SRAM's read takes 218 ps in its
 typical model, 240 ps with the 10% derate.
 
 Every partition crosses between ``div2_clk`` and ``core_clk`` in the gearbox
