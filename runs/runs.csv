@@ -41,3 +41,12 @@ eco_skew_window trial 21,bartin_frm_skew_window,2026-12-22,ECO routed (343-cell 
 eco_skew_window trial 23,bartin_frm_skew_window,2026-12-22,ECO routed (343-cell patch; critical neighbours kept; sign-off slack),-1.5,,1.73,,0,,,runs/eco_skew_window_2.rst
 eco_skew_window trial 24,bartin_frm_skew_window,2026-12-22,ECO routed (343-cell patch; last setup repair; sign-off slack electrical frozen PASS),1.3,,1.73,,0,,,runs/eco_skew_window_2.rst
 release_5,all three,2026-12-22,release candidate of 1.2 (d7f2d1b): frozen levels PASS; ECO sign-off failed slack only,-9.5,,-0.42,,0,,,runs/release_5.rst
+size_frm_slice fifo4,frm_slice,2026-12-22,routed (four FIFO entries; core sized for 44.1%),255.1,0,8.1,,0,8418,59.4,runs/release_6.rst
+size_frm_slice 43.2,frm_slice,2026-12-22,routed (two FIFO entries; core sized for 43.2%),268.2,0,5.5,,0,7724,59.1,runs/release_6.rst
+size_frm_slice 42.4,frm_slice,2026-12-22,routed (two FIFO entries; core sized for 42.4%),274.8,0,10.6,,0,7724,57.1,runs/release_6.rst
+size_frm_slice 43.0,frm_slice,2026-12-22,routed (two FIFO entries; core sized for 43.0%),259.3,0,10.2,,0,7724,58.9,runs/release_6.rst
+size_frm_slice 42.7,frm_slice,2026-12-22,routed (two FIFO entries; core sized for 42.7%; kept),267.4,0,5.6,,0,7724,57.0,runs/release_6.rst
+top_1.1.1 trial 1,bartin_frm,2026-12-22,routed (flow timing; spine rows clear of the halo),19.5,0,5.1,36,0,24852,,runs/release_6.rst
+rehearsal bb9bb3a,all,2026-12-22,make signoff without --record (floorplan check and flat hold failed),29.8,0,3.2,18,0,24793,72.0,runs/release_6.rst
+release_6,all,2026-12-23,release run of 1.1.1 (912b284): both levels PASS; column check could not read VIA56,29.8,0,3.2,18,0,24793,72.0,runs/release_6.rst
+release_7,all,2026-12-23,release run of 1.1.1 (608904b): SIGNOFF PASS both levels; every project check passes,29.8,0,3.2,18,0,24793,72.0,runs/release_7.rst

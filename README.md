@@ -8,149 +8,118 @@ output of up to eight 16-byte words a core cycle. It is built in ASAP7 at a
 1.125 GHz core clock (SS, 0.63 V, 100 C) as eight hardened copies of the slice
 partition `frm_slice` under the top level `bartin_frm`, with 16 two-port SRAMs.
 
-![bartin_frm, release run release_4](runs/release_4_small.png)
+![bartin_frm, release run release_7](runs/release_7_small.png)
 
-**Bartin-FRM release 1.1 is signed off.** The specification defines it so: one `make
-signoff` gives SIGNOFF PASS at every level and the project's checks pass. In the
-release run release_4 of version 1.1, one uninterrupted `make signoff` of commit
-a123fb7 on a clean clone, the partition `frm_slice` and the top level
+**Bartin-FRM release 1.1.1 is signed off.** The specification defines it so:
+one `make signoff` gives SIGNOFF PASS at every level and the project's checks
+pass. In the release run release_7, one uninterrupted `make signoff` of commit
+608904b on a clean clone, the partition `frm_slice` and the top level
 `bartin_frm` each give SIGNOFF PASS in their whole sign-off run (27 and 29
-checks passed), and every project check passes on the same layouts: insertion delay, skew, the crossing table, SLVT share, flat timing in
-all three modes at SS and FF, the partitions' views and the top's models against
-flat timing, channels, the centre pairs' columns, scan shift through all 100
-chains at both levels, the phase bench on the routed netlists at SS and FF and
-the hand-off views. The four-state reset check of that run read the RTL and the
-synthesized netlists of both levels, not the routed ones. `signoff run --release`
-passes at both levels on that build.
+checks passed), and every project check passes on the same layouts: insertion
+delay, skew, the crossing table, SLVT share, flat timing in all three modes at
+SS and FF, the partitions' views and the top's models against flat timing,
+channels, the centre pairs' columns, scan shift through all 100 chains at both
+levels, the phase bench and the four-state reset check on the routed netlists
+of both levels, and the hand-off views. `signoff run --release` passes at both
+levels on that build.
+
+Release 1.1.1 is release 1.1 with three repairs (`doc/release_1.1.1.rst`). A
+join no longer drops the active set when the active inputs pause just before
+their MFAS 0 frame start: the join window now closes on arrivals only once the
+read side has seen every active slice's frame start (*Bartin-FRM interface*,
+section Active set and alignment). The top's latency assertions no longer fire
+after an `rst_n` pulse of one or two cycles. The partition's output FIFO has
+the two entries that its rate needs, in place of six, so the partition was
+sized again to its routed utilization and both levels were laid out anew. The
+ports, registers, constraints and limits are those of release 1.1. The top's
+worst setup slack is +29.8 ps and its worst hold slack +3.2 ps, against
++32.1 ps and +1.03 ps in release 1.1.
+
+The outline is 533.1 by 98.3 um for the die and 62.05 by 52.77 um for each
+partition (specification, section RTL freeze).
 
 One weakness of the routing margin stays listed in `signoff/pending`, although
-the specification sets no target for it. The top's global route ends with 17
+the specification sets no target for it. The top's global route ends with 18
 tracks over the adjusted capacity, and the repair's reroute that detailed
-routing starts from with 15 (57 and 76 in release 1.0). Every such gcell edge
-still has free tracks, since the count is against the layer reserves, and
-detailed routing closes with no violation. For an ECO this means that the
-columns of SRAM pairs 3 and 4 have room by the crossing wires' count (59% of the
-tracks, against a limit of 90%), but the strips under and above the pairs, where
-the remaining overflow stands, do not, and M6 over the SRAMs is at 91 and 95%
-of its tracks and full in pair 3's upper strip. Nets of an ECO that cross a
-centre pair should be routed on M6 over partitions 3 and 4 (33% used), which
-needs no repeater over the partition (*Bartin-FRM design review*, row 28). The
-other open items are two equivalent partition mutants and a reset fault that
-the frozen bench cannot reach.
+routing starts from with 7. Every such gcell edge still has free tracks, since
+the count is against the layer reserves, and detailed routing closes with no
+violation. M6 over the centre SRAMs is at 95 and 93% of its free tracks at the
+columns of SRAM pairs 3 and 4, so nets of an ECO that cross a centre pair
+should take M6 over partitions 3 and 4 (20 and 39% used), which needs no
+repeater over the partition. The other open items are two equivalent partition
+mutants and a reset fault that the bench cannot reach.
 
-**Release 1.2 is not made yet.** It is release 1.1 with a programmable skew
-window, register SKEW_WINDOW at top node address 0x0C (*Bartin-FRM interface*,
-sections Top node registers and Active set and alignment), made as an ECO on
-release 1.1's routed top: the RTL, model and bench change is `eco/skew_window.patch`,
-`make eco-skew_window` applies it to a copy, synthesizes it with the top's own
-settings, builds a netlist patch on the frozen top's final netlist
-(`flow/eco/netlist_patch.py`), and places, routes and repairs it on the frozen
-top's `6_final.odb` in two steps (`flow/eco/apply_patch.tcl`, then
-`flow/eco/finish_patch.tcl` for setup, hold and limits on extracted wires, and
-fill). `signoff/bartin_frm_skew_window.toml` is its sign-off configuration with a
-`[frozen]` table. The frozen design stays as it is, and its top's `6_final.odb`
-rebuilds with release 1.1's MD5 sum. The patch cuts the frozen read decision's
-flag that a window closes with one gate, widened by a flag registered beside
-each slice's count copy, and adds 343 cells.
-
-The layout of an earlier form of the patch (323 cells, trial 19 of
-runs/eco_skew_window_2.rst) passed 28 checks of a whole sign-off run on a
-development build, with setup +13.9 ps and hold +0.3 ps, every limit met, no
-start cell moved and equivalence proven; only the levels and record checks,
-which need the release run, and the old goal of rerouted nets failed. An
-independent review of that form then found that a join opening before a staying
-slice's frame start is seen closed at once (*Bartin-FRM design review*, row
-44). The fix costs 20 cells, but the layout of the fixed patch needs the
-rerouting rounds over SRAM pair 3 again, whose wires make frozen paths that
-cross the column slower. The stage now keeps critical neighbours out of those
-rounds, lets its setup repair buffer the start nets that it routed again, and
-gives thin frozen hold endpoints a buffer. With that, sign-off's slack, limits
-and frozen checks pass on the fixed patch's layout (trial 24: setup +1.3 ps,
-hold +1.7 ps, no start cell moved, 718 cells added), but no whole sign-off run
-of that layout has been made yet. The one release candidate run so far,
-runs/release_5.rst (commit d7f2d1b, before those steps), rebuilt the frozen
-top with release 1.1's MD5 sum, gave SIGNOFF PASS at both frozen levels with
-release_4's figures, and failed the ECO's sign-off on slack alone (29 checks
-passed). On this commit `make signoff` gives release 1.1's levels, whose flow
-is unchanged, and the ECO as trial 24 built it.
-
-The ECO is also the routed test of the room at the centre pairs. On trial 24's
-layout (runs/eco_skew_window_2.rst), 640 of the nets that the stage routed again
-cross the column of SRAM pair 3, 601 of them on M6 over partition 3, 12 on M4
-and 27 on M2, with no repeater over the partition and no pin over the slew
-limit; 33 of them are new nets of the patch. Pair 4's column is crossed by 8.
-The columns therefore carry an ECO's wires, but only after a rerouting round
-that reaches well beyond the patch: the fixed patch's first route left 19
-violations in pair 3's column, and closing them routed some 1,600 nets of the
-column again, which slowed frozen paths across it until the stage kept the
-critical ones out. The read control between the two pairs, 77% filled with
-cells, did not take a patch of 1,276 cells in five trials. An ECO that reaches
-the read decision must be kept small, by cutting into the frozen decision where
-the frozen netlist has the changed signal as a net of its own. The columns'
-demand after the ECO (check-columns) has not been measured on trial 24.
-
-RTL freeze holds: the outline is 591.4 by 104.5 um for the die and 69.27 by
-58.87 um for each partition (specification, section RTL freeze).
+The SKEW_WINDOW change (release 1.2, register SKEW_WINDOW at top node address
+0x0C) is not made. Its RTL, model and bench change, `eco/skew_window.patch`,
+carries the join repair as well and applies to this RTL, and CI runs the
+patched bench, which passes. Its layout stage (`flow/eco`, `make
+eco-skew_window`) patches release 1.1's routed top as an ECO and runs at
+commit e19504b; it is not part of `make signoff` or CI, and it does not apply
+to this release's layout. Its best layout (trial 24 of
+`runs/eco_skew_window_2.rst`) meets its ceilings of added and removed cells and
+moves no start cell, but sign-off counts 6,138 rerouted nets against the
+ceiling of 2,050 that was set from its first clean route. `signoff/pending`
+lists that miss with its cause.
 
 ## Targets and measured results
 
-Figures come from the release run release_4 (`runs/release_4.rst`): one
-`make signoff SIGNOFF_FLAGS=--record` of commit a123fb7 on a clean clone, with
-nothing run by hand. The partition's databases are those of release 1.0.
+Figures come from the release run release_7 (`runs/release_7.rst`): one
+`make signoff SIGNOFF_FLAGS=--record` of commit 608904b on a clean clone, with
+nothing run by hand.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | frm_slice PASS (27 checks), bartin_frm PASS (29 checks); with `--release` 28 and 30 | release_4 |
-| setup at SS, 5% OCV, core_clk 888.9 ps | slack >= 0 | frm_slice +171.2 ps; bartin_frm +32.1 ps (`u_slot_mask.slot[17]` to `u_slot_mask.mask_issue[0]`) | release_4 |
-| hold at SS, TT and FF, all three modes | slack >= 0 | frm_slice +9.95 ps; bartin_frm +1.03 ps at FF (`u_ring_node.held_slot_map[23]` to `u_ring_node.u_port.data[9]`) | release_4 |
-| flat timing across the hierarchy, func, shift and capture at SS and FF | slack >= 0 | setup +8.3 ps (func SS, `dense_data[382]`), hold +1.0 ps (FF) | release_4, `make check-flat-timing` |
-| insertion delay at every flop, flat | 595 ps core_clk, 714 ps divided clocks | 547.9 ps core_clk, 524.3 and 534.2 ps divided clocks | release_4, `make check-insertion-delay` |
-| skew, flat | 80 ps in the top, 100 ps across the hierarchy and at crossing pairs | 60.0 ps core_clk and 27.1 ps ring_clk in the top, 64.8 ps across the hierarchy, 43.0 ps at the worst crossing pair | release_4, `make check-clock-skew` |
-| crossing table, SS, TT and FF | every group met, no multicycle without proof | met; worst core_clk to core_clk +8.3 ps setup at SS, +4.0 ps hold at FF | release_4, `doc/crossing_table.rst` |
-| partition views and top models against flat timing | within 6 ps a view at every pin group | within, all modes at SS and FF | release_4, `make check-hier-flat check-top-model-flat` |
-| partition utilization | 58% routed | 58.3% | release_4 |
-| channels between partitions | at most 10 um | 4.173 um, all seven | release_4, `make check-channels` |
-| SLVT share | at most 25% of cells | frm_slice 0.04%, bartin_frm 5.20% | release_4, `make check-slvt-share` |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | frm_slice 0.17%; bartin_frm 2.13% | release_4 |
-| slew and capacitance limits | none over | none at either level in any mode or corner | release_4 |
-| router violations | none | none at both levels | release_4 |
-| power, workload activity | reported | frm_slice 5.64 mW alone; bartin_frm 201.4 mW, of which 168.4 mW in the partitions and SRAMs (SRAMs from a typical view, an estimate) | release_4 |
-| scan chains | at most 500 flops, within one level | frm_slice 10 chains of 377 to 378; bartin_frm 20 chains of 414 to 415; shift passes through all 100 | release_4, `make scan-frm_slice scan-bartin_frm` |
-| divided clocks in phase after reset, routed netlists | both rise with the same core_clk edge at every partition | same edge at SS and FF, at power-up and after rst_n alone | release_4, `make phase-netlist` |
-| dense throughput | at least 842 Gb/s | 1152 Gb/s | release_4, bench, test=workload |
+| sign-off | SIGNOFF PASS at every level | frm_slice PASS (27 checks), bartin_frm PASS (29 checks); with `--release` 28 and 30 | release_7 |
+| setup at SS, 5% OCV, core_clk 888.9 ps | slack >= 0 | frm_slice +283.5 ps; bartin_frm +29.8 ps (`u_reset_pipe_top.stage_n[3]` to `u_skew_read.seen_start_mfas[60]`) | release_7 |
+| hold at SS, TT and FF, all three modes | slack >= 0 | frm_slice +5.6 ps; bartin_frm +3.2 ps at FF (`fec_data_3[23]` to `u_slice_3/in_data[23]` in shift and capture mode, `u_skew_write_7.write_data[21]` to the write data of `u_ram_7.u_bank_0` in functional mode) | release_7 |
+| flat timing across the hierarchy, func, shift and capture at SS and FF | slack >= 0 | setup +29.8 ps (func SS), hold +3.2 ps (FF) | release_7, `make check-flat-timing` |
+| insertion delay at every flop, flat | 595 ps core_clk, 714 ps divided clocks | 498.5 ps core_clk, 518.4 and 517.3 ps divided clocks | release_7, `make check-insertion-delay` |
+| skew, flat | 80 ps in the top, 100 ps across the hierarchy and at crossing pairs | 46.4 ps core_clk and 21.6 ps ring_clk in the top, 46.4 ps across the hierarchy, 42.6 ps at the worst crossing pair | release_7, `make check-clock-skew` |
+| crossing table, SS, TT and FF | every group met, no multicycle without proof | met; worst core_clk to core_clk +29.8 ps setup at SS | release_7, `doc/crossing_table.rst` |
+| partition views and top models against flat timing | within 6 ps a view at every pin group | within, all modes at SS and FF | release_7, `make check-hier-flat check-top-model-flat` |
+| partition utilization | 58% routed | 57.0% | release_7 |
+| channels between partitions | at most 10 um | 4.043 um, all seven | release_7, `make check-channels` |
+| SLVT share | at most 25% of cells | frm_slice 0.10%, bartin_frm 3.98% | release_7, `make check-slvt-share` |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | frm_slice 0.30%; bartin_frm 2.24% | release_7 |
+| slew and capacitance limits | none over | none at either level in any mode or corner | release_7 |
+| router violations | none | none at both levels | release_7 |
+| power, workload activity | reported | frm_slice 5.18 mW alone; bartin_frm 196.4 mW, of which 164.7 mW in the partitions and SRAMs (SRAMs from a typical view, an estimate) | release_7 |
+| scan chains | at most 500 flops, within one level | frm_slice 10 chains of 274 to 275; bartin_frm 20 chains of 414 to 415; shift passes through all 100 | release_7, `make scan-frm_slice scan-bartin_frm` |
+| divided clocks in phase after reset, routed netlists | both rise with the same core_clk edge at every partition | same edge at SS and FF, at power-up and after rst_n alone | release_7, `make phase-netlist` |
+| control outputs known after reset, routed netlists | no unknown once reset has acted | none in 8,000 core cycles, 33,200 dense words as on the RTL | release_7, `make check-xstate` |
+| dense throughput | at least 842 Gb/s | 1152 Gb/s | release_7, bench, test=workload |
 | latency read address to dense output | 6 core cycles | exactly 6, asserted in every bench run | bench |
-| size | first estimate frm_slice 22,000 and top 19,000 instances; corrected plan 9,200 and 24,800 (at most 18,400 and 49,600 cells) | 9,221 and 24,779 after synthesis | release_4 |
+| size | first estimate frm_slice 22,000 and top 19,000 instances; corrected plan 9,200 and 24,800 (at most 18,400 and 49,600 cells) | 7,724 and 24,793 after synthesis | release_7 |
 
 The flow's own routing margin is measured as well, with no limit in the
 specification:
 
 | figure | aim | measured | run |
 |---|---|---|---|
-| global route, tracks over the adjusted capacity (layer reserves as in 1.0) | none, at the end and after the repair's reroute | 17 at the end, 15 after the repair's reroute (57 and 76 in release 1.0) | release_4 |
-| crossing wires at the columns of SRAM pairs 3 and 4, after the repair | at most 90% of the tracks | 59.2% and 59.3%; the band beside the pairs 84%, M6 over the SRAMs 91% and 95% | release_4, `make check-columns` |
-| first detailed route | converges | 330 s to 2 violations, both M9 supply metal at the die's edge, which the fill stage mends (2,937 s to 2 violations in release 1.0) | release_4 |
+| global route, tracks over the adjusted capacity (layer reserves as in 1.0) | none, at the end and after the repair's reroute | 18 at the end, 7 after the repair's reroute | release_7 |
+| crossing wires at the columns of SRAM pairs 3 and 4, after the repair | at most 90% of the tracks | 55.4% and 64.1%; the band beside the pairs 86% and 86%, M6 over the SRAMs 95% and 93% | release_7, `make check-columns` |
+| first detailed route | converges | 120 s to 0 violations | release_7 |
 
-The slice partition came out at less than half of its first estimate with the
-output FIFO at its largest allowed depth of six entries, and the plan was
-corrected from that first synthesis. Its flop count matches the plan, and the
-gap lies in the combinational logic; the specification gives the figures and
-the cause.
+The slice partition came out at about a third of its first estimate, and the
+plan was corrected from the first synthesis. Its flop count matches the plan
+less the FIFO entries that the function does not need, and the gap lies in the
+combinational logic; the specification gives the figures and the cause.
 
 ## What is closed and what is open
 
 | item | state |
 |---|---|
-| specification, interface, integration notes, review table | written (`doc/`); the top's floorplan after its routed passes reviewed (rows 22 to 25), and the routing strips at the centre pairs of release 1.1 (rows 26 to 35) |
+| specification, interface, integration notes, review table | written (`doc/`); the top's floorplan after its routed passes reviewed (rows 22 to 25), the routing strips at the centre pairs (rows 26 to 35), the SKEW_WINDOW change (rows 36 to 46) and the join after a pause (row 47) |
 | RTL of every unit, both levels at full size | written, bench passes on it; frozen |
 | testbench: 11 runs, reference model | pass; mutants 30 of 30 at the top and 28 of 30 in the partition (two equivalent), 20 of 20 in control logic at both; 100% of lines and branches, in CI |
 | constraints by level and mode | functional, shift and capture; pass sign-off at both levels |
-| frm_slice layout, views and sign-off | SIGNOFF PASS (release_4) |
-| bartin_frm layout and sign-off | SIGNOFF PASS (release_4), with ECO stages on the routed database for slew, hold and late outputs |
-| project checks | all pass on release_4 (measurements, channels, the centre pairs' columns, scan shift, phase bench on netlists, four-state on the RTL and the synthesized netlists, flow and floorplan targets, hand-off); the four-state check has not run on release_4's routed netlists |
+| frm_slice layout, views and sign-off | SIGNOFF PASS (release_7) |
+| bartin_frm layout and sign-off | SIGNOFF PASS (release_7), with ECO stages on the routed database for slew, hold and late outputs |
+| project checks | all pass on release_7 (measurements, channels, the centre pairs' columns, scan shift, phase bench and four-state check on the routed netlists, flow and floorplan targets, hand-off) |
 | hand-off views | `make handoff`, checked, for both levels |
-| release check | `signoff run --release` passes at both levels on release_4's build |
-| SKEW_WINDOW ECO (release 1.2) | change specified, reviewed twice (rows 36 to 46, one serious fault found and fixed) and passing the bench, coverage and mutants; the fixed 343-cell patch routes clean with no start cell moved and passes sign-off's slack, electrical and frozen checks (trial 24, setup +1.3 ps, hold +1.7 ps); the release candidate run release_5 (before the last stage changes) failed only the ECO's slack; release 1.2 is not made |
-| open items | `signoff/pending`: the top's global-route margin (no target of the specification), two equivalent mutants, one reset fault that the frozen bench cannot reach, the SKEW_WINDOW ECO |
+| release check | `signoff run --release` passes at both levels on release_7's build |
+| SKEW_WINDOW change (release 1.2) | specified, reviewed twice, patch applies to this RTL and its bench passes in CI; its ECO layout stage runs at commit e19504b on release 1.1's routed top and misses its goal of rerouted nets; release 1.2 is not made |
+| open items | `signoff/pending`: the top's global-route margin (no target of the specification), two equivalent mutants, one reset fault that the bench cannot reach, the SKEW_WINDOW ECO |
 
 ## Hand-off views
 
@@ -159,7 +128,7 @@ merged GDS, the abstract LEF, Liberty timing models at SS, TT and FF (for the
 top also test-mode models with `scan_clk` arcs), the routed netlist, the SPEF of
 each extraction corner from the sign-off run, the SDC of every mode and the
 crossing table, each view checked by `make check-handoff`. The integration notes
-(`doc/integration.rst`) describe them. The release notes are `doc/release_1.0.rst` and `doc/release_1.1.rst`.
+(`doc/integration.rst`) describe them. The release notes are `doc/release_1.0.rst`, `doc/release_1.1.rst` and `doc/release_1.1.1.rst`.
 
 ## Layout of the repository
 
@@ -191,14 +160,14 @@ folder with room before a large run.
     make handoff     # the hand-off views of both levels, and their checks
     make help        # the targets by level and stage
 
-`make signoff` runs in five phases, with independent steps side by side: the
+`make signoff` runs in four phases, with independent steps side by side: the
 partition to GDS and views; the partition's sign-off beside the top's layout;
-the top's sign-off beside the partition's scan, flow and floorplan checks, the
-four-state check of both levels and the SKEW_WINDOW ECO on the top's final
-database; the measurements,
-the top's scan shift, the hand-off and the phase bench on the routed netlists
-beside the ECO's sign-off; and the same checks on the ECO's layout. The release run release_4 took 2 h 29 min, most of it
-the top's sign-off run and the phase bench.
+the top's sign-off beside the partition's scan, flow and floorplan checks and
+the four-state check of both levels; and the measurements, the top's scan
+shift, the hand-off and the phase bench on the routed netlists. The release run
+release_7 took about 1 h 5 min, most of it the top's sign-off run and the phase
+bench. The SKEW_WINDOW ECO's layout stage and its checks (`flow/eco`) are not
+part of it.
 
 `make ci` runs sign-off's lock, design, bench, coverage and mutant checks at both levels,
 the lock, design and bench checks of the ECO's configuration with its patch applied,
@@ -218,8 +187,7 @@ missing netlist fails the check, so it can pass only after both levels are
 routed. `make ci` runs the RTL step and the failing cases that need no
 netlist (a ring domain that is never reset, and a missing netlist), and `make
 check-xstate-netlist-bad` fails the netlist step when the ring domain is never
-reset. On the layouts of a development build of commit e19504b (about 146,000
-cells with the partitions) the netlist step passed in 2 s, with 8,000 core
-cycles and 33,200 dense words, as on the RTL. On the SKEW_WINDOW ECO's layout
-the check reads the ECO's synthesized top netlist with the partition's routed
-netlist.
+reset. In release_7 the netlist step passed in 3 s, with 8,000 core cycles and
+33,200 dense words, as on the RTL. The ECO's own four-state target
+(`check-xstate-skew_window`, commit e19504b) reads the ECO's synthesized top
+netlist with the partition's routed netlist.
