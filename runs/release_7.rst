@@ -196,5 +196,15 @@ The items of ``signoff/pending`` stay open: the global-route overflow against
 the layer reserves, the partition's two equivalent mutants, the ring-reset
 fault that the bench cannot reach, and the SKEW_WINDOW ECO, whose layout stage
 is not part of this run. The SRAMs' timing and power come from a typical-only
-view. ``signoff run --release`` at both levels was run on this build
-afterwards, with its own output folders.
+view.
+
+``signoff run --release`` was run afterwards on this build, in the clone with
+the commit of this record and its ``runs/signoff.csv``, with output folders of
+its own::
+
+  SIGNOFF PASS frm_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS bartin_frm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+CI (``.ci/run`` with an empty ``HOME`` on a fresh clone of commit 8f0a8fa)
+passed 11 of 11 steps in about 11 minutes, the bench's new join and reset
+cases and the SKEW_WINDOW patch's bench among them.
