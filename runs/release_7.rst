@@ -206,5 +206,5 @@ its own::
   SIGNOFF PASS bartin_frm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 CI (``.ci/run`` with an empty ``HOME`` on a fresh clone of commit 8f0a8fa)
-passed 11 of 11 steps in about 11 minutes, the bench's new join and reset
+passed 11 of 11 steps in about 10 minutes, the bench's new join and reset
 cases and the SKEW_WINDOW patch's bench among them.

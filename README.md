@@ -165,7 +165,7 @@ partition to GDS and views; the partition's sign-off beside the top's layout;
 the top's sign-off beside the partition's scan, flow and floorplan checks and
 the four-state check of both levels; and the measurements, the top's scan
 shift, the hand-off and the phase bench on the routed netlists. The release run
-release_7 took about 1 h 5 min, most of it the top's sign-off run and the phase
+release_7 took 59 min, most of it the top's sign-off run and the phase
 bench. The SKEW_WINDOW ECO's layout stage and its checks (`flow/eco`) are not
 part of it.
 
