@@ -332,20 +332,21 @@ arrive either.
 While the active set is not empty, the read side stops before it reads a frame
 start with MFAS 0 whenever there is a candidate. This join window closes on
 arrivals only once the read side has seen the MFAS 0 frame-start word of every
-active slice, and no candidate counts as arrived before that. A candidate then
-arrives as above, so one that has by then written more than W words after its
-own MFAS 0 frame start has not arrived. The window closes at the latest when an
-active or arrived slice has written more than W words after its MFAS 0
-frame-start word. For an active slice the read side sees this as a fill of more
-than W + 1 words, since the slice is stopped just before its frame start. Until
-the read side has seen that frame-start word, which can come late when the
-inputs pause, the slice has written nothing after it, and the window stays
-open. Arrived candidates join the active set at that frame start, the others
-raise SKEW_ERROR and try again at the next MFAS 0 frame start. A pause of the
-active inputs at their frame start therefore makes no active slice leave. The
-window stays open through the pause, a candidate that passes W words in the
-meantime raises SKEW_ERROR, and the reads go on once an active slice's seen fill
-reaches W + 2 (181 cycles without output for a pause of 60 cycles at W = 120
+active slice, and keeps no arrival before that. A candidate then arrives as
+above, so one that has by then written more than W words after its own MFAS 0
+frame start has not arrived. The window closes at the latest when an active or
+arrived slice has written more than W words after its MFAS 0 frame-start word.
+For an active slice the read side sees this as a fill of more than W + 1 words,
+since the slice is stopped just before its frame start. Until the read side has
+seen that frame-start word, which can come late when its input pauses, the
+slice has written nothing after it and does not close the window. If the window
+closes at the latest before the read side has seen every active slice's MFAS 0
+frame start, the candidates that arrive in that cycle by the rule above join. Arrived candidates join the active set at that frame start,
+the others raise SKEW_ERROR and try again at the next MFAS 0 frame start. When
+every active input pauses at its frame start, the window stays open through the
+pause and no active slice leaves, other than by the gap rule above. A candidate
+that passes W words in the meantime raises SKEW_ERROR, and the reads go on once
+an active slice's seen fill reaches W + 2 (181 cycles without output for a pause of 60 cycles at W = 120
 with a candidate 112 words ahead). While the inputs
 are valid in every cycle, the read side sees the active slices stopped with one
 word written after their frame start, so for W of 1 or more a candidate joins

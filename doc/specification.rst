@@ -218,8 +218,11 @@ the time an arrived slice has written 121 words after its frame start, which
 leaves room for the writes that land before the first read reaches the SRAM.
 The skew that the block supports is therefore W words, at most 120, about
 107 ns at one word a cycle. A narrower W bounds the stop of the dense output at
-a join to W + 3 core cycles, for a client whose store is shallower, and raises
-SKEW_ERROR for a slice on the wrong carrier as soon as the real skew allows.
+a join, for a client whose store is shallower, to W + 3 core cycles counted from
+the cycle in which the active slices' MFAS 0 frame-start words are in, so a
+pause of their inputs just before those words adds to the stop. A narrower W
+also raises SKEW_ERROR for a slice on the wrong carrier as soon as the real skew
+allows.
 
 Both compares with W are made where they do not lengthen the read decision,
 the single-cycle loop at the centre. The count of words after each slice's
