@@ -86,7 +86,7 @@ load_ff = 10.0                        # about 50 um of wire and one input of the
 figure = "bench_dense_gbps"
 min = 842.0                           # a fully used OTUC8
 
-# Outline fixed at RTL freeze: 591.4 x 104.5 um
+# Die area at most that of a 591.4 x 104.5 um outline
 [[goal]]
 figure = "die_area_um2"
 max = 61802.0

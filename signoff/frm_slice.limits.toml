@@ -49,7 +49,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.200]       # an outside 100 MHz clock, held like ring_clk
 
-# Outline fixed at RTL freeze: 69.27 x 58.87 um, 58% routed utilization
+# Die area at most that of a 69.27 x 58.87 um outline
 [[goal]]
 figure = "die_area_um2"
 max = 4078.0
