@@ -3,13 +3,14 @@
 CI_OUT := $(BUILD)/ci
 CI_THREADS := 8
 
-# sign-off's lock check and function group at both levels
+# sign-off's lock check and function group at both levels, and at the top the faults
+# that its bench must catch
 .PHONY: ci-function-frm_slice ci-function-bartin_frm ci-function-bartin_frm_skew_window ci-early-bartin_frm
 ci-function-frm_slice:
 	signoff run signoff/frm_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-frm_slice -j $(CI_THREADS)
 
 ci-function-bartin_frm:
-	signoff run signoff/bartin_frm.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff-bartin_frm -j $(CI_THREADS)
+	signoff run signoff/bartin_frm.toml --only lock,design,bench,coverage,mutants,faults --out $(CI_OUT)/signoff-bartin_frm -j $(CI_THREADS)
 
 # The same on the SKEW_WINDOW ECO's configuration, with the patch applied to a copy
 ci-function-bartin_frm_skew_window: eco-source

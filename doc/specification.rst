@@ -1266,7 +1266,19 @@ reference model. Its runs are the following.
        node as CORE_RESET_SEEN and followed by the automatic reload and a new
        alignment, checked as after the long core reset.
    * - ``test=ring``
-     - every node, hop addressing, protocol errors and requests that meet
+     - every node's ID and STATUS after power-up, hop addressing, packets cut
+       short by a new header, unmapped and read-only addresses, hops of 9 and
+       more, reserved header bits, sticky bits cleared by writing ones, the
+       lengths of an apply and a snapshot, every slice node busy right after
+       its snapshot starts, the enables that an apply carries, and requests
+       that meet one another: a write and a realign during an apply, a second
+       snapshot during the first, an apply and a snapshot in one write. The
+       BIP error of slice 3 in the snapshots, the dense word counter, and a
+       realign that empties the active set at once. Then an apply and
+       snapshots refused in a core reset, with APPLY_REFUSED and SNAP_REFUSED
+       cleared by writing ones; last, refusals at every node left set and a
+       ring reset after them, after which every node's STATUS reads its reset
+       value.
    * - ``test=snapshots``
      - snapshots of slice 0, whose SM BIP-8 is wrong in every frame from
        frame 4, moved one ring cycle at a time across a frame start. In each

@@ -97,6 +97,11 @@ what = "latch"
 names = ["scan_lockup_top_*"]
 reason = "lockup latches where a top scan chain passes from one clock tree to the next, one per change of tree"
 
+# Faults that the bench must catch at the ports of bartin_frm
+[[fault]]
+patch = "tests/cases/slice_snap_refused_no_reset.patch"
+fails = "bench:run/test=ring"
+
 # Power
 # The feed points under the bumps come from the include above.
 [power]

@@ -1940,6 +1940,34 @@ module bartin_frm_tb;
     expect_top(REG_STATUS, STATUS_CORE_RESET_SEEN | STATUS_CONFIG_VALID, "STATUS after clearing the refusals");
     reg_expect(5, REG_STATUS, STATUS_CORE_RESET_SEEN, 16'hFFFF, "slice 4 STATUS after clearing");
     reg_expect(0, REG_SLICE_ENABLE, {8'h00, enable_pattern}, 16'h00FF, "SLICE_ENABLE kept through the core reset");
+
+    // A ring reset clears every sticky bit but RING_RESET_SEEN, which it sets. Every
+    // node refuses a snapshot, and the top node an apply, in a core reset, and the
+    // refusals are left set; after a ring reset each node reads its reset value.
+    fork
+      core_reset(1500);
+      begin
+        wait_cycles(60);
+        requests.delete();
+        requests.push_back(request(1, 0, REG_CONTROL, CONTROL_APPLY));
+        for (int h = 0; h < 9; h++) requests.push_back(request(1, h, REG_CONTROL, CONTROL_SNAPSHOT));
+        ring_access(requests, data);
+        wait_status_clear(ALL_NODES, STATUS_APPLY_BUSY | STATUS_SNAP_BUSY, "refused requests");
+      end
+    join
+    wait_config_valid();
+    reg_read_nodes(ALL_NODES, REG_STATUS, values);
+    for (int h = 0; h < 9; h++)
+      if (values[h] !== (h == 0 ? 16'h009A : 16'h0018)) sb.error($sformatf("node %0d STATUS %h after refused requests", h, values[h]));
+    begin
+      longint release_edge;
+      ring_reset_at(ring_edge + 4, release_edge);
+      requests.delete();
+      for (int h = 0; h < 9; h++) requests.push_back(request(0, h, REG_STATUS));
+      ring_access(requests, data, release_edge + 3);
+      for (int h = 0; h < 9; h++)
+        if (data[h] !== (h == 0 ? 16'h00A0 : 16'h0020)) sb.error($sformatf("node %0d STATUS %h after a ring reset that met refusals", h, data[h]));
+    end
   endtask
 
   // wait until the input of one slice has sent word 'position' of frame 'frame'

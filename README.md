@@ -170,7 +170,8 @@ bench. The SKEW_WINDOW ECO's layout stage and its checks (`flow/eco`) are not
 part of it.
 
 `make ci` runs sign-off's lock, design, bench, coverage and mutant checks at both levels,
-the lock, design and bench checks of the ECO's configuration with its patch applied,
+sign-off's fault check at the top (each fault in `signoff/bartin_frm.toml`, planted
+from `tests/cases`, must fail a bench run that passes without it), the lock, design and bench checks of the ECO's configuration with its patch applied,
 the partition flow with its constraint, floorplan and scan checks, equivalence
 of the placed partition with the RTL, early sign-off runs of both levels, the
 divided-clock phase test and the four-state reset test on the RTL, each check
